@@ -1,0 +1,26 @@
+// Behavioural model of the kit macro fakeram7_256x32
+
+module fakeram7_256x32 (
+    input             clk,
+    input             ce_in,
+    input             we_in,
+    input      [7:0]  addr_in,
+    input      [31:0] wd_in,
+    output reg [31:0] rd_out
+);
+
+    reg [31:0] mem [0:255];
+
+    // A write cycle leaves rd_out undefined
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) begin
+                mem[addr_in] <= wd_in;
+                rd_out <= {32{1'bx}};
+            end else begin
+                rd_out <= mem[addr_in];
+            end
+        end
+    end
+
+endmodule
