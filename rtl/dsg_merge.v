@@ -1,0 +1,233 @@
+// The merge collects the survivors of the pipelines into one queue per
+// destination bank and sends one contribution per cycle on the spoke, in
+// round-robin order over the banks whose queue holds work and whose credit
+// counter is above zero. A facet reserves a place in every queue from its issue
+// until stage 2 names its bank, and in that bank's queue from then on, so no
+// queue can overflow and the pipelines never wait. The merge also raises
+// tile_done once the period-end descriptor has left the tile.
+module dsg_merge #(
+    parameter PIPES = 2
+) (
+    input             clk,
+    input             rst_n,
+    input             scan_en,
+
+    // reservation
+    input      [1:0]  issue,
+    input      [1:0]  facet_valid,
+    input      [1:0]  s1_valid,
+    input      [1:0]  resolve_valid,
+    input      [1:0]  resolve_keep,
+    input      [3:0]  resolve_bank,
+    output reg        room,
+
+    // survivors at stage 6
+    input      [1:0]  result_valid,
+    input      [1:0]  result_survive,
+    input      [3:0]  result_bank,
+    input      [21:0] result_bin,
+    input      [47:0] result_power,
+
+    // contribution spoke
+    output reg        contrib_valid,
+    output reg [34:0] contrib_data,
+    input      [3:0]  contrib_credit,
+
+    // period end
+    input             period_end,
+    input             drain_start,
+    output reg        tile_done,
+
+    output            work_pending
+);
+
+    localparam [4:0] DEPTH = 5'd16;
+    localparam [2:0] CREDITS = 3'd4;
+    localparam [5:0] PIPE_SLOTS = PIPES;
+
+    // Pipeline 1 inputs count only when it exists
+    wire [1:0] pipe_mask = (PIPES == 2) ? 2'b11 : 2'b01;
+    wire [1:0] issued = issue & pipe_mask;
+    wire [1:0] stage0 = facet_valid & pipe_mask;
+    wire [1:0] stage1 = s1_valid & pipe_mask;
+    wire [1:0] resolved = resolve_valid & pipe_mask;
+    wire [1:0] kept = resolved & resolve_keep;
+    wire [1:0] finished = result_valid & pipe_mask;
+    wire [1:0] queued = finished & result_survive;
+    wire [1:0] dropped = finished & ~result_survive;
+
+    // A queue entry drops bin[1:0], which its bank and bin[6:5] give back.
+    wire [32:0] survivor0 = {result_bin[10:2], result_power[23:0]};
+    wire [32:0] survivor1 = (PIPES == 2) ? {result_bin[21:13], result_power[47:24]} : survivor0;
+    wire [1:0]  survivor_bank0 = result_bank[1:0];
+    wire [1:0]  survivor_bank1 = result_bank[3:2];
+
+    // Credit input register (E3 of the credit loop)
+    reg [3:0] credit_return;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            credit_return <= 4'd0;
+        else
+            credit_return <= contrib_credit;
+    end
+
+    // Queue state
+    reg  [3:0] write_pointer [0:3];
+    reg  [3:0] read_pointer [0:3];
+    reg  [4:0] count [0:3];
+    reg  [4:0] reserved [0:3];
+    reg  [2:0] credit [0:3];
+    reg  [1:0] round_robin;
+
+    wire [32:0] entries [0:63];
+    wire [32:0] heads [0:3];
+    wire [4:0]  reserved_next [0:3];
+    wire [3:0]  candidate;
+    wire [3:0]  grant;
+    wire [1:0]  grant_bank;
+    wire        send = candidate != 4'd0;
+
+    // Round-robin pick
+    wire [7:0] doubled = {candidate, candidate} >> round_robin;
+    wire [1:0] offset = doubled[0] ? 2'd0 : doubled[1] ? 2'd1 : doubled[2] ? 2'd2 : 2'd3;
+
+    assign grant_bank = round_robin + offset;
+    assign grant = send ? (4'd1 << grant_bank) : 4'd0;
+
+    genvar bank;
+    genvar slot;
+    generate
+        for (bank = 0; bank < 4; bank = bank + 1) begin : g_bank
+            wire       write0 = queued[0] && survivor_bank0 == bank;
+            wire       write1 = queued[1] && survivor_bank1 == bank;
+            wire [3:0] second_pointer = write_pointer[bank] + {3'd0, write0};
+            wire [1:0] writes = {1'b0, write0} + {1'b0, write1};
+            wire [1:0] increments = {1'b0, kept[0] && resolve_bank[1:0] == bank}
+                                  + {1'b0, kept[1] && resolve_bank[3:2] == bank};
+            wire [1:0] decrements = {1'b0, dropped[0] && survivor_bank0 == bank}
+                                  + {1'b0, dropped[1] && survivor_bank1 == bank};
+
+            assign candidate[bank] = count[bank] != 5'd0 && (credit[bank] != 3'd0 || credit_return[bank]);
+            assign reserved_next[bank] = reserved[bank] + {3'd0, increments} - {3'd0, decrements}
+                                         - {4'd0, grant[bank]};
+            assign heads[bank] = entries[16 * bank + read_pointer[bank]];
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    write_pointer[bank] <= 4'd0;
+                    read_pointer[bank] <= 4'd0;
+                    count[bank] <= 5'd0;
+                    reserved[bank] <= 5'd0;
+                    credit[bank] <= CREDITS;
+                end else begin
+                    write_pointer[bank] <= write_pointer[bank] + {2'd0, writes};
+                    read_pointer[bank] <= read_pointer[bank] + {3'd0, grant[bank]};
+                    count[bank] <= count[bank] + {3'd0, writes} - {4'd0, grant[bank]};
+                    reserved[bank] <= reserved_next[bank];
+                    credit[bank] <= credit[bank] + {2'd0, credit_return[bank]} - {2'd0, grant[bank]};
+                end
+            end
+
+            // Queue entries, one clock gate each
+            for (slot = 0; slot < 16; slot = slot + 1) begin : g_slot
+                wire        take0 = write0 && write_pointer[bank] == slot;
+                wire        take1 = write1 && second_pointer == slot;
+                wire        slot_clk;
+                reg  [32:0] value;
+
+                dsg_clock_gate u_gate (
+                    .clk         (clk),
+                    .enable      (take0 || take1 || !rst_n),
+                    .test_enable (scan_en),
+                    .gated_clk   (slot_clk)
+                );
+
+                always @(posedge slot_clk) begin
+                    value <= take0 ? survivor0 : survivor1;
+                end
+
+                assign entries[16 * bank + slot] = value;
+            end
+        end
+    endgenerate
+
+    // Room for a further issue: every bank must hold its reservations plus
+    // every facet whose bank is still unknown, counted after this edge.
+    wire [2:0] unknown_next = {2'd0, issued[0]} + {2'd0, issued[1]}
+                            + {2'd0, stage0[0]} + {2'd0, stage0[1]}
+                            + {2'd0, stage1[0]} + {2'd0, stage1[1]};
+    wire [5:0] demand = {3'd0, unknown_next} + PIPE_SLOTS;
+    reg        room_next;
+    integer    index;
+
+    always @(*) begin
+        room_next = 1'b1;
+        for (index = 0; index < 4; index = index + 1) begin
+            if ({1'b0, reserved_next[index]} + demand > {1'b0, DEPTH})
+                room_next = 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            room <= 1'b0;
+        else
+            room <= room_next;
+    end
+
+    // Output register (E0)
+    wire [32:0] head = heads[grant_bank];
+    wire [1:0]  head_bin_low = grant_bank - head[28:27];
+    wire        contrib_clk;
+
+    dsg_clock_gate u_gate_output (
+        .clk         (clk),
+        .enable      (send || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (contrib_clk)
+    );
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            contrib_valid <= 1'b0;
+            round_robin <= 2'd0;
+        end else begin
+            contrib_valid <= send;
+            if (send)
+                round_robin <= grant_bank + 2'd1;
+        end
+    end
+
+    always @(posedge contrib_clk) begin
+        if (!rst_n)
+            contrib_data <= 35'd0;
+        else
+            contrib_data <= {head[32:24], head_bin_low, head[23:0]};
+    end
+
+    // Period end
+    wire in_flight = stage0 != 2'd0 || stage1 != 2'd0 || resolved != 2'd0;
+    wire holding = reserved[0] != 5'd0 || reserved[1] != 5'd0
+                   || reserved[2] != 5'd0 || reserved[3] != 5'd0;
+    reg  period_pending;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            period_pending <= 1'b0;
+            tile_done <= 1'b0;
+        end else begin
+            if (period_end)
+                period_pending <= 1'b1;
+            else if (period_pending && !in_flight && !holding)
+                period_pending <= 1'b0;
+            if (drain_start)
+                tile_done <= 1'b0;
+            else if (period_pending && !in_flight && !holding)
+                tile_done <= 1'b1;
+        end
+    end
+
+    assign work_pending = holding || contrib_valid;
+
+endmodule
