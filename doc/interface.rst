@@ -117,10 +117,13 @@ Descriptor link
 ~~~~~~~~~~~~~~~
 
 A descriptor is four beats, beat 0 first. Beats of one descriptor may be
-separated by idle cycles. ``desc_ready`` is low while ``rst_n`` is asserted,
-for two cycles after the internal core reset ends, and while the descriptor
-queue (64 descriptors) has no room for the descriptor being assembled.
-``desc_ready`` never depends on ``desc_valid`` in the same cycle.
+separated by idle cycles. The internal core reset follows ``rst_n`` by four
+``clk`` edges, both when it asserts and when it ends. ``desc_ready`` is low
+while the internal core reset is asserted, for two cycles after it ends, and
+when the descriptor queue (64 descriptors) has no room for a new descriptor;
+room is reserved when beat 0 is taken, so a full queue stops the link only
+between descriptors. ``desc_ready`` never depends on ``desc_valid`` in the same
+cycle.
 
 Map link
 ~~~~~~~~
@@ -407,13 +410,19 @@ The master resends a write until the accept bit of every addressed node is
 set. An all-tiles write resent this way is taken again by the tiles that had
 already taken it, which is harmless because every write is idempotent.
 
-Reads. A read frame to node n is taken (accept bit n set) when the node's
-previous read has completed and its holding register is free. A taken read
-frame carries, in bytes 2 to 5, the data of the previous read that node n
-took, and starts a read of its own address. So a register is read by two
-frames: one to its address, then any read to the same node. Data in a frame
-whose accept bit is clear means nothing. An all-tiles read is taken by no node.
-A read of a slope table is refused, like a write, while the tile is busy.
+Reads. A read frame to node n carries, in bytes 2 to 5, the data of the
+previous read that node n took, and starts a read of its own address. The
+node decides at byte 2: if its previous read has completed, its core is not
+in reset and the read is not refused as guarded, it replaces bytes 2 to 5 with
+that data. At byte 6 it checks the same again and that its holding register
+is free, and only then sets its accept bit and starts the new read; a reset
+between byte 2 and byte 6 cancels it. So a register is read by two frames: one
+to its address, then any read to the same node. Data in a frame whose accept
+bit is clear means nothing. A read sent right after a write to the same node
+is taken at line rate, but a second read to the same node at line rate
+usually finds the first still crossing and is refused. An all-tiles read is
+taken by no node. A read of a slope table is refused, like a write, while the
+tile is busy. After either reset the read result is zero.
 
 Busy. A tile is busy from the cycle in which the first beat of a descriptor
 reaches it until it has evaluated every facet of its descriptors and sent
@@ -511,7 +520,7 @@ Top registers (node 0)
    * - 0x001
      - STATUS
      - [0] engine busy, [1] clear after reset running, [2] map waiting or streaming, [14:8] descriptors queued
-     - read only
+     - read only; engine busy covers the queue, the broadcast, the crossbar, a period end waiting for its drain, and the drain or clear, but not a tile still evaluating an earlier descriptor, which shows in that tile's STATUS
    * - 0x002
      - MAPS
      - [15:0]
@@ -545,7 +554,8 @@ Resets
      -
 
 Each reset is synchronized into the other domain, and either clears both ends
-of every crossing. A write that a node has taken but that has not yet been
+of every crossing. A reset empties a node's holding register (the access is
+forgotten; its data bits are not cleared). A write that a node has taken but that has not yet been
 performed in the core when either reset asserts is dropped whole. A write that
 the core has performed stays, unless the core reset clears it. No write is
 performed twice or in part. No port takes a transfer while the logic behind it
@@ -630,8 +640,10 @@ resets as the top, with its core reset already synchronized
 
 Broadcast. A descriptor is sent as four beats with ``bcast_valid`` high in four
 consecutive cycles. The top starts a descriptor only in a cycle in which every
-tile's ``bcast_ready`` is high and no descriptor started in the three cycles
-before, and a tile that shows ``bcast_ready`` takes all four beats.
+tile's ``bcast_ready`` is high and no descriptor started in the five cycles
+before. A tile that shows ``bcast_ready`` takes all four beats, and lowers
+``bcast_ready`` within two cycles after beat 0 arrives if it then has no free
+buffer, so the top sees the change before its next start.
 
 Contributions and credits. A tile keeps one credit counter for each bank,
 starting at 4, and sends a contribution for bank b only while its counter for
