@@ -32,9 +32,10 @@ module dsg_xbar_queue (
     assign holding = write_pointer != read_pointer;
 
     // Entry storage
-    // The free entry at the write pointer is loaded whenever a contribution
-    // for this queue is in the input register, even one that bypasses, so the
-    // gate enable does not wait for arbitration.
+    // The entry at the write pointer is always free, because credits keep the
+    // queue within its depth. It is loaded whenever a contribution for this
+    // queue is in the input register, even one that bypasses, so the gate
+    // enable does not wait for arbitration.
     wire [35 * DEPTH - 1:0] entries;
 
     genvar slot;
