@@ -1,0 +1,970 @@
+"""Writes the testbench programs tests/cases/NAME.hex from the reference model."""
+
+import argparse
+import copy
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import dsg_model as model
+from dsg_model import Descriptor
+
+# program opcodes, as read by tb/dsg_tb.sv
+OP_END = 0x00
+OP_WATCHDOG = 0x01
+OP_WAIT_CLK = 0x02
+OP_WAIT_RING = 0x03
+OP_DESC = 0x04
+OP_DESC_SYNC = 0x05
+OP_DESC_GAPS = 0x06
+OP_RING_WRITE = 0x07
+OP_RING_READ = 0x08
+OP_RING_READ_ALT = 0x09
+OP_RING_ONCE = 0x0A
+OP_RING_SYNC = 0x0B
+OP_RING_GAP = 0x0C
+OP_WAIT_FRAME_SENT = 0x0D
+OP_RESET_BEGIN = 0x0E
+OP_RESET_END = 0x0F
+OP_MAP_EXPECT = 0x10
+OP_MAP_SYNC = 0x12
+OP_MAP_READY = 0x13
+OP_FIGURE_RATE = 0x14
+OP_SURVIVORS = 0x15
+OP_NOTE = 0x16
+OP_RING_CUT = 0x17
+OP_WAIT_IDLE = 0x18
+
+CORE_RESET_PS = 24000
+RING_RESET_CYCLES = 2
+CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+
+def command(opcode, low=0):
+    return (opcode << 56) | low
+
+
+def ring_fields(node, address, data=0):
+    return ((node & 7) << 48) | ((address & 0xFFF) << 32) | (data & model.MASK32)
+
+
+def saturating_add(bins, index, value):
+    bins[index] = min(model.BIN_MAX, bins.get(index, 0) + value)
+
+
+class Program:
+    """A bench program and the model state that it leads to."""
+
+    def __init__(self, name, watchdog):
+        self.name = name
+        self.words = [command(OP_WATCHDOG, watchdog)]
+        self.engine = model.Engine()
+        self.slots = 0
+        self.unsynced_tile_writes = False
+        self.extra_parts = []
+        self.map_count = 0
+        self.facets_at_map = []
+        self.survivors_at_map = []
+        self.slope_written = False
+        self.open_descriptors = 0
+        self.unfinished = False
+
+    # housekeeping
+
+    def note(self, text):
+        data = text.encode("ascii")
+        chunks = [data[offset:offset + 8].ljust(8, b"\0") for offset in range(0, len(data), 8)]
+        self.words.append(command(OP_NOTE, len(chunks)))
+        self.words.extend(int.from_bytes(chunk, "big") for chunk in chunks)
+
+    def new_slot(self):
+        self.slots += 1
+        if self.slots > 256:
+            raise ValueError("more than 256 outcome slots")
+        return self.slots - 1
+
+    def wait_clk(self, cycles):
+        self.words.append(command(OP_WAIT_CLK, cycles))
+
+    def wait_ring(self, cycles):
+        self.words.append(command(OP_WAIT_RING, cycles))
+
+    # ring
+
+    def write(self, node, address, data, first=None, slot=None, apply=True, while_busy=False):
+        """A write, sent again until taken. first = (expected, mask) of the first accept bits.
+
+        A tile that is idle takes a write before its next facet, even one of a
+        descriptor that was sent earlier but has not reached it, so a write
+        that belongs after earlier descriptors first waits for the engine to
+        be idle.
+        """
+        if node != model.NODE_TOP and apply and self.unfinished and not while_busy:
+            self.wait_idle()
+        extra = 0
+        if first is not None:
+            extra |= (1 << 32) | (first[0] & 0x1F) | ((first[1] & 0x1F) << 8)
+        if slot is not None:
+            extra |= (1 << 33) | (slot << 16)
+        self.words.append(command(OP_RING_WRITE, ring_fields(node, address, data) | ((extra != 0) << 52)))
+        if extra:
+            self.words.append(extra)
+        if apply:
+            self.engine.write(node, address, data)
+        if node != model.NODE_TOP:
+            self.unsynced_tile_writes = True
+
+    def read(self, node, address, expect=None, mask=model.MASK32):
+        if expect is None:
+            expect = self.engine.read(node, address)
+        if expect is None:
+            expect, mask = 0, 0
+        self.words.append(command(OP_RING_READ, ring_fields(node, address)))
+        self.words.append(((mask & model.MASK32) << 32) | (expect & model.MASK32))
+
+    def read_alternatives(self, node, address, old, new):
+        slot = self.new_slot()
+        self.words.append(command(OP_RING_READ_ALT, ring_fields(node, address, slot)))
+        self.words.append(((new & model.MASK32) << 32) | (old & model.MASK32))
+        return slot
+
+    def once(self, node, address, read, data, accept):
+        self.words.append(command(OP_RING_ONCE, ring_fields(node, address, data) | (int(read) << 51)))
+        self.words.append(accept)
+
+    def cut(self, node, address, data, length):
+        self.words.append(command(OP_RING_CUT, ring_fields(node, address, data) | (length << 52)))
+
+    def ring_sync(self):
+        self.words.append(command(OP_RING_SYNC))
+        self.unsynced_tile_writes = False
+
+    def ring_gap(self, cycles):
+        self.words.append(command(OP_RING_GAP, cycles))
+
+    def wait_frame_sent(self):
+        self.words.append(command(OP_WAIT_FRAME_SENT))
+
+    def configure(self, config, node=model.NODE_ALL_TILES, force=False):
+        """Write every register of config that differs from the model, then wait."""
+        tiles = self.engine.nodes(node)
+        for address, value in sorted(config.items()):
+            current = [self.engine.read(tile, address) for tile in tiles]
+            if force or any(value != known for known in current):
+                self.write(node, address, value)
+        self.ring_sync()
+
+    def load_slopes(self, tables, node=model.NODE_ALL_TILES):
+        """Full slope tables at the ring's line rate."""
+        self.ring_gap(1)
+        for pipe, base in ((0, model.SLOPE0_BASE), (1, model.SLOPE1_BASE)):
+            for entry in range(256):
+                self.write(node, base + entry, tables[pipe][entry])
+        self.ring_sync()
+        self.slope_written = True
+
+    # descriptors and maps
+
+    def descriptor(self, descriptor, may_cut=False, timed=False, apart=()):
+        if self.unsynced_tile_writes and not timed:
+            raise ValueError(f"{self.name}: a descriptor follows tile writes without a ring sync")
+        if not self.slope_written:
+            raise ValueError(f"{self.name}: the slope tables are not loaded")
+        self.words.append(command(OP_DESC))
+        self.words.extend(descriptor.beats())
+        self.unfinished = True
+        self.open_descriptors = 0 if descriptor.period_end else self.open_descriptors + 1
+        result = self.engine.descriptor(descriptor, apart=apart)
+        if result.map is not None:
+            self.expect_map(result.map, may_cut)
+        return result
+
+    def expect_map(self, bins, may_cut=False):
+        parts = [(None, {index: value for index, value in enumerate(bins) if value})]
+        parts.extend(self.extra_parts)
+        self.extra_parts = []
+        self.words.append(command(OP_MAP_EXPECT, (int(may_cut) << 52) | len(parts)))
+        for condition, entries in parts:
+            header = len(entries)
+            if condition is not None:
+                slot, value = condition
+                header |= (1 << 63) | (value << 62) | (slot << 40)
+            self.words.append(header)
+            self.words.extend((index << 32) | entries[index] for index in sorted(entries))
+        self.map_count += 1
+        self.facets_at_map.append(self.engine.facets)
+        self.survivors_at_map.append(self.engine.survivors)
+
+    def add_part(self, condition, contributions):
+        """Contributions added to the next map, always or when slot has value."""
+        entries = {}
+        for index, power in contributions:
+            saturating_add(entries, index, power)
+        if entries:
+            self.extra_parts.append((condition, entries))
+
+    def desc_sync(self):
+        self.words.append(command(OP_DESC_SYNC))
+
+    def wait_idle(self):
+        self.words.append(command(OP_WAIT_IDLE))
+        self.unfinished = False
+
+    def desc_gaps(self, percent):
+        self.words.append(command(OP_DESC_GAPS, percent))
+
+    def map_sync(self):
+        self.words.append(command(OP_MAP_SYNC))
+        if self.open_descriptors == 0:
+            self.unfinished = False
+
+    def map_ready(self, mode, percent=100, high=0, low=0):
+        self.words.append(command(OP_MAP_READY, mode | (percent << 8) | (high << 16) | (low << 32)))
+
+    # resets
+
+    def reset_begin(self, core, ring, hold=True, delay_ps=0):
+        self.words.append(command(OP_RESET_BEGIN, int(core) | (int(ring) << 1) | (int(hold) << 2) | (delay_ps << 8)))
+        if core:
+            self.engine.reset_core()
+            self.extra_parts = []
+            self.open_descriptors = 0
+            self.unfinished = False
+        if ring:
+            self.engine.reset_ring()
+
+    def reset_end(self, core, ring, core_ps=CORE_RESET_PS, ring_cycles=RING_RESET_CYCLES):
+        self.words.append(command(OP_RESET_END, int(core) | (int(ring) << 1) | (ring_cycles << 8) | (core_ps << 24)))
+
+    # figures
+
+    def figure_rate(self, first_map, last_map):
+        facets = self.facets_at_map[last_map] - self.facets_at_map[first_map]
+        self.words.append(command(OP_FIGURE_RATE, (first_map << 48) | (last_map << 40) | facets))
+        return facets
+
+    def survivor_share(self, first_map, last_map):
+        facets = self.facets_at_map[last_map] - self.facets_at_map[first_map]
+        survivors = self.survivors_at_map[last_map] - self.survivors_at_map[first_map]
+        self.words.append(command(OP_SURVIVORS))
+        self.words.append((facets << 32) | survivors)
+        return survivors / facets
+
+    def end(self):
+        self.words.append(command(OP_END))
+
+    def write_file(self, folder):
+        path = os.path.join(folder, self.name + ".hex")
+        with open(path, "w") as handle:
+            handle.write("// Generated by model/gen_cases.py; do not edit.\n")
+            for word in self.words:
+                handle.write(f"{word:016x}\n")
+        return path
+
+
+# configurations
+
+def sea_slopes(rng, sigma=400):
+    tables = []
+    for _ in range(2):
+        table = []
+        for _ in range(256):
+            slope_x = max(-32768, min(32767, round(rng.gauss(0, sigma))))
+            slope_y = max(-32768, min(32767, round(rng.gauss(0, sigma))))
+            table.append(((slope_y & 0xFFFF) << 16) | (slope_x & 0xFFFF))
+        tables.append(table)
+    return tables
+
+
+def gaussian_weights(width=10.0):
+    return [round(255 * math.exp(-((index & 7) ** 2 + (index >> 3) ** 2) / width)) for index in range(64)]
+
+
+def grid(cols, rows):
+    return ((rows - 1) << 8) | (cols - 1)
+
+
+def bin_register(origin_bins=0.0, shift=0):
+    return (shift << 16) | (round(origin_bins * 256) & 0xFFFF)
+
+
+def standard_config(cols=32, rows=32, floor=20000, slope_shift=13, seeds=(0x2545F491, 0x9E3779B9),
+                    weights=None):
+    config = {
+        model.GRID: grid(cols, rows),
+        model.DELAY_BIN: bin_register(),
+        model.DOPPLER_BIN: bin_register(),
+        model.FLOOR: floor,
+        model.SLOPE_SHIFT: slope_shift,
+        model.SEED0: seeds[0],
+        model.SEED1: seeds[1],
+    }
+    for index, weight in enumerate(weights or gaussian_weights()):
+        config[model.WEIGHT_BASE + index] = weight
+    return config
+
+
+def bins_to_units(bins, scale):
+    return max(-32768, min(32767, round(bins * scale)))
+
+
+def glistening(direction, delay_bins, doppler_bins, gain, clustered=False, delay_rate=1.0,
+               doppler_rate=0.45, curvature=48, period_end=False, cols=32, rows=32):
+    """A descriptor whose bins move along rows, columns or the diagonal.
+
+    Rates are bins per facet step along the direction: the delay moves by
+    about one bin and the Doppler by about half a bin per step, which is how
+    the delay-Doppler lines cross a glistening zone of this size.
+    """
+    fields = dict(dl0=bins_to_units(delay_bins, 256), dp0=bins_to_units(doppler_bins, 256),
+                  dlq=curvature, g0=gain, gx=-3, gy=2)
+    if direction == "rows":
+        fields.update(dlx=bins_to_units(delay_rate, 1024), dpx=bins_to_units(doppler_rate, 1024))
+    elif direction == "columns":
+        fields.update(dly=bins_to_units(delay_rate * 1.5, 1024), dpy=bins_to_units(doppler_rate, 1024))
+    else:
+        fields.update(dlx=bins_to_units(delay_rate * 0.75, 1024), dly=bins_to_units(delay_rate * 0.75, 1024),
+                      dpx=bins_to_units(doppler_rate / 2, 1024), dpy=bins_to_units(doppler_rate / 2, 1024))
+    if clustered:
+        # required slope linear in position and zero at the grid centre
+        fields.update(rxx=4096, rx0=-(4096 * (cols - 1)) // 128, ryy=4096, ry0=-(4096 * (rows - 1)) // 128)
+    return Descriptor(period_end=period_end, **fields)
+
+
+def random_descriptor(rng, period_end=False):
+    return Descriptor(
+        dl0=rng.randint(-2000, 127 * 256), dlx=rng.randint(-2500, 2500), dly=rng.randint(-2500, 2500),
+        dlq=rng.randint(-80, 80),
+        dp0=rng.randint(-500, 16 * 256), dpx=rng.randint(-1200, 1200), dpy=rng.randint(-1200, 1200),
+        dpq=rng.randint(-40, 40),
+        rx0=rng.randint(-3000, 3000), rxx=rng.randint(-5000, 5000),
+        ry0=rng.randint(-3000, 3000), ryy=rng.randint(-5000, 5000),
+        g0=rng.randint(-200, 32767), gx=rng.randint(-3000, 3000), gy=rng.randint(-3000, 3000),
+        period_end=period_end, reserved=rng.getrandbits(15))
+
+
+def random_tile_config(rng):
+    cols = rng.choice((rng.randint(1, 64), rng.randint(24, 64)))
+    rows = rng.choice((rng.randint(1, 64), rng.randint(24, 64)))
+    while cols * rows > 3000:
+        rows = max(1, rows // 2)
+    config = {
+        model.GRID: grid(cols, rows),
+        model.DELAY_BIN: (rng.randint(0, 2) << 16) | (rng.randint(-1500, 1500) & 0xFFFF),
+        model.DOPPLER_BIN: (rng.randint(0, 1) << 16) | (rng.randint(-300, 300) & 0xFFFF),
+        model.FLOOR: rng.choice((0, rng.randint(0, 1 << 20), rng.randint(0, 1 << 23))),
+        model.SLOPE_SHIFT: rng.randint(9, 16),
+        model.SEED0: rng.getrandbits(32) | 1,
+        model.SEED1: rng.getrandbits(32) | 1,
+    }
+    for index in range(64):
+        config[model.WEIGHT_BASE + index] = rng.choice((0, rng.randint(0, 255), rng.randint(0, 255), 255))
+    return config
+
+
+# runs
+
+def build_smoke():
+    rng = random.Random(101)
+    program = Program("smoke", watchdog=250000)
+    program.note("ring identity and scratch")
+    program.read(model.NODE_TOP, model.TOP_ID_ADDR)
+    program.read(model.NODE_TOP, model.TOP_MAPS)
+    program.write(model.NODE_TOP, model.TOP_SCRATCH, 0xA5C3E10F)
+    program.ring_sync()
+    program.read(model.NODE_TOP, model.TOP_SCRATCH)
+    program.read(2, model.SEED1)
+
+    program.note("configuration")
+    program.configure(standard_config(cols=16, rows=16, floor=15000))
+    program.load_slopes(sea_slopes(rng))
+    for node in range(1, 5):
+        program.read(node, model.GRID)
+    program.read(3, model.WEIGHT_BASE + 9)
+    program.read(2, model.SLOPE0_BASE + 17)
+    program.read(4, model.SLOPE1_BASE + 200)
+    program.read(1, model.SEED0)
+    program.read(1, 0x0FF)
+    program.ring_sync()
+
+    program.note("two periods")
+    program.descriptor(glistening("rows", 20, 2, 3000))
+    program.descriptor(glistening("diagonal", 40, 3, 2500, clustered=True, cols=16, rows=16, period_end=True))
+    program.map_sync()
+    program.configure({model.GRID: grid(8, 8)})
+    program.descriptor(glistening("columns", 60, 1, 4000, period_end=True))
+    program.map_sync()
+    program.read(model.NODE_TOP, model.TOP_MAPS)
+    program.ring_sync()
+    program.end()
+    return program
+
+
+def build_random():
+    rng = random.Random(202)
+    program = Program("random", watchdog=400000)
+    program.desc_gaps(30)
+    program.ring_gap(3)
+    program.map_ready(1, percent=80)
+    program.note("random tile configurations")
+    program.configure(random_tile_config(rng))
+    program.load_slopes(sea_slopes(rng, sigma=rng.choice((200, 600, 3000))))
+    program.ring_gap(3)
+    for node in range(1, 5):
+        program.configure(random_tile_config(rng), node=node)
+        for _ in range(8):
+            program.write(node, rng.choice((model.SLOPE0_BASE, model.SLOPE1_BASE)) + rng.randrange(256),
+                          rng.getrandbits(32))
+    program.ring_sync()
+    for period in range(5):
+        program.note(f"period {period}")
+        count = rng.randint(2, 5)
+        for index in range(count):
+            if rng.random() < 0.5:
+                descriptor = random_descriptor(rng, period_end=index == count - 1)
+            else:
+                descriptor = glistening(rng.choice(("rows", "columns", "diagonal")), rng.uniform(0, 90),
+                                        rng.uniform(-1, 8), rng.randint(500, 32767),
+                                        clustered=rng.random() < 0.5, delay_rate=rng.uniform(0.5, 2),
+                                        doppler_rate=rng.uniform(-0.5, 0.5), curvature=rng.randint(-60, 60),
+                                        period_end=index == count - 1)
+            program.descriptor(descriptor)
+        if rng.random() < 0.5:
+            program.map_sync()
+        node = rng.choice((1, 2, 3, 4, model.NODE_ALL_TILES))
+        changes = random_tile_config(rng)
+        chosen = rng.sample(sorted(changes), 6)
+        for address in chosen:
+            program.write(node, address, changes[address])
+        for _ in range(3):
+            node = rng.randint(1, 4)
+            address = rng.choice(chosen)
+            program.read(node, address)
+        program.ring_sync()
+    program.map_sync()
+    program.read(model.NODE_TOP, model.TOP_MAPS)
+    program.end()
+    return program
+
+
+def build_bank():
+    rng = random.Random(303)
+    program = Program("bank", watchdog=400000)
+    program.note("one hot bin")
+    weights = [255] * 64
+    program.configure(standard_config(cols=32, rows=32, floor=0, weights=weights))
+    program.load_slopes(sea_slopes(rng))
+    program.descriptor(Descriptor(dl0=17 * 256 + 100, dp0=5 * 256 + 10, g0=1000, period_end=True))
+    program.configure({model.GRID: grid(64, 64)})
+    program.descriptor(Descriptor(dl0=90 * 256, dp0=12 * 256, g0=32767, period_end=True))
+
+    # 514 facets of gain 32767 and one of gain 771 (770, 772) give exactly
+    # 2^32 - 1 at weight 255, and one below and one over it.
+    for last_gain in (771, 770, 772):
+        program.note(f"saturation edge {last_gain}")
+        program.configure({model.GRID: grid(64, 8)})
+        program.descriptor(Descriptor(dl0=33 * 256 + 128, dp0=9 * 256 + 128, g0=32767))
+        program.configure({model.GRID: grid(2, 1)})
+        program.descriptor(Descriptor(dl0=33 * 256 + 128, dp0=9 * 256 + 128, g0=32767))
+        program.configure({model.GRID: grid(1, 1)})
+        result = program.descriptor(Descriptor(dl0=33 * 256 + 128, dp0=9 * 256 + 128, g0=last_gain,
+                                               period_end=True))
+        expected = {771: model.BIN_MAX, 770: model.BIN_MAX - 255, 772: model.BIN_MAX}[last_gain]
+        assert result.map[33 * 16 + 9] == expected, (last_gain, result.map[33 * 16 + 9])
+
+    # The two bins of a macro row are Doppler d and d + 8 at one delay: the
+    # first column pair gives both, every later pair falls off the map, and
+    # random weights drop about half of them, so the bank sees same-row and
+    # same-bin sums at every spacing.
+    program.note("two bins of one row")
+    weights = [rng.choice((0, rng.randint(1, 255), rng.randint(1, 255), 255)) for _ in range(64)]
+    config = standard_config(floor=3000, slope_shift=13, weights=weights)
+    for cols in (2, 4, 6, 8, 12, 16, 32):
+        config[model.GRID] = grid(cols, rng.choice((8, 16, 31)))
+        program.configure(config)
+        for repeat in range(2):
+            doppler = rng.randrange(8)
+            delay = rng.randrange(120)
+            program.descriptor(Descriptor(dl0=delay * 256 + 40, dly=rng.choice((0, 0, 300)),
+                                          dp0=doppler * 256 + 16, dpx=8192,
+                                          g0=rng.randint(3000, 30000), gy=rng.randint(-200, 200),
+                                          rx0=rng.randint(-300, 300), ry0=rng.randint(-300, 300),
+                                          period_end=repeat == 1 and cols % 4 == 0))
+    program.note("same row, saturating")
+    program.configure({model.GRID: grid(2, 64), model.FLOOR: 0})
+    program.configure({model.WEIGHT_BASE + index: 255 for index in range(64)})
+    for repeat in range(9):
+        program.descriptor(Descriptor(dl0=70 * 256 + 40, dp0=3 * 256 + 16, dpx=8192, g0=32767,
+                                      period_end=repeat == 8))
+    program.map_sync()
+    program.end()
+    return program
+
+
+def build_period():
+    rng = random.Random(404)
+    program = Program("period", watchdog=400000)
+    program.configure(standard_config(cols=1, rows=1, floor=5000))
+    program.load_slopes(sea_slopes(rng))
+    for cols, rows in ((1, 1), (64, 64)):
+        program.note(f"one-descriptor period {cols}x{rows}")
+        program.configure({model.GRID: grid(cols, rows)})
+        program.wait_clk(600)
+        program.descriptor(glistening("diagonal", 30, 0.5, 9000, period_end=True, cols=cols, rows=rows))
+        program.map_sync()
+
+        program.note(f"supply gap before the end {cols}x{rows}")
+        for index in range(3):
+            program.descriptor(glistening(rng.choice(("rows", "columns")), 10 + 20 * index, 1, 6000))
+        program.desc_sync()
+        program.wait_clk(1500)
+        program.descriptor(glistening("rows", 80, 0.5, 8000, period_end=True, delay_rate=0.5))
+        program.map_sync()
+
+        program.note(f"end into an empty queue {cols}x{rows}")
+        program.wait_clk(900)
+        program.descriptor(Descriptor(dl0=5 * 256, dp0=4 * 256, dpx=300, g0=12000, period_end=True))
+        program.map_sync()
+
+    program.note("periods back to back")
+    for cols, rows in ((64, 64), (1, 1), (63, 5), (2, 64)):
+        program.configure({model.GRID: grid(cols, rows)})
+        program.descriptor(glistening("columns", 20, 0.3, 7000, period_end=True, delay_rate=0.5))
+    program.configure({model.GRID: grid(17, 9)})
+    for index in range(4):
+        program.descriptor(glistening("diagonal", 10 + 3 * index, 2, 7000, period_end=True))
+    program.map_sync()
+    program.read(model.NODE_TOP, model.TOP_MAPS)
+    program.end()
+    return program
+
+
+def descriptor_write_trials(program, rng, config):
+    """A ring write against a descriptor that starts the engine, at many offsets.
+
+    Every trial has its own band of delay bins. A tile that took the write on
+    its first attempt must use the new origin for the descriptor; one that
+    refused it takes the write later and uses the old one. The descriptor
+    keeps the tile busy for about 150 cycles, longer than the latest frame
+    takes to arrive, so a write taken on the first attempt was taken idle.
+    """
+    program.configure({**config, model.GRID: grid(32, 32), model.DELAY_BIN: bin_register(0)})
+    offsets = list(range(-92, 20, 4))
+    for trial, offset in enumerate(offsets):
+        node = 1 + trial % 4
+        band = 4 + 4 * trial
+        old = program.engine.read(node, model.DELAY_BIN)
+        new = bin_register(-2)
+        descriptor = Descriptor(dl0=band * 256 + 128, dp0=128, dpx=600, dpy=300, g0=1500)
+        slot = program.new_slot()
+        program.wait_idle()
+        program.ring_sync()
+        before = copy.deepcopy(program.engine)
+        if offset < 0:
+            program.write(node, model.DELAY_BIN, new, slot=slot, apply=False)
+            program.wait_clk(-offset)
+            old_result = program.descriptor(descriptor, timed=True, apart=(node - 1,))
+        else:
+            old_result = program.descriptor(descriptor, timed=True, apart=(node - 1,))
+            program.wait_clk(offset)
+            program.write(node, model.DELAY_BIN, new, slot=slot, apply=False)
+        before.write(node, model.DELAY_BIN, new)
+        new_result = before.descriptor(descriptor, apart=(node - 1,))
+        program.add_part((slot, 0), old_result.apart)
+        program.add_part((slot, 1), new_result.apart)
+        program.engine.write(node, model.DELAY_BIN, new)
+        program.ring_sync()
+        program.write(node, model.DELAY_BIN, old)
+        program.ring_sync()
+    program.descriptor(Descriptor(dl0=127 * 256, g0=100, period_end=True))
+    program.map_sync()
+
+
+def build_ring():
+    rng = random.Random(505)
+    program = Program("ring", watchdog=600000)
+    program.note("frames that no node takes")
+    program.once(5, 0x003, False, 0x11111111, 0)
+    program.once(6, 0x003, True, 0, 0)
+    program.once(model.NODE_ALL_TILES, model.GRID, True, 0, 0)
+    program.read(model.NODE_TOP, model.TOP_ID_ADDR)
+    program.read(model.NODE_TOP, 0x0FF)
+    program.ring_sync()
+
+    program.note("slope tables at line rate, read back")
+    tables = sea_slopes(rng)
+    program.load_slopes(tables)
+    for entry in range(256):
+        program.read(2, model.SLOPE0_BASE + entry)
+    for entry in range(256):
+        program.read(3, model.SLOPE1_BASE + entry)
+    for node in (1, 4):
+        for entry in rng.sample(range(256), 16):
+            program.read(node, model.SLOPE0_BASE + entry)
+            program.read(node, model.SLOPE1_BASE + entry)
+    program.ring_sync()
+
+    config = standard_config(cols=64, rows=64, floor=8000)
+    program.configure(config)
+
+    program.note("a cut frame is dropped")
+    program.cut(1, model.FLOOR, 0x123456, 4)
+    program.cut(model.NODE_ALL_TILES, model.GRID, 0, 6)
+    program.ring_sync()
+    program.read(1, model.FLOOR)
+    program.read(3, model.GRID)
+    program.ring_sync()
+
+    program.note("writes while busy are refused")
+    program.descriptor(glistening("rows", 10, 1, 4000, cols=64, rows=64, delay_rate=1.5))
+    program.descriptor(glistening("columns", 20, 1, 4000, cols=64, rows=64, period_end=True, delay_rate=0.5))
+    program.desc_sync()
+    program.wait_clk(40)
+    program.ring_gap(1)
+    refused = (0, 0x1E)
+    program.write(model.NODE_ALL_TILES, model.FLOOR, 6000, first=refused, while_busy=True)
+    program.write(2, model.WEIGHT_BASE + 1, 99, first=refused, while_busy=True)
+    program.write(3, model.SLOPE0_BASE + 7, 0x00400040, first=refused, while_busy=True)
+    program.write(4, model.SLOPE_SHIFT, 12, first=refused, while_busy=True)
+    program.write(model.NODE_TOP, model.TOP_SCRATCH, 0x600DF00D, first=(1, 0x1F))
+    program.write(model.NODE_ALL_TILES, model.GRID, grid(32, 32), first=refused, while_busy=True)
+    program.write(1, model.SEED1, 0x76543210, first=refused, while_busy=True)
+    program.write(model.NODE_ALL_TILES, model.WEIGHT_BASE + 9, 123, first=refused, while_busy=True)
+    program.read(4, model.SLOPE1_BASE + 3)
+    program.ring_sync()
+    program.read(1, model.FLOOR)
+    program.read(2, model.WEIGHT_BASE + 1)
+    program.read(3, model.SLOPE0_BASE + 7)
+    program.read(4, model.SLOPE_SHIFT)
+    program.read(model.NODE_TOP, model.TOP_SCRATCH)
+    program.read(1, model.SEED1)
+    program.ring_sync()
+    program.descriptor(glistening("diagonal", 30, 1, 4000, period_end=True))
+    program.map_sync()
+
+    program.note("all-tiles write, tile 0 busy")
+    program.configure({model.GRID: grid(64, 64)}, node=1)
+    for node in (2, 3, 4):
+        program.configure({model.GRID: grid(1, 1)}, node=node)
+    program.descriptor(glistening("rows", 10, 1, 4000, cols=64, rows=64, delay_rate=1.5, period_end=True))
+    program.desc_sync()
+    program.wait_clk(200)
+    program.write(model.NODE_ALL_TILES, model.FLOOR, 7000, first=(0x1C, 0x1E), while_busy=True)
+    program.ring_sync()
+    program.configure({model.GRID: grid(16, 16)})
+    program.descriptor(glistening("columns", 50, 1, 3000, period_end=True))
+    program.map_sync()
+
+    program.note("ring reset in mid-frame")
+    program.write(2, model.FLOOR, 6500)
+    program.wait_ring(3)
+    program.reset_begin(core=False, ring=True)
+    program.write(model.NODE_TOP, model.TOP_SCRATCH, 0x0BADCAFE)
+    program.reset_end(core=False, ring=True)
+    program.ring_sync()
+    program.read(2, model.FLOOR)
+    program.read(model.NODE_TOP, model.TOP_SCRATCH)
+    program.ring_sync()
+
+    program.note("ring reset, frame on the first edge")
+    program.reset_begin(core=False, ring=True)
+    program.write(model.NODE_ALL_TILES, model.SLOPE_SHIFT, 14)
+    program.reset_end(core=False, ring=True)
+    program.ring_sync()
+    program.read(4, model.SLOPE_SHIFT)
+    program.ring_sync()
+
+    program.note("writes against a starting descriptor")
+    descriptor_write_trials(program, rng, config)
+    program.read(model.NODE_TOP, model.TOP_MAPS)
+    program.end()
+    return program
+
+
+def traffic(program, rng, count, config):
+    """Ring frames that leave the map alone: scratch, unchecked reads, rewrites of held values."""
+    for _ in range(count):
+        choice = rng.randrange(4)
+        if choice == 0:
+            program.write(model.NODE_TOP, model.TOP_SCRATCH, rng.getrandbits(32))
+        elif choice == 1:
+            program.read(rng.randint(0, 4), rng.choice((0, 1, 2, 3, 7)), expect=0, mask=0)
+        else:
+            address = rng.choice(sorted(config))
+            program.write(model.NODE_ALL_TILES, address, config[address], while_busy=True)
+
+
+def build_reset():
+    rng = random.Random(606)
+    program = Program("reset", watchdog=600000)
+    config = standard_config(cols=32, rows=32, floor=15000)
+    early = {address: value for address, value in config.items()
+             if address < model.WEIGHT_BASE and address not in (model.SEED0, model.SEED1)}
+    late = {address: value for address, value in config.items() if address not in early}
+    program.configure(config)
+    program.load_slopes(sea_slopes(rng))
+    program.descriptor(glistening("rows", 12, 1, 5000, period_end=True))
+    program.map_sync()
+
+    for which in ("core", "both"):
+        core, ring = True, which == "both"
+        program.note(f"reset {which} in mid-traffic")
+        program.configure({model.GRID: grid(64, 64)})
+        program.map_ready(2, high=60, low=300)
+        program.descriptor(glistening("columns", 30, 1, 5000, cols=64, rows=64, delay_rate=0.5))
+        program.descriptor(glistening("diagonal", 40, 1, 5000, cols=64, rows=64, delay_rate=0.5,
+                                      period_end=True), may_cut=True)
+        for index in range(5):
+            program.descriptor(glistening("rows", 20 + index, 1, 5000, cols=64, rows=64, delay_rate=1.2),
+                               may_cut=True)
+        traffic(program, rng, 12, {address: early[address] for address in
+                                   (model.DELAY_BIN, model.DOPPLER_BIN, model.FLOOR, model.SLOPE_SHIFT)})
+        program.wait_clk(1100)
+        program.reset_begin(core=core, ring=ring, delay_ps=rng.randrange(880))
+        for address, value in early.items():
+            program.write(model.NODE_ALL_TILES, address, value, apply=False)
+        program.descriptor(Descriptor(dl0=40 * 256, dp0=8 * 256, dpx=100, g0=30000, period_end=True),
+                           timed=True)
+        program.reset_end(core=core, ring=ring)
+        program.map_ready(0)
+        for address, value in early.items():
+            program.engine.write(model.NODE_ALL_TILES, address, value)
+        program.ring_sync()
+        program.map_sync()
+        program.configure(late)
+        program.read(model.NODE_TOP, model.TOP_MAPS)
+        program.read(3, model.WEIGHT_BASE + 1)
+        program.read(1, model.SEED0)
+        program.ring_sync()
+        program.descriptor(glistening("diagonal", 25, 1, 5000))
+        program.descriptor(glistening("rows", 45, 0.5, 5000, clustered=True, period_end=True))
+        program.map_sync()
+
+    program.note("ring reset in mid-traffic")
+    program.map_ready(2, high=60, low=300)
+    for index in range(4):
+        program.descriptor(glistening("columns", 10 + 10 * index, 1, 5000))
+    program.desc_sync()
+    traffic(program, rng, 10, program_config(program))
+    program.wait_clk(300)
+    program.reset_begin(core=False, ring=True)
+    program.write(model.NODE_TOP, model.TOP_SCRATCH, 0x5EED0001)
+    program.reset_end(core=False, ring=True)
+    program.descriptor(glistening("rows", 70, 1, 5000, period_end=True), timed=True)
+    program.ring_sync()
+    program.read(model.NODE_TOP, model.TOP_SCRATCH)
+    program.map_ready(0)
+    program.map_sync()
+    program.configure({model.FLOOR: 9000, model.SLOPE_SHIFT: 12})
+    program.descriptor(glistening("diagonal", 60, 1, 5000, period_end=True))
+    program.map_sync()
+    program.read(model.NODE_TOP, model.TOP_MAPS)
+    program.end()
+    return program
+
+
+def program_config(program):
+    """The tile 0 register values that the model holds now."""
+    tile = program.engine.tiles[0]
+    config = {address: tile.read(address) for address in (model.GRID, model.DELAY_BIN, model.DOPPLER_BIN,
+                                                          model.FLOOR, model.SLOPE_SHIFT)}
+    for index in range(0, 64, 9):
+        config[model.WEIGHT_BASE + index] = tile.weight[index]
+    return config
+
+
+def build_crossing():
+    rng = random.Random(707)
+    program = Program("crossing", watchdog=600000)
+    seed = 0x1F2E3D4C
+    final_grid = grid(64, 9)
+
+    # Trial entries are drawn by tile 0 pipeline 0 in the final check.
+    probe = model.Tile(0)
+    probe.write(model.GRID, final_grid)
+    probe.write(model.SEED0, seed)
+    draws = []
+    for pipe, x, y in probe.facet_order():
+        if pipe == 0:
+            probe.state[0] = model.xorshift32(probe.state[0])
+            if probe.state[0] & 0xFF not in draws:
+                draws.append(probe.state[0] & 0xFF)
+    trials = [("core", offset) for offset in range(40)]
+    trials += [("ring", offset) for offset in range(12)]
+    trials += [("both", offset) for offset in range(12)]
+    entries = draws[:len(trials)]
+    assert len(entries) == len(trials)
+
+    tables = sea_slopes(rng)
+    old_value = 0x00000000
+    new_value = 0x00000014
+    for entry in entries:
+        tables[0][entry] = old_value
+    program.configure({model.SLOPE_SHIFT: 8})
+    program.load_slopes(tables)
+
+    slots = {}
+    for (which, offset), entry in zip(trials, entries):
+        core = which in ("core", "both")
+        ring = which in ("ring", "both")
+        program.note(f"{which} reset, offset {offset}")
+        program.ring_sync()
+        program.write(1, model.SLOPE0_BASE + entry, new_value, apply=False)
+        program.wait_frame_sent()
+        if which == "core":
+            program.wait_clk(offset)
+        else:
+            program.wait_ring(offset)
+        program.reset_begin(core=core, ring=ring, hold=False, delay_ps=rng.randrange(880))
+        program.reset_end(core=core, ring=ring)
+        program.ring_sync()
+        slots[entry] = program.read_alternatives(1, model.SLOPE0_BASE + entry, old_value, new_value)
+        program.ring_sync()
+
+    program.note("map of every trial entry")
+    weights = [rng.randint(1, 60) for _ in range(64)]
+    weights[0] = 200
+    weights[5] = 90
+    config = standard_config(floor=0, slope_shift=8, seeds=(seed, 0x13579BDF), weights=weights)
+    config[model.GRID] = final_grid
+    program.configure(config, force=True)
+    descriptor = Descriptor(dl0=128, dlx=1024, dp0=128, dpy=1024, g0=1000, period_end=True)
+    old_engine = copy.deepcopy(program.engine)
+    new_engine = copy.deepcopy(program.engine)
+    for entry in entries:
+        new_engine.tiles[0].slope[0][entry] = new_value
+    old_outcome = old_engine.descriptor(descriptor, apart=(0,))
+    new_outcome = new_engine.descriptor(descriptor, apart=(0,))
+    always = []
+    conditional = {}
+    for (pipe, index, old), (_, _, new) in zip(old_outcome.apart_draws, new_outcome.apart_draws):
+        if old == new:
+            if old is not None:
+                always.append(old)
+            continue
+        assert pipe == 0 and index in slots, (pipe, index)
+        olds, news = conditional.setdefault(index, ([], []))
+        if old is not None:
+            olds.append(old)
+        if new is not None:
+            news.append(new)
+    assert len(conditional) == len(entries)
+    program.add_part(None, always)
+    for entry, (olds, news) in conditional.items():
+        program.add_part((slots[entry], 0), olds)
+        program.add_part((slots[entry], 1), news)
+    program.descriptor(descriptor, apart=(0,))
+    program.map_sync()
+    program.end()
+    return program
+
+
+def build_backpressure():
+    rng = random.Random(808)
+    program = Program("backpressure", watchdog=500000)
+    program.configure(standard_config(cols=16, rows=16, floor=12000))
+    program.load_slopes(sea_slopes(rng))
+    program.note("map_ready low for long stretches")
+    program.map_ready(2, high=300, low=1500)
+    for index in range(3):
+        program.descriptor(glistening("rows", 10 + 25 * index, 1, 5000))
+        program.descriptor(glistening("columns", 20 + 25 * index, 1, 5000, period_end=True))
+    program.map_sync()
+    program.note("map_ready toggled")
+    program.map_ready(1, percent=50)
+    for index in range(2):
+        program.descriptor(glistening("diagonal", 30 + 30 * index, 1, 5000, period_end=True))
+    program.map_sync()
+    program.note("map_ready held low")
+    program.map_ready(3)
+    for index in range(3):
+        program.descriptor(glistening("rows", 50 + 10 * index, 1, 5000, clustered=True, period_end=True))
+    program.wait_clk(4000)
+    program.map_ready(0)
+    program.map_sync()
+    program.read(model.NODE_TOP, model.TOP_MAPS)
+    program.end()
+    return program
+
+
+def survivor_fraction(engine, descriptors):
+    trial = copy.deepcopy(engine)
+    facets = trial.facets
+    survivors = trial.survivors
+    for descriptor in descriptors:
+        trial.descriptor(descriptor)
+    return (trial.survivors - survivors) / (trial.facets - facets)
+
+
+def build_workload():
+    rng = random.Random(909)
+    program = Program("workload", watchdog=900000)
+    program.configure(standard_config(cols=32, rows=32, floor=20000))
+    program.load_slopes(sea_slopes(rng))
+    periods = [("rows", False), ("columns", True), ("diagonal", False),
+               ("rows", True), ("columns", False), ("diagonal", True)]
+    per_period = 60
+    for number, (direction, clustered) in enumerate(periods):
+        start_delay = rng.uniform(8, 40)
+        start_doppler = rng.uniform(0.2, 1.2)
+
+        def make(index, gain):
+            return glistening(direction, start_delay + 0.3 * index, start_doppler + rng.uniform(-0.1, 0.1),
+                              gain, clustered=clustered, period_end=index == per_period - 1)
+
+        # Gain sets the share of survivors: pick it on a few descriptors
+        # of the period so that about 40% survive.
+        low, high = 20, 32767
+        for _ in range(10):
+            middle = (low + high) // 2
+            state = rng.getstate()
+            share = survivor_fraction(program.engine, [make(index, middle) for index in range(3)])
+            rng.setstate(state)
+            if share < 0.40:
+                low = middle + 1
+            else:
+                high = middle
+        for index in range(per_period):
+            program.descriptor(make(index, high))
+    program.map_sync()
+    facets = program.figure_rate(0, len(periods) - 1)
+    share = program.survivor_share(0, len(periods) - 1)
+    program.end()
+    print(f"workload: {facets} facets in the window, survivor share {100 * share:.1f}%")
+    return program
+
+
+BUILDERS = {
+    "smoke": build_smoke,
+    "random": build_random,
+    "bank": build_bank,
+    "period": build_period,
+    "ring": build_ring,
+    "reset": build_reset,
+    "crossing": build_crossing,
+    "backpressure": build_backpressure,
+    "workload": build_workload,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("--out", default=CASES)
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+    total = 0
+    for name in arguments.names or BUILDERS:
+        program = BUILDERS[name]()
+        path = program.write_file(arguments.out)
+        size = os.path.getsize(path)
+        total += size
+        print(f"{path}: {len(program.words)} words, {program.map_count} maps, {size // 1024} KiB")
+    print(f"total {total // 1024} KiB")
+
+
+if __name__ == "__main__":
+    main()

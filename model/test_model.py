@@ -1,0 +1,186 @@
+"""Unit checks of the reference model."""
+
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import dsg_model as model
+
+
+def hand_worked_tile():
+    tile = model.Tile(0)
+    tile.write(model.SLOPE_SHIFT, 7)
+    tile.write(model.FLOOR, 1000)
+    tile.write(model.WEIGHT_BASE + 28, 172)
+    tile.write(model.SLOPE0_BASE + 33, 0xFFCE0064)
+    return tile
+
+
+HAND_WORKED = model.Descriptor(dl0=2688, dlx=1024, dly=512, dlq=-256,
+                               dp0=896, dpx=0, dpy=2048, dpq=100,
+                               rx0=80, rxx=256, ry0=-40, ryy=-128,
+                               g0=1000, gx=-40, gy=24)
+
+
+class Facet(unittest.TestCase):
+
+    def test_hand_worked(self):
+        # Facet (3, 2) of pipeline 0 with the state fresh from seed 1.
+        # PRNG 1 -> 270369 = 0x42021, so entry 0x21 = 33: slope_x 100, slope_y -50.
+        # q = 13; delay = 688128 + 262144 - 3328 = 946944, bin 14
+        # doppler = 229376 + 262144 + 1300 = 492820, bin 7
+        # diff_x = 6400 - 5888 = 512, qx = 4; diff_y = -3200 + 2816 = -384, qy = 3
+        # weight[28] = 172; gain = 15928 >> 4 = 995; power = 171140
+        tile = hand_worked_tile()
+        self.assertEqual(tile.facet(HAND_WORKED, 0, 3, 2), (14 * 16 + 7, 171140))
+        self.assertEqual(tile.state[0], 270369)
+        self.assertEqual(model.owning_bank(231), 2)
+
+    def test_floor_drops(self):
+        tile = hand_worked_tile()
+        tile.write(model.FLOOR, 171141)
+        self.assertIsNone(tile.facet(HAND_WORKED, 0, 3, 2))
+        self.assertEqual(tile.state[0], 270369)
+
+    def test_outside_map_drops_and_still_draws(self):
+        tile = hand_worked_tile()
+        tile.write(model.DELAY_BIN, 15 << 8)
+        self.assertIsNone(tile.facet(HAND_WORKED, 0, 3, 2))
+        self.assertEqual(tile.state[0], 270369)
+
+    def test_origin_and_shift(self):
+        tile = hand_worked_tile()
+        # delay (946944 - (-512 << 8)) >> 17 = 1078016 >> 17 = 8
+        tile.write(model.DELAY_BIN, (1 << 16) | (-512 & 0xFFFF))
+        self.assertEqual(tile.facet(HAND_WORKED, 0, 3, 2), (8 * 16 + 7, 171140))
+
+    def test_gain_clamps(self):
+        tile = model.Tile(0)
+        tile.write(model.WEIGHT_BASE, 1)
+        low = model.Descriptor(g0=-100, gx=1000)
+        high = model.Descriptor(g0=32767, gx=32767, gy=32767)
+        # (-1600 + 3000) >> 4 = 87; -1600 >> 4 = -100, clamped to 0
+        self.assertEqual(tile.facet(low, 0, 3, 0), (0, 87))
+        self.assertEqual(tile.facet(low, 0, 0, 0), (0, 0))
+        self.assertEqual(tile.facet(high, 0, 0, 0), (0, 32767))
+        self.assertEqual(tile.facet(high, 0, 63, 63), (0, 65535))
+
+
+class Prng(unittest.TestCase):
+
+    def test_known_values_from_one(self):
+        state = 1
+        values = []
+        for _ in range(5):
+            state = model.xorshift32(state)
+            values.append(state)
+        self.assertEqual(values, [270369, 67634689, 2647435461, 307599695, 2398689233])
+
+    def test_pipelines_keep_their_own_state(self):
+        engine = model.Engine()
+        engine.write(1, model.GRID, (0 << 8) | 2)
+        engine.descriptor(model.Descriptor(period_end=True))
+        # 1 x 3 grid: tile 0 row 0, pairs {0, 1} and {2}
+        self.assertEqual(engine.tiles[0].state[0], model.xorshift32(model.xorshift32(1)))
+        self.assertEqual(engine.tiles[0].state[1], model.xorshift32(2))
+        self.assertEqual(engine.tiles[1].state, [1, 2])
+
+    def test_seed_write_reloads(self):
+        engine = model.Engine()
+        engine.descriptor(model.Descriptor())
+        engine.write(7, model.SEED1, 0x1234)
+        self.assertEqual(engine.tiles[3].state[1], 0x1234)
+        engine.reset_core()
+        self.assertEqual(engine.tiles[3].state, [1, 2])
+
+
+class Order(unittest.TestCase):
+
+    def test_tile_one_of_seven_columns(self):
+        tile = model.Tile(1)
+        tile.write(model.GRID, (5 << 8) | 6)
+        order = list(tile.facet_order())
+        self.assertEqual(order[:7], [(0, 2, 1), (1, 3, 1), (0, 4, 1), (1, 5, 1),
+                                     (0, 6, 1), (0, 0, 1), (1, 1, 1)])
+        self.assertEqual(order[7], (0, 2, 5))
+        self.assertEqual(len(order), 14)
+
+    def test_single_pipeline(self):
+        tile = model.Tile(0, pipes=1)
+        tile.write(model.GRID, 3)
+        self.assertEqual(list(tile.facet_order()), [(0, 0, 0), (0, 1, 0), (0, 2, 0), (0, 3, 0)])
+        tile.write(model.SEED1, 5)
+        self.assertEqual(tile.read(model.SEED1), 0)
+
+
+class Banks(unittest.TestCase):
+
+    def test_drain_order_matches_owner(self):
+        for step in range(512):
+            lanes = sorted(model.drain_bin(bank, step) for bank in range(4))
+            self.assertEqual(lanes, [4 * step + lane for lane in range(4)])
+            for bank in range(4):
+                self.assertEqual(model.owning_bank(model.drain_bin(bank, step)), bank)
+
+    def test_eight_in_a_row_spread(self):
+        for delay in range(128 - 7):
+            for doppler in range(16):
+                runs = [[(delay + n, doppler) for n in range(8)]]
+                if doppler <= 8:
+                    runs.append([(delay, doppler + n) for n in range(8)])
+                    runs.append([(delay + n, doppler + n) for n in range(8)])
+                for run in runs:
+                    banks = [model.owning_bank(16 * row + column) for row, column in run]
+                    self.assertEqual(sorted(banks), [0, 0, 1, 1, 2, 2, 3, 3])
+
+
+class Saturation(unittest.TestCase):
+
+    def test_hot_bin_saturates(self):
+        engine = model.Engine()
+        engine.write(7, model.GRID, (63 << 8) | 63)
+        engine.write(7, model.WEIGHT_BASE, 255)
+        bins = engine.descriptor(model.Descriptor(dl0=256, g0=32767, period_end=True)).map
+        self.assertEqual(bins[16], 0xFFFFFFFF)
+        self.assertEqual(sum(1 for value in bins if value), 1)
+
+    def test_just_below_limit(self):
+        engine = model.Engine()
+        engine.write(7, model.GRID, (3 << 8) | 3)
+        engine.write(7, model.WEIGHT_BASE, 255)
+        bins = engine.descriptor(model.Descriptor(g0=32767, period_end=True)).map
+        self.assertEqual(bins[0], 16 * 32767 * 255)
+
+    def test_sum_stops_at_limit(self):
+        engine = model.Engine()
+        engine.bins[5] = 0xFFFFFF00
+        engine.write(7, model.GRID, 0)
+        engine.write(7, model.WEIGHT_BASE, 255)
+        bins = engine.descriptor(model.Descriptor(dp0=5 * 256, g0=2, period_end=True)).map
+        self.assertEqual(bins[5], 0xFFFFFFFF)
+
+
+class Registers(unittest.TestCase):
+
+    def test_widths(self):
+        engine = model.Engine()
+        engine.write(7, model.GRID, 0xFFFFFFFF)
+        engine.write(7, model.FLOOR, 0xFFFFFFFF)
+        engine.write(0, model.TOP_SCRATCH, 0xDEADBEEF)
+        self.assertEqual(engine.read(2, model.GRID), 0x3F3F)
+        self.assertEqual(engine.read(4, model.FLOOR), 0xFFFFFF)
+        self.assertEqual(engine.read(0, model.TOP_SCRATCH), 0xDEADBEEF)
+        self.assertEqual(engine.read(0, model.TOP_ID_ADDR), 0x05C47001)
+        self.assertEqual(engine.read(1, 0x0FF), 0)
+
+    def test_descriptor_round_trip(self):
+        beats = HAND_WORKED.beats()
+        again = model.Descriptor.from_beats(beats)
+        self.assertEqual(again.beats(), beats)
+        self.assertEqual(beats[0], (2688 & 0xFFFF) | (1024 << 16) | (512 << 32) | ((-256 & 0xFFFF) << 48))
+
+
+if __name__ == "__main__":
+    unittest.main(verbosity=1)
