@@ -1,0 +1,69 @@
+# Scatter tile (dsg_tile), scan shift mode. Times in ps, loads in fF.
+
+# Tester clock. One 100 MHz tester clock drives both clock ports, so the two
+# clocks share their edges here and every path between them is timed,
+# including the lockup latch where a chain passes from the ring tree to the
+# core tree.
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 27 [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The slope tables and bank register files have typical views only, so their
+# delays get a 10% derate each way and their setup and hold checks 10% more.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
+
+# Shift: every scan flop takes SI, and every clock gate is held open by its
+# test enable.
+set_case_analysis 1 [get_ports scan_en]
+
+# Port groups
+set long_inputs [get_ports {rst_n bcast_valid bcast_data[*] drain_start}]
+set long_outputs [get_ports {bcast_ready drain_valid drain_data[*]}]
+set spoke_inputs [get_ports {tile_id[*] contrib_credit[*] bank_valid bank_data[*]}]
+set spoke_outputs [get_ports {contrib_valid contrib_data[*] tile_done}]
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*] ring_in_rst_n}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*] ring_out_rst_n}]
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+# Drivers and loads
+set_load 10 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# Port budgets count from the mean clock arrival at the tile's registers.
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival clk]
+set ring_reference [at_mean_arrival ring_clk]
+
+# Scan chains. The top gives its scan pins 2.0 ns outside the chip, and its
+# own wiring from the south edge to a tile's east edge takes up to 0.5 ns, so
+# the tile's chains see 2.5 ns each way.
+set_input_delay {*}$core_reference -max 2500 $scan_inputs
+set_input_delay {*}$core_reference -min 30 $scan_inputs
+set_output_delay {*}$core_reference -max 2500 $scan_outputs
+set_output_delay {*}$core_reference -min -20 $scan_outputs
+
+# Functional ports keep their functional budgets, which are far inside the
+# shift period.
+set_input_delay {*}$core_reference -max 300 $long_inputs
+set_input_delay {*}$core_reference -min 30 $long_inputs
+set_output_delay {*}$core_reference -max 230 $long_outputs
+set_output_delay {*}$core_reference -min -20 $long_outputs
+set_input_delay {*}$core_reference -max 160 $spoke_inputs
+set_input_delay {*}$core_reference -min 30 $spoke_inputs
+set_output_delay {*}$core_reference -max 100 $spoke_outputs
+set_output_delay {*}$core_reference -min -20 $spoke_outputs
+set_input_delay {*}$ring_reference -max 1000 $ring_inputs
+set_input_delay {*}$ring_reference -min 30 $ring_inputs
+set_output_delay {*}$ring_reference -max 1000 $ring_outputs
+set_output_delay {*}$ring_reference -min -20 $ring_outputs
