@@ -1,0 +1,95 @@
+# Diffuse-scatter generator: synthesis and layout
+
+include tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+BUILD := $(CURDIR)/build
+
+.PHONY: synth-tile floorplan-tile place-tile place equiv-tile ci ci-tile picture-tile
+.DELETE_ON_ERROR:
+
+# Scatter tile
+TILE_RTL := $(wildcard rtl/*.v)
+TILE_SDC := constraints/dsg_tile.func.sdc
+TILE_VT := RVT LVT SLVT
+TILE_MACROS := fakeram7_256x32 fakeregfile_128x64
+
+TILE_DIR := $(BUILD)/dsg_tile
+TILE_NETLIST := $(TILE_DIR)/synth/dsg_tile.v
+TILE_WORK := $(TILE_DIR)/flow
+TILE_RESULTS := $(TILE_WORK)/results/asap7/dsg_tile/base
+TILE_REPORTS := $(TILE_WORK)/reports/asap7/dsg_tile/base
+
+# The flow takes our netlist in place of its own synthesis, so its synthesis
+# results are never remade.
+TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/dsg_tile/config.mk WORK_HOME=$(TILE_WORK) NUM_CORES=$(LAYOUT_THREADS) \
+	-o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
+
+# Synthesis
+synth-tile: $(TILE_NETLIST)
+
+$(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC) tools/synth.tcl
+	$(call synthesize,dsg_tile,$(TILE_SDC),$(TILE_DIR)/synth,$(TILE_VT),$(TILE_MACROS))
+	cat $(TILE_DIR)/synth/counts.txt
+
+# Floorplan: outline, scan swap, macros, pins, taps and power grid
+floorplan-tile: $(TILE_RESULTS)/2_floorplan.def
+
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_NETLIST) $(TILE_SDC) flow/dsg_tile/config.mk \
+		flow/dsg_tile/scan_swap.tcl flow/dsg_tile/macro_place.tcl flow/dsg_tile/pins.tcl flow/dsg_tile/pdn.tcl
+	mkdir -p $(TILE_RESULTS)
+	rm -f $(TILE_RESULTS)/1_* $(TILE_RESULTS)/2_* $(TILE_RESULTS)/3_*
+	cp $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v
+	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
+	$(TILE_FLOW) floorplan
+
+# Global placement, timing driven, with the chains stitched at its end
+$(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_RESULTS)/2_floorplan.odb flow/dsg_tile/scan_stitch.tcl
+	rm -f $(TILE_RESULTS)/3_*
+	$(TILE_FLOW) 3_3_place_gp
+
+# Repair and detailed placement
+place-tile: $(TILE_RESULTS)/3_place.def $(TILE_REPORTS)/place_timing.txt
+place: place-tile
+
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_3_place_gp.odb
+	$(TILE_FLOW) place
+
+$(TILE_REPORTS)/place_timing.txt: $(TILE_RESULTS)/3_place.odb flow/dsg_tile/report_place.tcl
+	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_tile/report_place.tcl RUN_LOG_NAME_STEM=place_timing
+	$(call failing_paths,$(TILE_FLOW),3_place)
+
+# A DEF beside each saved stage, for the open tools and sign-off
+%.def: %.odb
+	ODB_FILE=$< DEF_FILE=$@ $(call layout_script,flow/common/write_def.tcl)
+
+# Equivalence of the globally placed netlist, scan chains included, with the RTL
+equiv-tile: $(TILE_DIR)/equiv_netlist.v
+	$(call equivalence,dsg_tile,$<,$(realpath $(TILE_DIR))/equiv,$(TILE_VT),$(TILE_MACROS),$(TILE_DIR)/synth/stages)
+
+$(TILE_DIR)/equiv_netlist.v: $(TILE_RESULTS)/3_3_place_gp.odb flow/dsg_tile/equiv_netlist.tcl
+	ODB_FILE=$< NETLIST_FILE=$@ $(call layout_script,flow/dsg_tile/equiv_netlist.tcl)
+
+# CI: the flow through global placement, its checks, the early sign-off and
+# the equivalence check
+ci: ci-tile
+
+ci-tile: $(TILE_RESULTS)/3_3_place_gp.def
+	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_tile/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
+	signoff run signoff/dsg_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.def --out $(BUILD)/signoff-early/dsg_tile
+	$(MAKE) --no-print-directory equiv-tile
+
+# Picture of the placed tile
+picture-tile: $(TILE_DIR)/dsg_tile_placed.png
+
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+TILE_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+	$(foreach flavour,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(foreach macro,$(TILE_MACROS),$(ASAP7_LEF)/$(macro).lef)
+
+$(TILE_DIR)/dsg_tile_placed.png: $(TILE_RESULTS)/3_place.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TILE_LEFS)" DEF_FILE=$< IMAGE_FILE=$@ openroad -exit flow/common/picture.tcl
+
+# Top level
+-include flow/dsg_top/dsg_top.mk

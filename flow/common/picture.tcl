@@ -1,0 +1,14 @@
+# Picture of a layout from its DEF, without the supply grid and the taps
+foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+set view {
+    gui::fit
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    save_image -width 800 $::env(IMAGE_FILE)
+}
+gui::show $view false

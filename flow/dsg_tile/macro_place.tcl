@@ -1,0 +1,51 @@
+# Tile macros, as placed at R0 in the southwest of the top
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+
+# Instances of one macro, in order of their names
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    return [lmap pair [lsort -index 0 $found] {lindex $pair 1}]
+}
+
+# Stacked macros stand four rows apart, so that their power grids and halos
+# do not meet.
+set stack_gap 1.08
+
+# Bank register files, stacked in the northeast beside the spokes, with their
+# pins on the west edge facing the bank logic. A strip of 17.28 um stays east
+# of them for the spoke and ring registers and the clock pins. Its rows are
+# 15.28 um wide after the halo, which is enough to get taps.
+set east_strip 17.28
+set top $core_top
+foreach bank [macros_of fakeregfile_128x64] {
+    set master [$bank getMaster]
+    set width [expr {[$master getWidth] / double($dbu)}]
+    set height [expr {[$master getHeight] / double($dbu)}]
+    set x [expr {$core_right - $east_strip - $width}]
+    set x [expr {$core_left + floor(($x - $core_left) / $site_width) * $site_width}]
+    place_macro -macro_name [$bank getName] -location [list $x [expr {$top - $height}]] -orientation R0 -exact
+    $bank setPlacementStatus FIRM
+    set top [expr {$top - $height - $stack_gap}]
+}
+
+# Slope tables, stacked on the west edge from the southwest corner, pipeline 0
+# first. They are mirrored so that their pins face east into their pipelines.
+set bottom $core_bottom
+foreach slope [macros_of fakeram7_256x32] {
+    set height [expr {[[$slope getMaster] getHeight] / double($dbu)}]
+    place_macro -macro_name [$slope getName] -location [list $core_left $bottom] -orientation MY -exact
+    $slope setPlacementStatus FIRM
+    set bottom [expr {$bottom + $height + $stack_gap}]
+}
