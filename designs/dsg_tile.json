@@ -100,8 +100,7 @@
   "flow": {
     "config": "flow/dsg_tile/config.mk",
     "sdc": [
-      "constraints/dsg_tile.func.sdc",
-      "constraints/dsg_tile.shift.sdc"
+      "constraints/dsg_tile.func.sdc"
     ]
   },
   "goal": {

@@ -18,3 +18,111 @@ model = ["sim/macros/fakeram7_64x256.v"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/macros/fakeram_256x128.v"]
+
+[files]
+synth = "build/dsg_tile/synth/dsg_tile.v"
+def = "build/dsg_tile/flow/results/asap7/dsg_tile/base/6_final.def"
+gds = "build/dsg_tile/flow/results/asap7/dsg_tile/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dsg_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dsg_tile.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where scan chain 3 passes from the ring clock tree to the core clock tree"
+
+# Port budgets of the tile, as its constraints derive them from the top's
+# plan: every port meets a register in the top, across up to 200 um for the
+# broadcast, drain and reset and under 40 um for the spokes.
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.03, 0.30]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "bcast_*"
+input_ns = [0.03, 0.30]
+output_ns = [-0.02, 0.23]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "drain_*"
+input_ns = [0.03, 0.30]
+output_ns = [-0.02, 0.23]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "contrib_*"
+input_ns = [0.03, 0.16]
+output_ns = [-0.02, 0.10]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "bank_*"
+input_ns = [0.03, 0.16]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "tile_*"
+input_ns = [0.03, 0.16]
+output_ns = [-0.02, 0.10]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# ring links between neighbouring nodes, a quarter of the 4 ns period each way
+[[timing.port]]
+name = "ring_in_*"
+input_ns = [0.03, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_out_*"
+output_ns = [-0.02, 1.0]
+load_ff = 10
+
+# scan enable, held by case analysis in both modes
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx4_ASAP7_75t_R"
+
+# scan chains: quiet in func, timed like the broadcast
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.03, 0.30]
+output_ns = [-0.02, 0.23]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# scan chains in shift: the top's 2.0 ns outside the chip and up to 0.5 ns
+# across the top
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.03, 2.5]
+output_ns = [-0.02, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
