@@ -5,8 +5,17 @@ include tools/tools.mk
 export FLOW_HOME ?= /opt/orfs/flow
 BUILD := $(CURDIR)/build
 
-.PHONY: synth-tile floorplan-tile place-tile place equiv-tile ci ci-tile picture-tile
+.PHONY: synth-tile floorplan-tile place-tile place equiv-tile ci ci-tile picture-tile FORCE
 .DELETE_ON_ERROR:
+
+# A stage is redone when the content of its inputs changes, not their dates.
+# Each stage depends on a stamp holding a hash of its inputs' names and
+# contents, and the stamp is rewritten only when that hash changes.
+# $(call content_stamp,STAMP,FILES)
+content_stamp = mkdir -p $(dir $(1)) && { echo $(sort $(2)); cat $(sort $(2)); } | sha256sum > $(1).new && \
+	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+FORCE:
 
 # Scatter tile
 TILE_RTL := $(wildcard rtl/*.v)
@@ -29,15 +38,21 @@ TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Synthesis
 synth-tile: $(TILE_NETLIST)
 
-$(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC) tools/synth.tcl
+$(TILE_DIR)/synth.inputs: FORCE
+	@$(call content_stamp,$@,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk)
+
+$(TILE_NETLIST): $(TILE_DIR)/synth.inputs
 	$(call synthesize,dsg_tile,$(TILE_SDC),$(TILE_DIR)/synth,$(TILE_VT),$(TILE_MACROS))
 	cat $(TILE_DIR)/synth/counts.txt
 
 # Floorplan: outline, scan swap, macros, pins, taps and power grid
 floorplan-tile: $(TILE_RESULTS)/2_floorplan.def
 
-$(TILE_RESULTS)/2_floorplan.odb: $(TILE_NETLIST) $(TILE_SDC) flow/dsg_tile/config.mk \
-		flow/dsg_tile/scan_swap.tcl flow/dsg_tile/macro_place.tcl flow/dsg_tile/pins.tcl flow/dsg_tile/pdn.tcl
+$(TILE_DIR)/floorplan.inputs: $(TILE_NETLIST) FORCE
+	@$(call content_stamp,$@,$(TILE_NETLIST) $(TILE_SDC) flow/dsg_tile/config.mk flow/dsg_tile/scan_swap.tcl \
+		flow/dsg_tile/macro_place.tcl flow/dsg_tile/pins.tcl flow/dsg_tile/pdn.tcl)
+
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_DIR)/floorplan.inputs
 	mkdir -p $(TILE_RESULTS)
 	rm -f $(TILE_RESULTS)/1_* $(TILE_RESULTS)/2_* $(TILE_RESULTS)/3_*
 	cp $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v
@@ -45,7 +60,10 @@ $(TILE_RESULTS)/2_floorplan.odb: $(TILE_NETLIST) $(TILE_SDC) flow/dsg_tile/confi
 	$(TILE_FLOW) floorplan
 
 # Global placement, timing driven, with the chains stitched at its end
-$(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_RESULTS)/2_floorplan.odb flow/dsg_tile/scan_stitch.tcl
+$(TILE_DIR)/place_gp.inputs: $(TILE_RESULTS)/2_floorplan.odb FORCE
+	@$(call content_stamp,$@,$(TILE_RESULTS)/2_floorplan.odb flow/dsg_tile/scan_stitch.tcl)
+
+$(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_DIR)/place_gp.inputs
 	rm -f $(TILE_RESULTS)/3_*
 	$(TILE_FLOW) 3_3_place_gp
 
