@@ -95,6 +95,7 @@ ci: ci-tile
 
 ci-tile: $(TILE_RESULTS)/3_3_place_gp.def
 	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_tile/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
+	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_tile/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 	signoff run signoff/dsg_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.def --out $(BUILD)/signoff-early/dsg_tile
 	$(MAKE) --no-print-directory equiv-tile
 
