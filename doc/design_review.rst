@@ -1,0 +1,141 @@
+Design review
+=============
+
+The architecture was reviewed against the requirements before any design work
+by readers who had no part in writing it, in passes on normal operation, on
+limits, errors and mode changes, and on budgets, and later in a second pass on
+the plan alone. Each row gives a failing case that the review showed, the fix
+now in the design, and the test or run that covers it. A row whose cover is
+marked "open" has no passing test yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With rows interleaved over the tiles and the bank taken from the
+       Doppler low bits, a descriptor whose Doppler bin rises 0.25 per row
+       sends all eight facets in flight to one bank, so the rate falls to
+       31% of peak.
+     - serious
+     - The bank comes from delay and Doppler bits together, the merge keeps a
+       queue per destination bank and sends any survivor with a credit, and
+       the tiles work on different rows and columns at any time (see S1 and
+       S4 for the final mapping and order).
+     - bench run ``test=workload`` (rows, columns, diagonals)
+   * - R2
+     - Bins 0x050 and 0x058 share macro 0, row 5. A contribution to the
+       second, two cycles behind one to the first, reads row 5 at the edge at
+       which it is written, and reads undefined data.
+     - serious
+     - Forwarding on macro and row, the whole 64-bit row carried and written
+       unmasked; the drain reads each row once and writes zero one edge
+       after the read.
+     - bench run ``test=bank``
+   * - R3
+     - After a gap the tiles look idle and the crossbar empty for a few
+       cycles after a period-end descriptor is broadcast, so a drain started
+       on "idle" would miss the tiles' remaining facets.
+     - serious
+     - Sticky ``tile_done`` per tile, carried on the spoke's stages and
+       cleared by ``drain_start``; the drain starts 9 cycles after all four
+       are high and the crossbar is empty.
+     - bench run ``test=period``
+   * - R4
+     - With a toggle handshake, a ring reset alone turns the request from 1
+       to 0 and the core sees a new write of reset data; a core reset alone
+       clears the acknowledge and the last write is replayed.
+     - serious
+     - A four-phase handshake; each reset is synchronized into the other
+       domain and clears both ends; a write not yet performed is dropped
+       whole.
+     - bench run ``test=resets``
+   * - R5
+     - Two writes to one tile three bytes apart while the engine is busy:
+       the first is held and the second lost, with nothing to tell the ring
+       master.
+     - serious
+     - An accept bit per node in every write frame; the master resends
+       refused writes; guarded registers take writes only while the tile is
+       idle; frames of seven bytes are longer than the handshake round trip.
+     - bench run ``test=ring``
+   * - R6
+     - A ring reset released through a two-flop synchronizer cuts the first
+       bytes of a frame that starts right after release.
+     - serious
+     - ``ring_rst_n`` is synchronous to ``ring_clk`` and travels beside the
+       data; a node decodes only from a first byte after an idle cycle.
+     - bench run ``test=ring``
+   * - R7
+     - A grid on M8 and M9 alone, parallel to the rails and the tiles' M6
+       pins, meets them only where straps happen to overlap.
+     - serious
+     - Vertical M7 straps in the top outside the keep-out, with M5 and M6
+       straps and via stacks down to the top's rails.
+     - open: the top's grid and IR check after routing
+   * - R8
+     - A credit loop of 6 cycles with 4-entry queues gives 0.67 per pair, and
+       no credit on bypass stalls a tile after four contributions.
+     - serious
+     - Credit on every take by the output register, bypass included; no
+       register on the contribution spoke or the credit return.
+     - latency bench (credit case)
+   * - R9
+     - A gated register whose enable is low during a synchronous reset keeps
+       its power-up state.
+     - serious
+     - Every clock gate is open while its domain's reset is asserted.
+     - open: gate-level runs from random start states and the four-state run
+   * - R10
+     - Chains 4t to 4t+3 gave tile 0 the top's own chains.
+     - minor
+     - Tile t takes chains 4t+4 to 4t+7.
+     - open: the scan shift simulation
+   * - R11
+     - East-west buses on M5 to M7 had only M6 running east-west.
+     - minor
+     - East-west buses on M4 and M6, north-south on M5 and M7.
+     - open: global route congestion of the top
+   * - R12
+     - A rate window from the first descriptor to the first map beat takes
+       in the clear after reset.
+     - minor
+     - The rate is measured over back-to-back periods after the clear.
+     - bench run ``test=workload``
+   * - S1
+     - With bank = delay bits 1:0 XOR Doppler bits 1:0, a diagonal run with
+       equal delay and Doppler bins maps every facet to bank 0, and delay =
+       Doppler + 1 uses only banks 1 and 3; the rate falls to 31% of peak.
+     - serious
+     - Bank = (Doppler bits 1:0 + delay bits 2:1) mod 4, so any eight
+       consecutive bins along an axis or a diagonal fall twice into each
+       bank; the drain order and lane permutation follow.
+     - bench run ``test=workload`` (diagonal periods)
+   * - S2
+     - One accept bit for an all-tiles write: tile 0 refuses while its busy
+       flag is still set, tiles 1 to 3 take the write and set the bit, and
+       the master never resends to tile 0.
+     - serious
+     - One accept bit per node, set only by that node; the master resends
+       until every addressed node's bit is set.
+     - bench run ``test=ring``
+   * - S3
+     - A write taken while the tile looks idle lands in the core after the
+       tile has started reading its slope table, which has one port.
+     - serious
+     - A tile that goes from idle to busy holds its first facet for 24
+       cycles, which covers the busy flag's synchronizer and one crossing.
+     - bench run ``test=ring``
+   * - S4
+     - With contiguous row blocks, survivors clustered round the specular
+       point load the middle tiles' ports to 166 cycles per 128, and the
+       rate falls to about 72% with the drain.
+     - serious
+     - Tile t takes rows y with y mod 4 = t, and starts each row at a
+       staggered column pair.
+     - bench run ``test=workload`` (clustered periods)

@@ -1,0 +1,380 @@
+Diffuse-scatter generator: plan
+===============================
+
+The diffuse-scatter generator (DSG) is the engine of a GNSS reflectometry and
+altimeter test simulator that turns specular-point descriptors into a
+delay-Doppler map. The simulator ASIC carries two of them, one per simulated
+antenna. Each descriptor describes the sea surface round one specular point as
+polynomials in facet position. Four identical scatter tiles evaluate the
+facets of each descriptor, eight facets per cycle in all, and every facet
+whose power clears a programmable floor becomes a 35-bit contribution to one
+of 2,048 map bins. A 4 x 4 crossbar in the top steers each contribution to the
+tile whose bank owns the bin, where it is added by read-modify-write. At the
+end of a period the banks drain into a map buffer, which streams the map out.
+
+The block is built in ASAP7 at 1.125 GHz in two levels: the tile
+(``dsg_tile``), hardened once and placed four times, and the top
+(``dsg_top``). Ports, registers, the arithmetic and every outcome that
+verification needs are in the interface specification; this document gives
+the structure, the pipeline, the budgets and the floorplan, and derives the
+main sizes.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Function
+   * - top
+     - descriptor input (``u_desc_in``)
+     - packs four 64-bit beats into a 256-bit descriptor
+   * - top
+     - descriptor queue (``u_queue``)
+     - 64-entry FIFO in a 64 x 256 SRAM
+   * - top
+     - broadcast (``u_bcast``)
+     - sends each descriptor to all four tiles on one bus
+   * - top
+     - crossbar (``u_xbar``)
+     - 16 virtual output queues of 4 entries, one round-robin arbiter per bank, credits
+   * - top
+     - period controller (``u_period``)
+     - ``tile_done`` collection, 9-cycle flush, drain, clear after reset
+   * - top
+     - map buffer and link (``u_map``)
+     - two 256 x 128 SRAMs, 128-bit valid/ready stream
+   * - top
+     - ring node 0 and registers (``u_ring``, ``u_regs``)
+     - ID, STATUS, MAPS, SCRATCH
+   * - tile
+     - sequencer (``u_seq``)
+     - two descriptor buffers, facet order, busy and the start hold
+   * - tile
+     - facet pipelines (``u_pipe0``, ``u_pipe1``)
+     - bins, slope draw, weight, power, floor test
+   * - tile
+     - weight table (``u_weights``)
+     - 64 x 8 registers, one read port per pipeline
+   * - tile
+     - merge (``u_merge``)
+     - a queue per destination bank, credit counters, ``tile_done``
+   * - tile
+     - bank (``u_bank``)
+     - read-modify-write on two 128 x 64 register files, forwarding, drain
+   * - tile
+     - ring node and registers (``u_ring``, ``u_regs``)
+     - configuration of the tile, slope table access
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Words x bits
+     - Size (um)
+     - Count
+   * - descriptor queue
+     - fakeram7_64x256
+     - 64 x 256
+     - 33.25 x 46.80
+     - 1 (top)
+   * - map buffer
+     - fakeram_256x128
+     - 256 x 128
+     - 16.72 x 84.00
+     - 2 (top)
+   * - slope table
+     - fakeram7_256x32
+     - 256 x 32
+     - 8.36 x 42.00
+     - 1 per pipeline
+   * - bank
+     - fakeregfile_128x64
+     - 128 x 64
+     - 8.36 x 33.60
+     - 2 per tile
+
+That is 3 + 4 x 4 = 19 macros. Every macro sits behind a wrapper
+(``dsg_sram_*``, ``dsg_regfile_128x64``). The kit's Verilog models of the
+64 x 256 and 128 x 64 parts are missing or have other ports, so we keep our
+own behavioural models under ``sim/macros``. The kit gives typical timing
+views only, so sign-off derates the macros by 10% and every figure that rests
+on them is an estimate. The clock-to-output of 218 ps and the setup of 50 ps
+set the bank loop.
+
+Contribution path and latency
+-----------------------------
+
+A contribution is ``{bin[10:0], power[23:0]}``. Its owning bank is
+``(bin[1:0] + bin[6:5]) mod 4``, Doppler bits 1:0 plus delay bits 2:1. Tile t
+owns bank t. Latency is counted in ``clk`` edges, from the edge that loads the
+source tile's contribution register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Level
+   * - E0
+     - contribution output register
+     - source tile
+   * - E1
+     - crossbar input register
+     - top
+   * - E2
+     - crossbar output register (an empty queue is bypassed), credit register
+     - top
+   * - E3
+     - bank input register
+     - owning tile
+   * - E4
+     - macro read, row address captured
+     - owning tile
+   * - E5
+     - read data register, forwarding applied
+     - owning tile
+   * - E6
+     - row with the new sum captured by the macro write port
+     - owning tile
+
+The uncontended latency is 6 cycles for every tile and bank pair, against the
+specification's limit of 9. The spare three cycles are kept for repeater
+registers on the bank spoke, which lies outside the credit loop; any such
+register goes on all four bank spokes alike, so every pair keeps one latency.
+
+Forwarding. The macro collides on a row, and a row holds two bins, so
+forwarding works on whole rows. A read at E4 can meet two earlier writes of
+the same row: the one captured at the same edge (the contribution two ahead)
+and the one captured at the next edge (the contribution just ahead). The bank
+compares macro and row of the read with both, takes the whole 64-bit row from
+the younger match, and writes the row unmasked at E6. For example bins 0x050
+and 0x058 share macro 0, row 5, halves 0 and 1; two contributions to them two
+cycles apart read row 5 at the edge at which the first writes it, and the
+second takes the row from the forwarding register instead of the macro.
+
+Credits. The credit loop is send at E0, crossbar input at E1, output and credit
+registers at E2, tile credit register at E3 and the next send at E4: four
+cycles. With four credits per tile and bank pair, one tile can keep one bank
+busy every cycle, and a queue of four entries never overflows, since a tile
+sends only with a credit. A credit is returned whenever the output register
+takes a contribution, also by bypass, so no contribution leaves a credit
+behind. No register may be added to the contribution spoke or the credit
+return: each would lengthen the loop by a cycle and cut one pair's rate to
+4/5.
+
+Throughput
+----------
+
+Peak rate is four tiles times two pipelines, eight facets per cycle. The
+specification asks for at least 80% of that averaged over the sustained
+workload, in which about 40% of facets survive.
+
+* Merge port. A tile offers 2 x 0.4 = 0.8 contributions per cycle to a port
+  that sends one per cycle, so the port is 80% loaded.
+* Banks. The four tiles offer 3.2 contributions per cycle to four banks that
+  each add one per cycle, 80% load on average. The mapping spreads any eight
+  consecutive bins along an axis or a diagonal evenly over the banks, and the
+  tiles work on different rows and columns at any time (interface
+  specification, section Facet order), so the offered load stays near the
+  average over the few cycles that the queues cover.
+* Crossbar. A single FIFO per input would block behind its head and saturate
+  near 65% of the port rate under uniform traffic, below the 80% load. With a
+  virtual output queue per bank the crossbar is limited only by the bank rate.
+* Drain. A drain costs 512 cycles. With back-to-back periods of about 8,192
+  cycles, the tiles must sustain about 0.8 x 8,192 / (8,192 - 512) = 85% of
+  peak between drains.
+* Start hold. A tile that goes from idle to busy waits 24 cycles before its
+  first facet, once per period in the workload (0.3%).
+
+A single hot bin is a limit case that no mapping can spread: its bank adds one
+contribution per cycle, so a descriptor whose survivors all fall into one bin
+runs at 1 / (8 x 0.4) = 31% of peak at 40% survivors. The workload does not
+count it; the bank collision run of the testbench exercises it.
+
+Period end and drain
+--------------------
+
+A descriptor with ``period_end`` set is the last of its period, and nothing is
+broadcast after it until the drain has finished. A tile raises ``tile_done``
+once it has evaluated the period-end descriptor and presented its last
+contribution, and holds it until ``drain_start``. The signal is registered on
+the same stages as the contribution spoke, so it arrives behind the last
+contribution. A level such as "tile idle" would not do: a tile that was idle
+before the period-end descriptor still looks idle for a few cycles after the
+broadcast.
+
+The drain starts exactly 9 cycles after the first cycle in which all four
+``tile_done`` are high and the crossbar is empty. Since ``tile_done`` is seen
+at E1 and the last contribution is in the macro by E6, 9 cycles cover it with
+three to spare. If the previous map is still streaming out, the drain waits
+for its last beat.
+
+During the drain all four banks read in lockstep, one bin per cycle, in local
+index order k = 0 to 511. At step k, bank j holds bin
+``4k + ((j - k[4:3]) mod 4)``, so the top places bank ``(l + k[4:3]) mod 4`` in
+lane l of row k of the map buffer. Each bank reads a macro row once, keeps its
+second half for its turn two steps later, and writes the zero row one edge
+after the read, so no read meets a write of its own row. The banks start the
+next period cleared. After a core reset the period controller runs the same
+sequence without writing the map buffer, to clear the banks before the first
+descriptor is broadcast.
+
+The map leaves as 512 beats of 128 bits in bin order, with ``map_last`` on the
+final beat. The map buffer's SRAMs are single-ported, and the drain and the
+stream never overlap, because the drain waits for the stream.
+
+Configuration ring
+------------------
+
+The ring is clocked by ``ring_clk`` and passes the top's node and then tiles 0
+to 3. Every frame is seven bytes with a 12-bit register address and one
+accept bit per node. A write crosses into the core domain through a
+four-phase request and acknowledge handshake with two-flop synchronizers,
+while the holding register stays stable in the ring domain. A four-phase
+handshake is used, not a toggle, because a reset of one side then can never
+look like a new request to the other side.
+
+A tile refuses writes of its configuration, weight table and slope tables
+while it is busy, and refuses reads of its slope tables. A tile that goes
+from idle to busy holds its first facet for 24 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Worst case
+   * - busy flag into the ring domain (two flops and the decode register)
+     - 3 ``ring_clk`` edges, 12 ns
+   * - a write taken at the last edge before that, into the core domain
+     - 3 ``clk`` edges
+   * - the write performed
+     - 1 ``clk`` edge
+   * - total
+     - 12 ns + 4 x 0.889 ns = 15.6 ns, 18 cycles; 24 are used
+
+Resets
+------
+
+``rst_n`` is asynchronous. It passes a two-flop synchronizer in the top, one
+register stage in the top and one at the tile boundary, so every core register
+of both levels leaves reset on the same edge. ``ring_rst_n`` is synchronous to
+``ring_clk`` and travels along the ring beside the data, one register per
+node. Each reset is synchronized into the other domain, and clears both ends
+of every crossing. The minimum lengths in the interface specification follow
+from the synchronizers:
+
+* ``ring_rst_n`` must be seen by at least one ``ring_clk`` edge at every node,
+  and the core side of each crossing sees it through two ``clk`` flops; two
+  ``ring_clk`` cycles (8 ns, 9 core cycles) cover both.
+* ``rst_n`` must be caught by the ring side's two-flop synchronizer on
+  ``ring_clk`` (up to two edges, 8 ns) and must hold the core side of the
+  crossing in reset until the ring side has dropped its request and the core
+  side has seen that (one more ``ring_clk`` edge and three ``clk`` edges,
+  about 7 ns). 24 ns covers this with margin.
+
+Clocks and constraints
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Modes
+   * - ``clk``
+     - 888.9 ps
+     - func
+   * - ``ring_clk``
+     - 4.0 ns, asynchronous to ``clk``
+     - func
+   * - both clock ports
+     - 10 ns (scan shift)
+     - shift
+
+Uncertainty is 27 ps for setup and 8 ps for hold. Timing holds at SS (0.63 V,
+100 C) with 5% on-chip variation, and hold also at FF. Constraints are in
+``constraints/``, one file per level and mode. Every crossing between
+``clk`` and ``ring_clk`` passes a two-flop synchronizer or is held stable by
+the handshake, and is bounded by a maximum delay with its hold check removed;
+no clock groups or blanket false paths are used.
+
+Top port budgets, counted from the mean clock arrival at the port registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay
+     - Output delay
+   * - ``desc_*``
+     - 400 ps
+     - 400 ps
+   * - ``map_*``
+     - 355 ps
+     - 355 ps
+   * - ``ring_in_*``, ``ring_rst_n``, ``ring_out_*``
+     - 2.0 ns
+     - 2.0 ns
+   * - ``scan_*`` (shift)
+     - 2.0 ns
+     - 2.0 ns
+
+The tile's port budgets are derived in the tile constraints, from the top's
+registers and the wire lengths of the floorplan, and are checked against flat
+timing across both levels.
+
+Floorplan
+---------
+
+The outline is square. The tiles form a 2 x 2 array in the middle with
+channels of 12 um, and a band of about 40 um on each side holds the top's
+macros. The west band holds the descriptor queue at mid-height with the
+descriptor pins beside it. The east band holds the two map SRAMs stacked along
+the east edge with the map pins between them, and the PLL keep-out of
+36 x 36 um at the northeast corner above them, so the keep-out falls inside
+the band. The ring and scan pins are on the south edge; ``clk`` and ``rst_n``
+enter on the north edge next to the keep-out.
+
+Tiles are placed as ``u_tile0`` southwest (R0), ``u_tile1`` southeast (MY),
+``u_tile2`` northeast (R180) and ``u_tile3`` northwest (MX), so that one tile
+layout puts every spoke, status and clock pin at the crossing and the
+broadcast and drain pins on the horizontal channel. The crossbar sits at the
+crossing. Within a tile the two bank macros sit at the northeast corner next
+to the spokes, with their pins facing the bank logic, and each slope SRAM sits
+beside its pipeline.
+
+Channel tracks. ASAP7's horizontal layers are M2, M4, M6 and M8, so the
+east-west buses use M4 (48 nm pitch, 250 tracks in 12 um) and M6 (64 nm, 187
+tracks), and north-south traffic uses M5 and M7. Through the crossing the
+broadcast to the east tiles (65 wires) and the west tiles' drains (2 x 33)
+need 131 tracks, a third of M4 and M6 before the crossbar's own wiring.
+
+Layers and power. Tiles route on M2 to M6 and have their supply pins on M6
+straps. The top routes signals up to M7 and carries its main grid on M8 and
+M9. M8 runs parallel to the tiles' M6 pins and to the cell rails, so the top
+also has vertical M7 power straps outside the keep-out, which cross the tiles'
+M6 pins and the M8 straps and reach the top's own rows through M5 and M6
+straps and via stacks. Inside the keep-out there is no cell, signal wire or
+grid shape below M8. The static IR-drop limit of 3% per rail is shared: 1.0%
+inside a tile, fed at its M6 pins, and 2.0% in the top, fed at its M9 straps,
+because the drops of the two levels add. SLVT cells are at most 28% of each
+level's cells.
+
+Sizes
+~~~~~
+
+The specification estimates 24,000 cells and 4 macros per tile and 12,000
+cells and 3 macros in the top. The tile and outline sizes are fixed from the
+first synthesis (section Sizes from the first synthesis below).
+
+Sizes from the first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To be filled from the first synthesis of both levels.

@@ -1,0 +1,61 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. WNS, TNS and hold are
+at SS in func mode with 5% OCV and 27 ps uncertainty, in ps; hold before the
+clock tree is with ideal clocks and means little. Overflow is global
+placement's final density overflow, or the global router's, as marked. Area
+is the standard-cell area in um2. Each run has a record below the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - T1
+     - dsg_tile
+     - 06549f9
+     - detailed placement
+     - -15.7
+     - -15.7
+     - -12.1
+     - 0.099 (placement)
+     - not routed
+     - 5,110
+   * - P1
+     - dsg_top
+     - d952818
+     - detailed placement, scratch tile views
+     - 0.0 (+30.5)
+     - 0.0
+     - -11.8
+     - 0.100 (placement)
+     - not routed
+     - about 2,270
+   * - F1
+     - dsg_top
+     - 45a8bb4
+     - bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+Records
+-------
+
+.. toctree::
+
+   t1_tile_placement
+   p1_top_placement
+   f1_function
