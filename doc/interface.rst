@@ -400,7 +400,9 @@ sets its own accept bit in byte 6, unless one of these holds, in which case it
 passes the frame on unchanged:
 
 - the node's holding register still holds an earlier access that has not
-  completed in the core domain;
+  completed in the core domain (at the specified clocks the handshake ends
+  within 7 ``ring_clk`` cycles, so frames sent back to back, eight cycles
+  apart, always find it free);
 - either reset of the node is asserted, as seen in the ring domain;
 - the target is a tile's core register, weight table or slope table
   (addresses 0x000 to 0x006 and 0x100 to 0x3FF) and the tile is busy, as seen
@@ -416,7 +418,7 @@ node decides at byte 2: if its previous read has completed, its core is not
 in reset and the read is not refused as guarded, it replaces bytes 2 to 5 with
 that data. At byte 6 it checks the same again and that its holding register
 is free, and only then sets its accept bit and starts the new read; a reset
-between byte 2 and byte 6 cancels it. So a register is read by two frames: one
+between byte 2 and byte 6 cancels it, and a read whose data bytes were not replaced at byte 2 is never taken. So a register is read by two frames: one
 to its address, then any read to the same node. Data in a frame whose accept
 bit is clear means nothing. A read sent right after a write to the same node
 is taken at line rate, but a second read to the same node at line rate

@@ -390,6 +390,13 @@ def build_smoke():
     program.read(1, 0x0FF)
     program.ring_sync()
 
+    program.note("weight tables read back")
+    program.ring_gap(1)
+    for index in range(64):
+        for node in range(1, 5):
+            program.read(node, model.WEIGHT_BASE + index)
+    program.ring_sync()
+
     program.note("two periods")
     program.descriptor(glistening("rows", 20, 2, 3000))
     program.descriptor(glistening("diagonal", 40, 3, 2500, clustered=True, cols=16, rows=16, period_end=True))
@@ -460,6 +467,21 @@ def build_bank():
     program.descriptor(Descriptor(dl0=17 * 256 + 100, dp0=5 * 256 + 10, g0=1000, period_end=True))
     program.configure({model.GRID: grid(64, 64)})
     program.descriptor(Descriptor(dl0=90 * 256, dp0=12 * 256, g0=32767, period_end=True))
+
+    # Every facet lands in one bin, so the crossbar works off a backlog of
+    # about 4,000 contributions at one per cycle after the broadcast is over.
+    # 4,096 facets of power 4000 * 255 stay just below saturation.
+    program.note("top busy while the crossbar holds work")
+    program.map_sync()
+    program.descriptor(Descriptor(dl0=61 * 256 + 64, dp0=2 * 256 + 64, g0=4000))
+    program.desc_sync()
+    for cycles in (300, 600):
+        program.wait_clk(cycles)
+        program.read(model.NODE_TOP, model.TOP_STATUS, expect=0x0001, mask=0x7F07)
+        program.ring_sync()
+    program.configure({model.GRID: grid(1, 1)})
+    result = program.descriptor(Descriptor(dl0=61 * 256 + 64, dp0=2 * 256 + 64, g0=4000, period_end=True))
+    assert result.map[61 * 16 + 2] == 4097 * 4000 * 255
 
     # 514 facets of gain 32767 and one of gain 771 (770, 772) give exactly
     # 2^32 - 1 at weight 255, and one below and one over it.
@@ -677,6 +699,17 @@ def build_ring():
     program.read(4, model.SLOPE_SHIFT)
     program.ring_sync()
 
+    # The reads complete before the reset, and the bench sends them again
+    # after it, so the first frame to each node must bring zero.
+    program.note("read results after a ring reset")
+    for node in range(5):
+        program.read(node, model.GRID if node else model.TOP_ID_ADDR)
+    program.wait_frame_sent()
+    program.wait_ring(24)
+    program.reset_begin(core=False, ring=True)
+    program.reset_end(core=False, ring=True)
+    program.ring_sync()
+
     program.note("writes against a starting descriptor")
     descriptor_write_trials(program, rng, config)
     program.read(model.NODE_TOP, model.TOP_MAPS)
@@ -762,6 +795,19 @@ def build_reset():
     program.descriptor(glistening("diagonal", 60, 1, 5000, period_end=True))
     program.map_sync()
     program.read(model.NODE_TOP, model.TOP_MAPS)
+    program.ring_sync()
+
+    program.note("core reset, seeds left at their reset values")
+    program.reset_begin(core=True, ring=False, delay_ps=rng.randrange(880))
+    program.reset_end(core=True, ring=False)
+    program.configure({address: value for address, value in config.items()
+                       if address not in (model.SEED0, model.SEED1)})
+    program.read(2, model.SEED0)
+    program.read(4, model.SEED1)
+    program.ring_sync()
+    program.descriptor(glistening("rows", 30, 1, 5000))
+    program.descriptor(glistening("columns", 50, 1, 5000, clustered=True, period_end=True))
+    program.map_sync()
     program.end()
     return program
 

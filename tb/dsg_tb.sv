@@ -345,6 +345,20 @@ module dsg_tb;
     end
   end
 
+  // The internal reset ends on the fourth edge after rst_n rises, and
+  // desc_ready stays low for two cycles after that, so it must read low on
+  // each of the first six edges.
+  logic [3:0] release_edges = 4'hF;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      release_edges <= '0;
+    else if (release_edges != 4'hF)
+      release_edges <= release_edges + 1'b1;
+    if (started && rst_n && release_edges < 4'd6 && desc_ready !== 1'b0)
+      fail($sformatf("desc_ready is high on edge %0d after rst_n rose", release_edges + 1));
+  end
+
   // ring master
 
   frame_t ring_pending [$];
@@ -381,9 +395,14 @@ module dsg_tb;
     return 5'b00000;
   endfunction
 
+  // Either reset clears every read result, so the first read that a node
+  // takes after the reset has ended brings zero.
+  logic [7:0] read_cleared = 8'hFF;
+  logic [31:0] read_cleared_edge = '0;
+
   // A read that was taken but whose data has not come back yet is lost in a
   // reset, so it is sent again and the next data of its node is ignored.
-  function automatic void forget_reads();
+  function automatic void forget_reads(input logic reset_over);
     for (int node = 0; node < 8; node++) begin
       if (read_owner_valid[node] && !read_owner[node].dummy) begin
         frame_t again;
@@ -394,6 +413,9 @@ module dsg_tb;
       end
       read_owner_valid[node] = 1'b0;
     end
+    read_cleared = reset_over ? 8'hFF : 8'h00;
+    if (reset_over)
+      read_cleared_edge = ring_edge;
   endfunction
 
   always @(posedge ring_clk) begin
@@ -407,7 +429,7 @@ module dsg_tb;
         if (core_hold_with_ring)
           rst_n = 1'b1;
         ring_hold = 1'b0;
-        forget_reads();
+        forget_reads(1'b1);
       end else begin
         if (ring_reset_cycles == 0) begin
           ring_reset_edge = ring_edge;
@@ -419,7 +441,7 @@ module dsg_tb;
             sender_busy = 1'b0;
           end
           sender_idle = 0;
-          forget_reads();
+          forget_reads(1'b0);
           if (core_hold_with_ring) begin
             rst_n = 1'b0;
             core_assert_time = $realtime;
@@ -546,6 +568,10 @@ module dsg_tb;
           fail($sformatf("ring read node %0d address %03h: got %08h, expected %08h",
                          owner.node, owner.address, data, owner.expect_data));
         end
+      end else if (read_cleared[frame.node] && frame.send_edge >= read_cleared_edge
+                   && frame.data == '0 && data !== '0) begin
+        fail($sformatf("ring read node %0d: the first read after a reset brought %08h, expected zero",
+                       frame.node, data));
       end
       read_owner[frame.node] = frame;
       read_owner_valid[frame.node] = 1'b1;
@@ -704,7 +730,7 @@ module dsg_tb;
       map_expect_queue.delete();
       map_beat = 0;
       map_in_progress = 1'b0;
-      forget_reads();
+      forget_reads(1'b0);
     end
   endtask
 
@@ -731,7 +757,7 @@ module dsg_tb;
       if ($realtime < core_assert_time + core_length)
         #(core_assert_time + core_length - $realtime);
       rst_n = 1'b1;
-      forget_reads();
+      forget_reads(1'b1);
     end
     if (core)
       core_in_reset = 1'b0;
