@@ -50,6 +50,16 @@ is the standard-cell area in um2. Each run has a record below the table.
      - n/a
      - n/a
      - n/a
+   * - F2
+     - dsg_top
+     - after 45a8bb4
+     - bench, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
@@ -59,3 +69,4 @@ Records
    t1_tile_placement
    p1_top_placement
    f1_function
+   f2_mutants
