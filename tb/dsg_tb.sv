@@ -175,6 +175,7 @@ module dsg_tb;
   logic [3:0] core_reset_edges = '0;
   logic started = 1'b0;
   logic [31:0] ring_reset_edge = '0;
+  logic        ring_reset_seen = 1'b0;
   logic [31:0] ring_reset_cycles = '0;
   logic ring_reset_request = 1'b0;
   logic ring_release_request = 1'b0;
@@ -433,6 +434,7 @@ module dsg_tb;
       end else begin
         if (ring_reset_cycles == 0) begin
           ring_reset_edge = ring_edge;
+          ring_reset_seen = 1'b1;
           if (sender_busy) begin
             if (sender_frame.kind == FRAME_CUT)
               short_runs_expected--;
@@ -489,7 +491,9 @@ module dsg_tb;
   logic [31:0] run_start = '0;
 
   function automatic logic recent_ring_reset(input logic [31:0] edge_number);
-    return ring_reset_edge != 0 && edge_number >= ring_reset_edge && edge_number <= ring_reset_edge + ring_reset_cycles + 2 * RING_LATENCY + 8;
+    // The power-up reset counts too: until the reset has passed every node,
+    // the ring registers hold whatever they woke up with.
+    return ring_reset_seen && edge_number >= ring_reset_edge && edge_number <= ring_reset_edge + ring_reset_cycles + 2 * RING_LATENCY + 8;
   endfunction
 
   function automatic void frame_lost(input frame_t frame);
