@@ -95,7 +95,8 @@
     "fakeram7_256x32",
     "fakeram7_64x256",
     "fakeram_256x128",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "dsg_tile"
   ],
   "platform": "asap7",
   "flow": {

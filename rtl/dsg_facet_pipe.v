@@ -175,21 +175,96 @@ module dsg_facet_pipe #(
     end
 
     // Stage 2: bins and bank
-    wire [30:0] delay_sum = {{5{s1_delay_low[25]}}, s1_delay_low}
-                          + {{2{s1_delay_high[21]}}, s1_delay_high, 7'd0}
-                          + {{3{s1_delay_x[21]}}, s1_delay_x, 6'd0}
-                          + {{3{s1_delay_y[21]}}, s1_delay_y, 6'd0};
-    wire [30:0] doppler_sum = {{5{s1_doppler_low[25]}}, s1_doppler_low}
-                            + {{2{s1_doppler_high[21]}}, s1_doppler_high, 7'd0}
-                            + {{3{s1_doppler_x[21]}}, s1_doppler_x, 6'd0}
-                            + {{3{s1_doppler_y[21]}}, s1_doppler_y, 6'd0};
+    // Each sum stays as two carry-save rows, so that no full-width carry
+    // chain sits before the range test, the bins or the bank. Each of these
+    // adds a short field of the rows and picks its result by the carry into
+    // that field.
+    wire [30:0] delay_term0 = {{5{s1_delay_low[25]}}, s1_delay_low};
+    wire [30:0] delay_term1 = {{2{s1_delay_high[21]}}, s1_delay_high, 7'd0};
+    wire [30:0] delay_term2 = {{3{s1_delay_x[21]}}, s1_delay_x, 6'd0};
+    wire [30:0] delay_term3 = {{3{s1_delay_y[21]}}, s1_delay_y, 6'd0};
+    wire [30:0] delay_partial = delay_term0 ^ delay_term1 ^ delay_term2;
+    wire [30:0] delay_partial_carry = {(delay_term0[29:0] & delay_term1[29:0])
+                                       | (delay_term0[29:0] & delay_term2[29:0])
+                                       | (delay_term1[29:0] & delay_term2[29:0]), 1'b0};
+    wire [30:0] delay_row = delay_partial ^ delay_partial_carry ^ delay_term3;
+    wire [30:0] delay_row_carry = {(delay_partial[29:0] & delay_partial_carry[29:0])
+                                   | (delay_partial[29:0] & delay_term3[29:0])
+                                   | (delay_partial_carry[29:0] & delay_term3[29:0]), 1'b0};
 
-    // A logical shift of the upper bits leaves a negative value above the bin
-    // range, so one zero test covers both ends.
-    wire [14:0] delay_scaled = delay_sum[30:16] >> delay_shift;
-    wire [14:0] doppler_scaled = doppler_sum[30:16] >> doppler_shift;
-    wire        in_range = (delay_scaled[14:7] == 8'd0) && (doppler_scaled[14:4] == 11'd0);
-    wire [1:0]  bank = doppler_scaled[1:0] + delay_scaled[2:1];
+    wire [30:0] doppler_term0 = {{5{s1_doppler_low[25]}}, s1_doppler_low};
+    wire [30:0] doppler_term1 = {{2{s1_doppler_high[21]}}, s1_doppler_high, 7'd0};
+    wire [30:0] doppler_term2 = {{3{s1_doppler_x[21]}}, s1_doppler_x, 6'd0};
+    wire [30:0] doppler_term3 = {{3{s1_doppler_y[21]}}, s1_doppler_y, 6'd0};
+    wire [30:0] doppler_partial = doppler_term0 ^ doppler_term1 ^ doppler_term2;
+    wire [30:0] doppler_partial_carry = {(doppler_term0[29:0] & doppler_term1[29:0])
+                                         | (doppler_term0[29:0] & doppler_term2[29:0])
+                                         | (doppler_term1[29:0] & doppler_term2[29:0]), 1'b0};
+    wire [30:0] doppler_row = doppler_partial ^ doppler_partial_carry ^ doppler_term3;
+    wire [30:0] doppler_row_carry = {(doppler_partial[29:0] & doppler_partial_carry[29:0])
+                                     | (doppler_partial[29:0] & doppler_term3[29:0])
+                                     | (doppler_partial_carry[29:0] & doppler_term3[29:0]), 1'b0};
+
+    // Range test
+    // The delay bin is in range when sum bits 30 down to 23 + delay_shift are
+    // zero, and the Doppler bin when bits 30 down to 20 + doppler_shift are.
+    // A negative sum has bit 30 set, so one test covers both ends.
+    wire [7:0]  delay_range_mask = 8'hFF << delay_shift;
+    wire [10:0] doppler_range_mask = 11'h7FF << doppler_shift;
+
+    wire [23:0] delay_lower = {1'b0, delay_row[22:0]} + {1'b0, delay_row_carry[22:0]};
+    wire [7:0]  delay_upper = delay_row[30:23] + delay_row_carry[30:23];
+    wire [7:0]  delay_upper_carried = delay_row[30:23] + delay_row_carry[30:23] + 8'd1;
+    wire        delay_fits = (delay_upper & delay_range_mask) == 8'd0;
+    wire        delay_fits_carried = (delay_upper_carried & delay_range_mask) == 8'd0;
+
+    wire [20:0] doppler_lower = {1'b0, doppler_row[19:0]} + {1'b0, doppler_row_carry[19:0]};
+    wire [10:0] doppler_upper = doppler_row[30:20] + doppler_row_carry[30:20];
+    wire [10:0] doppler_upper_carried = doppler_row[30:20] + doppler_row_carry[30:20] + 11'd1;
+    wire        doppler_fits = (doppler_upper & doppler_range_mask) == 11'd0;
+    wire        doppler_fits_carried = (doppler_upper_carried & doppler_range_mask) == 11'd0;
+
+    wire in_range = (delay_lower[23] ? delay_fits_carried : delay_fits)
+                    && (doppler_lower[20] ? doppler_fits_carried : doppler_fits);
+
+    // Bin fields, from bit 16 + shift of each sum
+    // The carry into a field is the carry out of the lower 23 bits once the
+    // row bits from the field up are made to propagate.
+    wire [6:0]  delay_below = ~(7'h7F << delay_shift);
+    wire [6:0]  doppler_below = ~(7'h7F << doppler_shift);
+    wire [23:0] delay_field_carry = {1'b0, delay_row[22:16] | ~delay_below, delay_row[15:0]}
+                                  + {1'b0, delay_row_carry[22:16] & delay_below, delay_row_carry[15:0]};
+    wire [23:0] doppler_field_carry = {1'b0, doppler_row[22:16] | ~doppler_below, doppler_row[15:0]}
+                                    + {1'b0, doppler_row_carry[22:16] & doppler_below, doppler_row_carry[15:0]};
+
+    wire [13:0] delay_field = delay_row[29:16] >> delay_shift;
+    wire [13:0] delay_field_other = delay_row_carry[29:16] >> delay_shift;
+    wire [10:0] doppler_field = doppler_row[26:16] >> doppler_shift;
+    wire [10:0] doppler_field_other = doppler_row_carry[26:16] >> doppler_shift;
+
+    wire [6:0] delay_bin_plain = delay_field[6:0] + delay_field_other[6:0];
+    wire [6:0] delay_bin_carried = delay_field[6:0] + delay_field_other[6:0] + 7'd1;
+    wire [3:0] doppler_bin_plain = doppler_field[3:0] + doppler_field_other[3:0];
+    wire [3:0] doppler_bin_carried = doppler_field[3:0] + doppler_field_other[3:0] + 4'd1;
+
+    wire [6:0] delay_bin = delay_field_carry[23] ? delay_bin_carried : delay_bin_plain;
+    wire [3:0] doppler_bin = doppler_field_carry[23] ? doppler_bin_carried : doppler_bin_plain;
+
+    // Bank, for each pair of carries into the fields
+    wire [1:0] bank_plain = doppler_bin_plain[1:0] + delay_bin_plain[2:1];
+    wire [1:0] bank_doppler_carried = doppler_bin_carried[1:0] + delay_bin_plain[2:1];
+    wire [1:0] bank_delay_carried = doppler_bin_plain[1:0] + delay_bin_carried[2:1];
+    wire [1:0] bank_both_carried = doppler_bin_carried[1:0] + delay_bin_carried[2:1];
+    reg  [1:0] bank;
+
+    always @(*) begin
+        case ({doppler_field_carry[23], delay_field_carry[23]})
+            2'b00: bank = bank_plain;
+            2'b01: bank = bank_delay_carried;
+            2'b10: bank = bank_doppler_carried;
+            default: bank = bank_both_carried;
+        endcase
+    end
 
     // Stage 2: gain clamp
     wire [23:0] gain_sum = {s1_gain_x[22], s1_gain_x} + {{2{s1_gain_y[21]}}, s1_gain_y};
@@ -230,7 +305,7 @@ module dsg_facet_pipe #(
 
     always @(posedge s2_clk) begin
         s2_keep <= in_range;
-        s2_bin <= {delay_scaled[6:0], doppler_scaled[3:0]};
+        s2_bin <= {delay_bin, doppler_bin};
         s2_bank <= bank;
         s2_slope <= slope_rdata;
         s2_required_x <= s1_required_x;
@@ -355,7 +430,11 @@ module dsg_facet_pipe #(
     end
 
     // Stage 6: power and floor
+    // The floor test is the carry out of power plus the floor's complement
+    // plus one, so it needs no finished sum.
     wire [23:0] power = {4'd0, s5_product_low} + {s5_product_high, 4'd0};
+    wire [24:0] floor_margin = {5'd0, s5_product_low} + {1'b0, s5_product_high, 4'd0}
+                             + {1'b0, ~power_floor} + 25'd1;
 
     reg        s6_valid;
     reg        s6_survive;
@@ -379,7 +458,7 @@ module dsg_facet_pipe #(
     end
 
     always @(posedge s6_clk) begin
-        s6_survive <= power >= power_floor;
+        s6_survive <= floor_margin[24];
         s6_bin <= s5_bin;
         s6_bank <= s5_bank;
         s6_power <= power;

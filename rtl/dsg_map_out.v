@@ -53,7 +53,9 @@ module dsg_map_out (
     wire       space = (fill < 2'd2) | ((fill == 2'd2) & take);
     wire       read_issue = reading & space;
 
-    assign map_free = ~map_busy | (take & map_last);
+    // map_ready arrives late in the cycle, so the period controller sees the
+    // end of a map only through map_busy, one cycle after the last beat.
+    assign map_free = ~map_busy;
 
     // Map SRAMs, rows 0 to 255 and 256 to 511
     wire [7:0]   address = drain_write ? drain_row[7:0] : read_row[7:0];

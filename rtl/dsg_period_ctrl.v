@@ -12,7 +12,7 @@ module dsg_period_ctrl (
     input  [3:0] drain_valid,
     input        period_end,
     input        map_free,
-    output       broadcast_enable,
+    output reg   broadcast_enable,
     output reg   drain_start,
     output       drain_write,
     output [8:0] drain_row,
@@ -44,7 +44,6 @@ module dsg_period_ctrl (
     wire drain_step = &drain_valid_q;
     wire last_step = drain_step & (row == 9'd511);
 
-    assign broadcast_enable = (state == RUN);
     assign drain_write = drain_step & (state == DRAIN);
     assign drain_row = row;
     assign clearing = (state == CLEAR_START) | (state == CLEAR);
@@ -64,9 +63,13 @@ module dsg_period_ctrl (
     end
 
     // Period sequence
+    // broadcast_enable is kept as its own register, high exactly while the
+    // state is RUN, so that the long wire to the broadcast unit starts at a
+    // flop.
     always @(posedge clk) begin
         if (!rst_n) begin
             state <= CLEAR_START;
+            broadcast_enable <= 1'b0;
             drain_start <= 1'b0;
             map_start <= 1'b0;
             flush_left <= 4'd0;
@@ -85,12 +88,16 @@ module dsg_period_ctrl (
                     state <= CLEAR;
                 end
                 CLEAR: begin
-                    if (last_step)
+                    if (last_step) begin
+                        broadcast_enable <= 1'b1;
                         state <= RUN;
+                    end
                 end
                 RUN: begin
-                    if (period_end)
+                    if (period_end) begin
+                        broadcast_enable <= 1'b0;
                         state <= WAIT_DONE;
+                    end
                 end
                 WAIT_DONE: begin
                     if (all_done) begin
@@ -98,22 +105,30 @@ module dsg_period_ctrl (
                         state <= FLUSH;
                     end
                 end
+                // map_free comes from the far side of the top, so it
+                // reaches drain_start alone, and the state and row follow a
+                // cycle later, still well before the first drain step.
                 FLUSH: begin
                     if (flush_left != 4'd0) begin
                         flush_left <= flush_left - 4'd1;
-                    end else if (map_free) begin
-                        drain_start <= 1'b1;
+                    end else if (drain_start) begin
                         row <= 9'd0;
                         state <= DRAIN;
+                    end else if (map_free) begin
+                        drain_start <= 1'b1;
                     end
                 end
                 DRAIN: begin
                     if (last_step) begin
                         map_start <= 1'b1;
+                        broadcast_enable <= 1'b1;
                         state <= RUN;
                     end
                 end
-                default: state <= CLEAR_START;
+                default: begin
+                    broadcast_enable <= 1'b0;
+                    state <= CLEAR_START;
+                end
             endcase
         end
     end

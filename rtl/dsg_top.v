@@ -51,6 +51,7 @@ module dsg_top (
     wire         queue_read_valid;
     wire [255:0] queue_read_data;
     wire [6:0]   queued;
+    wire         queue_occupied;
 
     dsg_desc_in u_desc_in (
         .clk           (clk),
@@ -75,6 +76,8 @@ module dsg_top (
         .queued       (queued)
     );
 
+    assign queue_occupied = queued != 7'd0;
+
     // Broadcast
     wire        broadcast_enable;
     wire [3:0]  bcast_ready;
@@ -84,17 +87,19 @@ module dsg_top (
     wire        bcast_busy;
 
     dsg_bcast u_bcast (
-        .clk          (clk),
-        .rst_n        (core_rst_n),
-        .enable       (broadcast_enable),
-        .tile_ready   (bcast_ready),
-        .read_request (queue_read_request),
-        .read_valid   (queue_read_valid),
-        .read_data    (queue_read_data),
-        .bcast_valid  (bcast_valid),
-        .bcast_data   (bcast_data),
-        .period_end   (period_end),
-        .busy         (bcast_busy)
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .enable         (broadcast_enable),
+        .tile_ready     (bcast_ready),
+        .queue_write    (queue_write),
+        .queue_occupied (queue_occupied),
+        .read_request   (queue_read_request),
+        .read_valid     (queue_read_valid),
+        .read_data      (queue_read_data),
+        .bcast_valid    (bcast_valid),
+        .bcast_data     (bcast_data),
+        .period_end     (period_end),
+        .busy           (bcast_busy)
     );
 
     // Period control and map buffer

@@ -1,7 +1,8 @@
 // The crossbar steers each tile's contributions to the bank that owns their
-// bin. Every input keeps one queue per bank, and each output picks one of the
-// four inputs' queues in round-robin order into its output register (E2). A
-// contribution whose queue is empty can go from the input register (E1)
+// bin. The owning bank is decoded ahead of the input register (E1), which holds
+// it one-hot. Every input keeps one queue per bank, and each output picks one
+// of the four inputs' queues in round-robin order into its output register
+// (E2). A contribution whose queue is empty can go from the input register
 // straight to the output, and every contribution taken returns one credit.
 module dsg_xbar (
     input          clk,
@@ -15,49 +16,57 @@ module dsg_xbar (
     output         empty
 );
 
-    // Input registers (E1)
-    reg [3:0]   input_valid;
+    // Owning bank, (bin[1:0] + bin[6:5]) mod 4 with the bin in bits 34:24
+    wire [15:0] arriving_write;
+
+    genvar source;
+    genvar bank;
+    generate
+        for (source = 0; source < 4; source = source + 1) begin : g_decode
+            wire [34:0] arriving = in_data[35 * source +: 35];
+            wire [1:0]  owner = arriving[25:24] + arriving[30:29];
+
+            assign arriving_write[4 * source +: 4] = {4{in_valid[source]}} & (4'b0001 << owner);
+        end
+    endgenerate
+
+    // Input registers (E1), indexed [4 * source + bank]
+    reg [15:0]  input_write;
     reg [139:0] input_data;
 
     always @(posedge clk) begin
         if (!rst_n)
-            input_valid <= 4'b0000;
+            input_write <= 16'd0;
         else
-            input_valid <= in_valid;
+            input_write <= arriving_write;
     end
 
     always @(posedge clk) begin
         input_data <= in_data;
     end
 
-    // Queues and requests, indexed [4 * source + bank]
-    wire [15:0]  write;
+    // Queues and requests
     wire [15:0]  holding;
     wire [15:0]  request;
     wire [15:0]  grant;
     wire [559:0] candidate_data;
 
-    genvar source;
-    genvar bank;
     generate
         for (source = 0; source < 4; source = source + 1) begin : g_source
             wire [34:0] contribution = input_data[35 * source +: 35];
-            wire [1:0]  owner = contribution[25:24] + contribution[30:29];
 
             for (bank = 0; bank < 4; bank = bank + 1) begin : g_bank
-                localparam [1:0] BANK_INDEX = bank;
                 localparam PAIR = 4 * source + bank;
                 wire [34:0] head_data;
 
-                assign write[PAIR] = input_valid[source] & (owner == BANK_INDEX);
-                assign request[PAIR] = holding[PAIR] | write[PAIR];
+                assign request[PAIR] = holding[PAIR] | input_write[PAIR];
 
                 dsg_xbar_queue u_queue (
                     .clk        (clk),
                     .rst_n      (rst_n),
                     .scan_en    (scan_en),
-                    .write      (write[PAIR]),
-                    .push       (write[PAIR] & ~(grant[PAIR] & ~holding[PAIR])),
+                    .write      (input_write[PAIR]),
+                    .push       (input_write[PAIR] & ~(grant[PAIR] & ~holding[PAIR])),
                     .pop        (grant[PAIR] & holding[PAIR]),
                     .write_data (contribution),
                     .head_data  (head_data),
@@ -115,6 +124,6 @@ module dsg_xbar (
     assign credit = credit_pulse;
     assign out_valid = output_valid;
     assign out_data = output_data;
-    assign empty = ~(|input_valid) & ~(|holding) & ~(|output_valid);
+    assign empty = ~(|input_write) & ~(|holding) & ~(|output_valid);
 
 endmodule

@@ -8,7 +8,7 @@ module dsg_xbar_queue (
     input         pop,
     input  [34:0] write_data,
     output [34:0] head_data,
-    output        holding
+    output reg    holding
 );
 
     localparam DEPTH = 4;
@@ -17,19 +17,26 @@ module dsg_xbar_queue (
     reg [INDEX_WIDTH:0] write_pointer;
     reg [INDEX_WIDTH:0] read_pointer;
 
+    // The holding flag is a register of its own, so that the arbiters'
+    // requests do not wait for a pointer compare.
+    wire last_entry = (read_pointer + 1'b1) == write_pointer;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             write_pointer <= {(INDEX_WIDTH + 1){1'b0}};
             read_pointer <= {(INDEX_WIDTH + 1){1'b0}};
+            holding <= 1'b0;
         end else begin
             if (push)
                 write_pointer <= write_pointer + 1'b1;
             if (pop)
                 read_pointer <= read_pointer + 1'b1;
+            if (push)
+                holding <= 1'b1;
+            else if (pop & last_entry)
+                holding <= 1'b0;
         end
     end
-
-    assign holding = write_pointer != read_pointer;
 
     // Entry storage
     // The entry at the write pointer is always free, because credits keep the
