@@ -5,14 +5,17 @@ include tools/tools.mk
 export FLOW_HOME ?= /opt/orfs/flow
 BUILD := $(CURDIR)/build
 
-.PHONY: synth-tile floorplan-tile place-tile place equiv-tile ci ci-tile picture-tile FORCE
+.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile final-tile views-tile signoff-tile place equiv-tile \
+	ci ci-tile picture-tile FORCE
 .DELETE_ON_ERROR:
 
 # A stage is redone when the content of its inputs changes, not their dates.
 # Each stage depends on a stamp holding a hash of its inputs' names and
-# contents, and the stamp is rewritten only when that hash changes.
+# contents, and the stamp is rewritten only when that hash changes. A stage
+# removes only its own files, because make keeps the file list that it read
+# at its start, and the flow is told that the stage's inputs are up to date.
 # $(call content_stamp,STAMP,FILES)
-content_stamp = mkdir -p $(dir $(1)) && { echo $(sort $(2)); cat $(sort $(2)); } | sha256sum > $(1).new && \
+content_stamp = mkdir -p $(dir $(1)) && ls $(2) > /dev/null && { echo $(sort $(2)); cat $(sort $(2)); } | sha256sum > $(1).new && \
 	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
 FORCE:
@@ -20,6 +23,7 @@ FORCE:
 # Scatter tile
 TILE_RTL := $(wildcard rtl/*.v)
 TILE_SDC := constraints/dsg_tile.func.sdc
+TILE_SHIFT_SDC := constraints/dsg_tile.shift.sdc
 TILE_VT := RVT LVT SLVT
 TILE_MACROS := fakeram7_256x32 fakeregfile_128x64
 
@@ -54,7 +58,7 @@ $(TILE_DIR)/floorplan.inputs: $(TILE_NETLIST) FORCE
 
 $(TILE_RESULTS)/2_floorplan.odb: $(TILE_DIR)/floorplan.inputs
 	mkdir -p $(TILE_RESULTS)
-	rm -f $(TILE_RESULTS)/1_* $(TILE_RESULTS)/2_* $(TILE_RESULTS)/3_*
+	rm -f $(TILE_RESULTS)/1_* $(TILE_RESULTS)/2_*
 	cp $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v
 	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
 	$(TILE_FLOW) floorplan
@@ -78,6 +82,74 @@ $(TILE_REPORTS)/place_timing.txt: $(TILE_RESULTS)/3_place.odb flow/dsg_tile/repo
 	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_tile/report_place.tcl RUN_LOG_NAME_STEM=place_timing
 	$(call failing_paths,$(TILE_FLOW),3_place)
 
+# Clock tree, then repair of setup and hold against it
+cts-tile: $(TILE_RESULTS)/4_cts.def $(TILE_REPORTS)/4_cts_timing.txt
+
+$(TILE_DIR)/cts.inputs: $(TILE_RESULTS)/3_place.odb FORCE
+	@$(call content_stamp,$@,$(TILE_RESULTS)/3_place.odb $(TILE_SHIFT_SDC) flow/dsg_tile/cts.tcl \
+		flow/dsg_tile/cts_repair.tcl flow/dsg_tile/modes.tcl)
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_DIR)/cts.inputs
+	rm -f $(TILE_RESULTS)/4_*
+	$(TILE_FLOW) -o $(TILE_RESULTS)/3_place.odb -o $(TILE_RESULTS)/3_place.sdc cts
+
+# Global and detailed routing, antenna repair and filler cells
+route-tile: $(TILE_RESULTS)/5_route.def $(TILE_REPORTS)/5_route_timing.txt
+
+$(TILE_DIR)/route.inputs: $(TILE_RESULTS)/4_cts.odb FORCE
+	@$(call content_stamp,$@,$(TILE_RESULTS)/4_cts.odb $(TILE_SHIFT_SDC) flow/dsg_tile/modes.tcl \
+		flow/dsg_tile/route_check.tcl)
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_DIR)/route.inputs
+	rm -f $(TILE_RESULTS)/5_*
+	$(TILE_FLOW) -o $(TILE_RESULTS)/4_cts.odb -o $(TILE_RESULTS)/4_cts.sdc route
+
+# Final database, DEF, extraction and GDS
+final-tile: $(TILE_RESULTS)/6_final.gds $(TILE_REPORTS)/6_final_timing.txt
+
+$(TILE_DIR)/final.inputs: $(TILE_RESULTS)/5_route.odb FORCE
+	@$(call content_stamp,$@,$(TILE_RESULTS)/5_route.odb)
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_DIR)/final.inputs
+	rm -f $(TILE_RESULTS)/6_*
+	$(TILE_FLOW) -o $(TILE_RESULTS)/5_route.odb -o $(TILE_RESULTS)/5_route.sdc finish
+
+$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.spef: $(TILE_RESULTS)/6_final.gds ;
+
+# Timing, clocks and area of a saved stage
+$(TILE_REPORTS)/%_timing.txt: $(TILE_RESULTS)/%.odb flow/dsg_tile/report_stage.tcl
+	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_tile/report_stage.tcl RUN_LOG_NAME_STEM=$*_timing STAGE=$*
+	head -4 $@
+
+# Views of the routed tile for the top: its abstract, and timing models at
+# SS, TT and FF, each written from the functional constraints without their
+# driving cells
+TILE_VIEWS := $(TILE_DIR)/views
+views-tile: $(TILE_VIEWS)/dsg_tile.lef $(foreach corner,ss tt ff,$(TILE_VIEWS)/dsg_tile_$(corner).lib)
+
+$(TILE_DIR)/views.inputs: $(TILE_RESULTS)/6_final.gds FORCE
+	@$(call content_stamp,$@,$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_SDC) flow/dsg_tile/views.tcl)
+
+$(TILE_VIEWS)/dsg_tile.sdc: $(TILE_DIR)/views.inputs
+	mkdir -p $(TILE_VIEWS)
+	grep -v set_driving_cell $(TILE_SDC) > $@
+
+view_corner_ss := slow
+view_corner_tt := typical
+view_corner_ff := fast
+
+$(TILE_VIEWS)/dsg_tile_%.lib: $(TILE_VIEWS)/dsg_tile.sdc
+	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_tile/views.tcl RUN_LOG_NAME_STEM=views_$* \
+		CORNERS=$(view_corner_$*) VIEW_CORNER=$* VIEW_SDC=$< VIEW_FILE=$@
+
+$(TILE_VIEWS)/dsg_tile.lef: $(TILE_DIR)/views.inputs
+	mkdir -p $(TILE_VIEWS)
+	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_tile/views.tcl RUN_LOG_NAME_STEM=views_lef VIEW_FILE=$@
+
+# Sign-off of the routed tile, both modes, one run at a time
+signoff-tile: $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds
+	signoff run signoff/dsg_tile.toml --out $(BUILD)/signoff/dsg_tile
+
 # A DEF beside each saved stage, for the open tools and sign-off
 %.def: %.odb
 	ODB_FILE=$< DEF_FILE=$@ $(call layout_script,flow/common/write_def.tcl)
@@ -99,8 +171,8 @@ ci-tile: $(TILE_RESULTS)/3_3_place_gp.def
 	signoff run signoff/dsg_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.def --out $(BUILD)/signoff-early/dsg_tile
 	$(MAKE) --no-print-directory equiv-tile
 
-# Picture of the placed tile
-picture-tile: $(TILE_DIR)/dsg_tile_placed.png
+# Pictures of the placed and the routed tile
+picture-tile: $(TILE_DIR)/dsg_tile_placed.png $(TILE_DIR)/dsg_tile_routed.png
 
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 TILE_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
@@ -108,6 +180,9 @@ TILE_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
 	$(foreach macro,$(TILE_MACROS),$(ASAP7_LEF)/$(macro).lef)
 
 $(TILE_DIR)/dsg_tile_placed.png: $(TILE_RESULTS)/3_place.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TILE_LEFS)" DEF_FILE=$< IMAGE_FILE=$@ openroad -exit flow/common/picture.tcl
+
+$(TILE_DIR)/dsg_tile_routed.png: $(TILE_RESULTS)/6_final.def flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TILE_LEFS)" DEF_FILE=$< IMAGE_FILE=$@ openroad -exit flow/common/picture.tcl
 
 # Top level

@@ -43,6 +43,39 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where scan chain 3 passes from the ring clock tree to the core clock tree"
 
+[[allow]]
+what = "unread_input"
+names = ["bank_data[24]", "bank_data[25]"]
+reason = "bin[1:0] of a bank contribution; the owning bank and the local index fix them, so the bank does not read them"
+
+# Crossings between the ring and core domains, as the ring node builds them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_ring.u_core_port.ack_level", "u_seq.busy"]
+reason = "request and acknowledge levels of the four-phase handshake, and the busy flag that guards ring writes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "u_ring.out_rst_n"]
+reason = "each domain's reset is synchronized into the other one, so either reset clears both ends of the crossing"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.hold_write", "u_ring.hold_addr", "u_ring.hold_data"]
+to = ["u_ring.u_core_port.access_write", "u_ring.u_core_port.access_addr", "u_ring.u_core_port.access_data"]
+reason = "the ring holding register stays stable until the acknowledge returns, and the core copies it only on the rising edge of the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_core_port.read_hold"]
+to = ["u_ring.read_result"]
+reason = "read data is held in the core until the next read, and the ring takes it only once the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "static"
+from = ["tile_id"]
+reason = "the tile number is tied to a constant in the top"
+
 # Port budgets of the tile, as its constraints derive them from the top's
 # plan: every port meets a register in the top, across up to 200 um for the
 # broadcast, drain and reset and under 40 um for the spokes.

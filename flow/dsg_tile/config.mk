@@ -64,3 +64,29 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(TILE_FLOW_DIR)/scan_stitch.tcl
+
+# cts
+# The tree's skew is held to 30 ps, the spread that sign-off allows the
+# registers on port paths about their mean arrival. The flow drops SDC_FILE
+# before this stage, so the hooks get both modes' constraints under names of
+# their own.
+export PRE_CTS_TCL            = $(TILE_FLOW_DIR)/cts.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TILE_FLOW_DIR)/cts_repair.tcl
+export TILE_SDC_FILE          = $(SDC_FILE)
+export TILE_SHIFT_SDC_FILE    = $(PROJECT_DIR)/constraints/dsg_tile.shift.sdc
+
+# Hold is repaired to 8 ps at both corners. Flat timing at the top reads
+# hold inside a tile 4 to 6 ps worse than the tile does alone.
+export HOLD_SLACK_MARGIN = 8
+
+# route
+# Global routing repairs timing again, in both modes.
+export PRE_GLOBAL_ROUTE_TCL  = $(TILE_FLOW_DIR)/modes.tcl
+export POST_DETAIL_ROUTE_TCL = $(TILE_FLOW_DIR)/route_check.tcl
+
+# views
+# The top times the tile at SS, TT and FF. Each model is written in a
+# session that loads only its own corner.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

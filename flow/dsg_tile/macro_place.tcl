@@ -19,6 +19,28 @@ proc macros_of {master_name} {
     return [lmap pair [lsort -index 0 $found] {lindex $pair 1}]
 }
 
+# Macro pins lie on M4 and are reached along its tracks, so a macro's y is
+# moved to the nearest place, down or up, that puts its pins on them.
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set ::m4_origin [lindex $m4_tracks 0]
+set ::m4_pitch [expr {[lindex $m4_tracks 1] - $::m4_origin}]
+proc on_m4_track {master y direction} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} break
+    }
+    set box [$mterm getBBox]
+    set pin [expr {([$box yMin] + [$box yMax]) / 2}]
+    set y [expr {round($y * $dbu)}]
+    set off [expr {($y + $pin - $::m4_origin) % $::m4_pitch}]
+    if {$direction eq "down"} {
+        set y [expr {$y - $off}]
+    } elseif {$off} {
+        set y [expr {$y + $::m4_pitch - $off}]
+    }
+    return [expr {$y / double($dbu)}]
+}
+
 # Stacked macros stand four rows apart, so that their power grids and halos
 # do not meet.
 set stack_gap 1.08
@@ -35,17 +57,20 @@ foreach bank [macros_of fakeregfile_128x64] {
     set height [expr {[$master getHeight] / double($dbu)}]
     set x [expr {$core_right - $east_strip - $width}]
     set x [expr {$core_left + floor(($x - $core_left) / $site_width) * $site_width}]
-    place_macro -macro_name [$bank getName] -location [list $x [expr {$top - $height}]] -orientation R0 -exact
+    set y [on_m4_track $master [expr {$top - $height}] down]
+    place_macro -macro_name [$bank getName] -location [list $x $y] -orientation R0 -exact
     $bank setPlacementStatus FIRM
-    set top [expr {$top - $height - $stack_gap}]
+    set top [expr {$y - $stack_gap}]
 }
 
 # Slope tables, stacked on the west edge from the southwest corner, pipeline 0
 # first. They are mirrored so that their pins face east into their pipelines.
 set bottom $core_bottom
 foreach slope [macros_of fakeram7_256x32] {
-    set height [expr {[[$slope getMaster] getHeight] / double($dbu)}]
-    place_macro -macro_name [$slope getName] -location [list $core_left $bottom] -orientation MY -exact
+    set master [$slope getMaster]
+    set height [expr {[$master getHeight] / double($dbu)}]
+    set y [on_m4_track $master $bottom up]
+    place_macro -macro_name [$slope getName] -location [list $core_left $y] -orientation MY -exact
     $slope setPlacementStatus FIRM
-    set bottom [expr {$bottom + $height + $stack_gap}]
+    set bottom [expr {$y + $height + $stack_gap}]
 }

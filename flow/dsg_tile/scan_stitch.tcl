@@ -108,7 +108,9 @@ foreach unit $core_units {
 lappend slabs $slab
 
 # Scan outputs are tied low in the RTL until now. A port leaves its tie net,
-# and the net goes with its driver once nothing else reads it.
+# and the net goes with its driver once nothing else reads it. A tie net
+# that stays loses the port's name, because a netlist or DEF reader would
+# join it to the port again.
 proc free_output {port} {
     set term [[ord::get_db_block] findBTerm $port]
     set net [$term getNet]
@@ -116,13 +118,17 @@ proc free_output {port} {
         return $term
     }
     $term disconnect
-    if {[llength [$net getBTerms]]} {
-        return $term
-    }
+    set kept [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
-            return $term
+            set kept 1
         }
+    }
+    if {$kept} {
+        if {[$net getName] eq $port} {
+            $net rename "[string map {\[ _ \] {}} $port]_tie"
+        }
+        return $term
     }
     foreach iterm [$net getITerms] {
         set driver [$iterm getInst]
@@ -133,14 +139,33 @@ proc free_output {port} {
     return $term
 }
 
+# Buffer between a scan port and its chain, at the port's place in the core,
+# as the flow gives every other port. It is kept from repair, which would
+# take it out where the path has slack to spare.
+proc port_buffer {term name from to} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+    [$buffer findITerm A] connect $from
+    [$buffer findITerm Y] connect $to
+    set core [$block getCoreArea]
+    set pin [$term getBBox]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+}
+
 # Stitching
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set input [$scan_in getNet]
-    if {$input eq "NULL"} {
-        set input [odb::dbNet_create $block "scan_in\[$chain\]"]
-        $scan_in connect $input
+    set port_net [$scan_in getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $scan_in connect $port_net
     }
+    set input [odb::dbNet_create $block scan_in_${chain}_buffered]
+    port_buffer $scan_in scan_in_buffer_$chain $port_net $input
     set core [concat {*}[serpentine [lindex $slabs $chain]]]
 
     if {$chain == $chain_count - 1 && [llength $ring_units]} {
@@ -160,7 +185,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 
     set output [stitch $core $input]
-    [free_output "scan_out\[$chain\]"] connect $output
+    set scan_out [free_output "scan_out\[$chain\]"]
+    set port_net [odb::dbNet_create $block [$scan_out getName]]
+    $scan_out connect $port_net
+    port_buffer $scan_out scan_out_buffer_$chain $output $port_net
     puts "Scan chain $chain: [llength $core] core flops[expr {$chain == $chain_count - 1 ? ", [llength [concat {*}$ring_units]] ring flops" : ""}]"
 }
 

@@ -1,0 +1,16 @@
+# Both modes for repair
+# The functional constraints come first, read after the tree so that the
+# port budgets count from its mean arrival. Shift mode gets its own slow and
+# fast scenes, so that repair also mends hold on the paths from each QN to
+# the next SI and on paths between the two clock trees, which one tester
+# clock drives in shift. The functional mode stays the mode of commands.
+set ::clock_tree_built 1
+read_sdc -mode func $::env(TILE_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+read_sdc -mode shift $::env(TILE_SHIFT_SDC_FILE)
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+set_mode shift
+set_propagated_clock [all_clocks]
+set_mode func
