@@ -60,6 +60,16 @@ is the standard-cell area in um2. Each run has a record below the table.
      - n/a
      - n/a
      - n/a
+   * - T2
+     - dsg_tile
+     - a626a06
+     - sign-off (run 5)
+     - +32.9
+     - 0.0
+     - +7.5 (FF)
+     - 0 (global route)
+     - 0
+     - 4,020
 
 Records
 -------
@@ -70,3 +80,4 @@ Records
    p1_top_placement
    f1_function
    f2_mutants
+   t2_tile_signoff
