@@ -161,15 +161,46 @@ equiv-tile: $(TILE_DIR)/equiv_netlist.v
 $(TILE_DIR)/equiv_netlist.v: $(TILE_RESULTS)/3_3_place_gp.odb flow/dsg_tile/equiv_netlist.tcl
 	ODB_FILE=$< NETLIST_FILE=$@ $(call layout_script,flow/dsg_tile/equiv_netlist.tcl)
 
-# CI: the flow through global placement, its checks, the early sign-off and
-# the equivalence check
-ci: ci-tile
+# CI, on every landing: the function checks at both levels, the latency
+# bench, the model's own tests, the tile flow through global placement with
+# its checks, equivalence and early sign-off, and the top placed on the
+# tile's views with its checks and early sign-off
+.PHONY: ci-model ci-function ci-latency ci-top
+ci: ci-model ci-function ci-latency ci-tile ci-top
+
+ci-model:
+	python3 model/test_model.py
+
+ci-function:
+	signoff run signoff/dsg_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/dsg_top
+	signoff run signoff/dsg_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/dsg_tile
+
+ci-latency:
+	bash tb/run_latency.sh
 
 ci-tile: $(TILE_RESULTS)/3_3_place_gp.def
 	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_tile/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
 	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_tile/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 	signoff run signoff/dsg_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.def --out $(BUILD)/signoff-early/dsg_tile
 	$(MAKE) --no-print-directory equiv-tile
+
+# The top needs the tile's views, so CI routes the tile too (about two
+# minutes) and places the top on them.
+ci-top: views-tile place-top
+	$(MAKE) --no-print-directory check-top
+	signoff run signoff/dsg_top.toml --early $(TOP_RESULTS)/3_place.def --out $(BUILD)/signoff-early/dsg_top
+
+# Sign-off of every level from a clean checkout to GDS, then the checks of
+# our own: flat timing, the scan flush, the four-state run, the latency
+# bench and the floorplan checks of the routed layouts
+.PHONY: signoff own-checks
+signoff: signoff-tile signoff-top
+	$(MAKE) --no-print-directory own-checks
+
+own-checks:
+	$(MAKE) --no-print-directory flat-timing scan-shift four-state
+	bash tb/run_latency.sh
+	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_tile/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final CHECK_STAGE=6_final
 
 # Pictures of the placed and the routed tile
 picture-tile: $(TILE_DIR)/dsg_tile_placed.png $(TILE_DIR)/dsg_tile_routed.png
@@ -187,3 +218,6 @@ $(TILE_DIR)/dsg_tile_routed.png: $(TILE_RESULTS)/6_final.def flow/common/picture
 
 # Top level
 -include flow/dsg_top/dsg_top.mk
+
+# Checks of our own beside sign-off
+-include signoff/checks.mk
