@@ -90,12 +90,12 @@ marked "open" has no passing test yet.
        its power-up state.
      - serious
      - Every clock gate is open while its domain's reset is asserted.
-     - open: gate-level runs from random start states and the four-state run
+     - gate simulation of the tile's netlists from three random starts and all ones (sign-off, run T2), and the four-state run (``make four-state``)
    * - R10
      - Chains 4t to 4t+3 gave tile 0 the top's own chains.
      - minor
      - Tile t takes chains 4t+4 to 4t+7.
-     - open: the scan shift simulation
+     - the scan flush of every chain (``make scan-shift``), passed on the placed netlists of both levels
    * - R11
      - East-west buses on M5 to M7 had only M6 running east-west.
      - minor

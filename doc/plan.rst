@@ -371,10 +371,55 @@ Sizes
 ~~~~~
 
 The specification estimates 24,000 cells and 4 macros per tile and 12,000
-cells and 3 macros in the top. The tile and outline sizes are fixed from the
-first synthesis (section Sizes from the first synthesis below).
+cells and 3 macros in the top, about 108,000 cells in all. The first
+synthesis with two facet pipelines per tile gave 20,271 cells per tile and
+9,873 in the top's own logic, 91,000 in all (run T1 and P1). One pipeline
+per tile would give about half the tile and miss the rate, so ``PIPES``
+stays at 2, the nearer of the two to the estimate; nothing is added to reach
+it. After the timing changes of commit a626a06 the tile has 20,654 cells.
 
-Sizes from the first synthesis
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Tile. The tile's starting utilization is its synthesized cell area with the
+scan flops, plus its macros, over its core:
 
-To be filled from the first synthesis of both levels.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - standard cells after synthesis
+     - 3,287
+   * - scan swap (5,416 flops, 0.073 um2 each)
+     - 395
+   * - two 128 x 64 register files and two 256 x 32 SRAMs
+     - 1,264
+   * - total, over 0.54
+     - 9,159
+
+The core keeps the 116.10 um height of the tile rows (430 rows of 0.27 um),
+so it is 78.89 um wide, and the die adds 0.54 um at each side:
+79.97 x 117.18 um.
+
+Outline. Across, the west band (40 um), two tiles (80.68 um each with their
+placement pitch), one channel (12 um) and the east band (40 um) make
+253.4 um; up, two tiles and a channel make 246.4 um. The outline is the
+square that holds both, 941 rows of 0.27 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - die
+     - 254.07 x 254.07 um, 64,552 um2
+   * - tile
+     - 79.97 x 117.18 um, four of them
+   * - channels between the tiles
+     - 11.96 um, both ways
+   * - west band
+     - 41.1 um to the first tile column, descriptor queue at mid-height
+   * - east band
+     - 41.1 um, the two map SRAMs against the east edge
+   * - PLL keep-out
+     - 36 x 36 um at the northeast corner
+
+The die area of 64,552 um2 is the outline goal from the RTL freeze on.
