@@ -219,5 +219,11 @@ $(TILE_DIR)/dsg_tile_routed.png: $(TILE_RESULTS)/6_final.def flow/common/picture
 # Top level
 -include flow/dsg_top/dsg_top.mk
 
+# Small pictures of the routed levels for the README (committed)
+.PHONY: doc-images
+doc-images: $(TILE_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TILE_LEFS)" DEF_FILE=$< IMAGE_FILE=doc/images/dsg_tile.png IMAGE_WIDTH=360 \
+		openroad -exit flow/common/picture.tcl
+
 # Checks of our own beside sign-off
 -include signoff/checks.mk
