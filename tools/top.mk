@@ -1,7 +1,14 @@
-# Tool layer of the top level (dsg_top): synthesis with the tiles as black boxes.
-# The layout steps run on OPENROAD_EXE of tools.mk.
+# Tool layer of the top level (dsg_top): synthesis with the tiles as black
+# boxes, and laypnr's own settings and repair for the layout. The layout
+# steps run on OPENROAD_EXE of tools.mk.
 
 TOP_THREADS ?= 4
+
+# laypnr's own settings, which the floorplan hook reads and the database
+# keeps, and its repair on extracted wires after detailed routing. The flow
+# gets them as LAYOUT_TOOL_TCL and ROUTE_REPAIR_TCL.
+TOP_LAYOUT_TOOL_TCL := $(CURDIR)/tools/top_layout.tcl
+TOP_ROUTE_REPAIR_TCL := $(CURDIR)/tools/top_route.tcl
 
 # Synthesis: $(call synthesize_top,SDC,OUT_DIR,TILE_LIB,TILE_LEF)
 # The script below is written into OUT_DIR when the recipe is expanded.
