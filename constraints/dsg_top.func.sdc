@@ -63,8 +63,14 @@ set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # scan ports, held still by the tester in this mode
-set_input_delay {*}$core -max 400 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+# Chain 3 of the top and of each tile starts on the ring clock tree, so its
+# input is timed on ring_clk.
+set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[8] scan_in[9] scan_in[10] scan_in[12] scan_in[13] scan_in[14] scan_in[16] scan_in[17] scan_in[18]}]
+set ring_chains [get_ports {scan_in[3] scan_in[7] scan_in[11] scan_in[15] scan_in[19]}]
+set_input_delay {*}$core -max 400 $core_chains
+set_input_delay {*}$core -min 0 $core_chains
+set_input_delay {*}$ring -max 400 $ring_chains
+set_input_delay {*}$ring -min 0 $ring_chains
 set_output_delay {*}$core -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 

@@ -2,6 +2,10 @@
 include = "signoff/dsg_top.limits.toml"
 design = "design.json"
 
+# The top runs the whole engine, tiles included, in its benches and gate
+# simulations, so every tool gets more time.
+patience = 4
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/macros/fakeram7_64x256.v"]
@@ -17,3 +21,130 @@ model = ["sim/macros/fakeram7_256x32.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.v"]
+
+# the routed tile, placed four times
+[[macro]]
+name = "dsg_tile"
+lef = "build/dsg_tile/views/dsg_tile.lef"
+gds = "build/dsg_tile/flow/results/asap7/dsg_tile/base/6_final.gds"
+lib = { slow = "build/dsg_tile/views/dsg_tile_ss.lib", typical = "build/dsg_tile/views/dsg_tile_tt.lib", fast = "build/dsg_tile/views/dsg_tile_ff.lib" }
+
+[files]
+synth = "build/dsg_top/synth/dsg_top.v"
+def = "build/dsg_top/flow/results/asap7/dsg_top/base/6_final.def"
+gds = "build/dsg_top/flow/results/asap7/dsg_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dsg_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dsg_top.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup3"]
+reason = "lockup latch where scan chain 3 passes from the ring clock tree to the core clock tree"
+
+# clocks and the core reset, which has a bound and no budget
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+
+# scan enable, held by case analysis in func
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# scan chains in func, held still by the tester and timed like the descriptor link
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# core reset, asynchronous at its port
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_rst_sync.sync_stage1"]
+modes = ["func"]
+reason = "rst_n is asynchronous and reaches only the first stage of the top's reset synchronizer"
+
+# ring node of the top
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "u_ring.out_rst_n"]
+reason = "each domain's reset is synchronized into the other, so that either clears both ends of the ring node's crossing"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_ring.u_core_port.ack_level"]
+reason = "request and acknowledge levels of the ring node's handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.hold_write", "u_ring.hold_addr", "u_ring.hold_data"]
+reason = "the ring's holding register stays still until the acknowledge returns, and the core copies it on the synchronized request's rising edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_core_port.read_hold"]
+reason = "read data stays still in the core until the acknowledge has crossed, and the ring node loads it after that synchronizer"
+
+# descriptor, map and ring links in shift, held by the tester with a fifth
+# of the 10 ns shift period each way
+[[timing.port]]
+name = "desc_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "map_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

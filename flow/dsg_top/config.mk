@@ -13,14 +13,13 @@ export PLATFORM        = asap7
 export CORNER       = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 
-# TILE_LEF, TILE_LIB and TILE_LIB_FAST are the placed tile's views, which the
-# Makefile passes in.
+# TILE_LEF, TILE_LIB, TILE_LIB_FAST and TILE_GDS are the routed tile's views,
+# which the Makefile passes in.
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                          $(TILE_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
-export GDS_ALLOW_EMPTY = fakeram.*
 
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TILE_LIB)
@@ -66,7 +65,53 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
 # placement
+# The crossbar's cells stay close to the spokes at a density of 0.70. At 0.60
+# they spread along the horizontal channel, where global routing found twice
+# the crowding, and at 0.45 and 0.85 global routing failed.
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY          = 0.60
+export PLACE_DENSITY          = 0.70
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/scan_stitch.tcl
+
+# clock tree
+# The tree is balanced against the tiles' insertion delay, which their timing
+# views give. Repair waits for POST_CTS_TCL, which first reads the
+# constraints of both modes again so that the port budgets follow the tree.
+# The flow unsets SDC_FILE by then, so the hooks find the constraints under
+# names of their own.
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC_FILE           = $(SDC_FILE)
+export TOP_SHIFT_SDC_FILE     = $(PROJECT_DIR)/constraints/dsg_top.shift.sdc
+
+# Without a bound on skew the tree builder spends skew on timing. The bound
+# stays under the 30 ps that sign-off allows at the port registers. Only the
+# root nets get the wider clock rule, because doubled spacing on half the
+# tree took tracks that the crossing of the channels lacks.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -apply_ndr root_only
+
+# Hold is repaired at both corners with 5 ps in hand. With 15 ps, half of the
+# crossbar's scan hops, between gated branches a few ps apart, took hold
+# buffers, which overfilled the crossing.
+export HOLD_SLACK_MARGIN = 5
+
+# global route
+# Global routing repairs timing again, in both modes.
+export FASTROUTE_TCL         = $(TOP_FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/modes.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_post.tcl
+
+# detailed route
+# The router's own repair on extracted wires, in both modes, which the tool
+# layer passes in as ROUTE_REPAIR_TCL. The flow clears HOLD_SLACK_MARGIN at
+# this stage, so the repair gets the margin under a name of its own.
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
+export ROUTE_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)
+
+# finishing
+# The GDS takes in the routed tile. The SRAMs, the tile's ones included, have
+# no layout of their own.
+export ADDITIONAL_GDS       = $(TILE_GDS)
+export GDS_ALLOW_EMPTY      = fake.*
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_pre.tcl

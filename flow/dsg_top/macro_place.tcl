@@ -88,3 +88,30 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus FIRM
     }
 }
+
+# channel arms
+# Soft blockages keep the global placer off the horizontal channel beyond the
+# spokes, which carries the broadcast and the drains. The crossbar's queues
+# then go up and down the vertical channel, where most of their wires run
+# along the tracks, and not along the horizontal one, whose tracks were
+# short by several thousand at global routing.
+set spokes {}
+foreach name {u_tile0 u_tile1 u_tile2 u_tile3} {
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {[regexp {^(contrib_|bank_|tile_done)} [[$iterm getMTerm] getName]]} {
+            lappend spokes [microns [lindex [$iterm getAvgXY] 1]]
+        }
+    }
+}
+set margin 4.0
+set southwest [[$block findInst u_tile0] getBBox]
+set southeast [[$block findInst u_tile1] getBBox]
+set northwest [[$block findInst u_tile3] getBBox]
+set channel_south [$southwest yMax]
+set channel_north [$northwest yMin]
+set west_arm_end [ord::microns_to_dbu [expr {[tcl::mathfunc::min {*}$spokes] - $margin}]]
+set east_arm_start [ord::microns_to_dbu [expr {[tcl::mathfunc::max {*}$spokes] + $margin}]]
+foreach {x0 x1} [list [$southwest xMin] $west_arm_end $east_arm_start [$southeast xMax]] {
+    set arm [odb::dbBlockage_create $block $x0 $channel_south $x1 $channel_north]
+    $arm setSoft
+}

@@ -26,8 +26,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
 
 # main grid
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+# At a pitch of 21.6 um the drop reached 2.1% where the tiles draw their
+# current through M8 and the M7 straps, over the top's share of 2.0%. M8
+# and M9 carry no signals, so their pitch is halved.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
 
 # The default via arrays between M6 and M7 and between M8 and M9 break the
 # kit's cut spacing, so those two connections get their own cut pitch.

@@ -1,4 +1,4 @@
-# Picture of the placed top from its DEF, without the supply grid and the taps.
+# Picture of the top from its DEF, without the supply grid and the taps.
 # The top's cells show only at twice the width of the tile's picture.
 foreach lef $::env(LEF_FILES) {
     read_lef $lef

@@ -117,6 +117,10 @@ proc drive_output {block port net} {
             }
         }
         odb::dbNet_destroy $old
+    } elseif {[$old getName] eq $port} {
+        # A tie that the port shared with a tile's identity pins keeps them,
+        # but not the port's name, which a netlist would join to the port.
+        $old rename "[string map {[ _ ] {}} $port]_tie"
     }
 }
 

@@ -1,0 +1,21 @@
+# Both modes for repair
+# The functional constraints come first, read after the tree so that the
+# port budgets count from its mean arrival. Shift mode gets slow and fast
+# scenes of its own, so that repair also mends hold on each step of the scan
+# chains and on the paths between the two clock trees, which one tester
+# clock drives in shift. The functional mode stays the mode of commands.
+set ::clock_tree_built 1
+read_sdc -mode func $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Each mode holds scan_en still, so no repair would see the slew on its
+# buffer tree, which sign-off checks. The flow leaves it free in the
+# functional mode, where it has no budget and times nothing.
+unset_case_analysis [get_ports scan_en]
+
+read_sdc -mode shift $::env(TOP_SHIFT_SDC_FILE)
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+set_mode shift
+set_propagated_clock [all_clocks]
+set_mode func
