@@ -77,7 +77,7 @@ marked "open" has no passing test yet.
      - serious
      - Vertical M7 straps in the top outside the keep-out, with M5 and M6
        straps and via stacks down to the top's rails.
-     - open: the top's grid and IR check after routing
+     - sign-off grid and IR drop of the top (1.51% of its 2.0% share) and the keep-out check, run P2
    * - R8
      - A credit loop of 6 cycles with 4-entry queues gives 0.67 per pair, and
        no credit on bypass stalls a tile after four contributions.
@@ -100,7 +100,7 @@ marked "open" has no passing test yet.
      - East-west buses on M5 to M7 had only M6 running east-west.
      - minor
      - East-west buses on M4 and M6, north-south on M5 and M7.
-     - open: global route congestion of the top
+     - global route of the top: 57 edges over the derated capacity, 5 of them at the crossing, all with free tracks, and a clean detailed route, run P2
    * - R12
      - A rate window from the first descriptor to the first map beat takes
        in the clear after reset.

@@ -70,6 +70,26 @@ is the standard-cell area in um2. Each run has a record below the table.
      - 0 (global route)
      - 0
      - 4,020
+   * - T3
+     - dsg_tile
+     - 63ab130
+     - sign-off, SIGNOFF PASS
+     - +32.9
+     - 0.0
+     - +7.5 (FF)
+     - 0 (global route)
+     - 0
+     - 4,020
+   * - P2
+     - dsg_top
+     - 79758f8
+     - sign-off
+     - +93.3
+     - 0.0
+     - +7.5 (FF)
+     - 57 edges (global route, derated)
+     - 0
+     - 2,661
 
 Records
 -------
@@ -81,3 +101,4 @@ Records
    f1_function
    f2_mutants
    t2_tile_signoff
+   p2_top_signoff
