@@ -221,9 +221,11 @@ $(TILE_DIR)/dsg_tile_routed.png: $(TILE_RESULTS)/6_final.def flow/common/picture
 
 # Small pictures of the routed levels for the README (committed)
 .PHONY: doc-images
-doc-images: $(TILE_RESULTS)/6_final.def
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TILE_LEFS)" DEF_FILE=$< IMAGE_FILE=doc/images/dsg_tile.png IMAGE_WIDTH=360 \
-		openroad -exit flow/common/picture.tcl
+doc-images: $(TILE_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TILE_LEFS)" DEF_FILE=$(TILE_RESULTS)/6_final.def \
+		IMAGE_FILE=doc/images/dsg_tile.png IMAGE_WIDTH=360 openroad -exit flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TOP_LEFS)" DEF_FILE=$(TOP_RESULTS)/6_final.def \
+		IMAGE_FILE=doc/images/dsg_top.png IMAGE_WIDTH=400 openroad -exit flow/dsg_top/picture.tcl
 
 # Checks of our own beside sign-off
 -include signoff/checks.mk

@@ -102,3 +102,4 @@ Records
    f2_mutants
    t2_tile_signoff
    p2_top_signoff
+   freeze

@@ -1,0 +1,11 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit a626a06, the last change to ``rtl/``. It carries
+the timing changes that placement called for (run T1 and P1) and passes the
+bench, coverage (lines 99.6%, branches 99.1%), mutants (29 of 30, 16 of 20 in
+control logic), gate simulation and equivalence at both levels (runs T3 and
+P2). From here on an RTL change needs a reason from a report, the review
+table or a failing test, written in its commit and in a record here, and
+coverage runs in CI. The outline that the tile's 54% starting utilization
+gives is in the plan (section Sizes): a 254.07 um square, 64,552 um2.
