@@ -13,3 +13,17 @@ dsg_tile,setup_slack_ns,0.032854
 dsg_tile,synth_cells,20654
 dsg_tile,timed_endpoints,22626
 dsg_tile,wire_length_um,171453
+dsg_top,bench_sustained_rate_pct,85
+dsg_top,cell_area_um2,2661.35
+dsg_top,core_area_um2,63458.6
+dsg_top,die_area_um2,64551.6
+dsg_top,excepted_endpoints,168
+dsg_top,exceptions,10
+dsg_top,hold_slack_ns,0.007457
+dsg_top,max_delays_ns,10.8889
+dsg_top,period_ns,0.8889
+dsg_top,power_mw,163.974
+dsg_top,setup_slack_ns,0.093283
+dsg_top,synth_cells,9868
+dsg_top,timed_endpoints,18734
+dsg_top,wire_length_um,206686
