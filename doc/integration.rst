@@ -24,21 +24,21 @@ Hand-off
      - tiles and macro abstracts merged in
    * - LEF abstract
      - ``dsg_top.lef``
-     - pins, obstructions up to M7, supply straps on M8 and M9
+     - pins and obstructions as the layout tool's abstract writes them
    * - Liberty
-     - ``dsg_top_ss.lib``, ``dsg_top_tt.lib``, ``dsg_top_ff.lib``
-     - each written in a session of its own corner
+     - ``dsg_top_ss.lib``, ``dsg_top_ff.lib``
+     - each written in a session of its own corner; the top has no typical view yet
    * - Netlist
      - ``dsg_top.v``, ``dsg_tile.v``
      - the routed netlists of both levels
    * - Parasitics
-     - ``dsg_top_*.spef``, ``dsg_tile_*.spef``
-     - the tile's once, for each of its four instances
+     - ``dsg_top.spef``, ``dsg_tile.spef``
+     - the flow's extraction; the tile's is read once for each of its four instances
    * - Constraints
      - ``dsg_top.func.sdc``, ``dsg_top.shift.sdc``
      - the block's own budgets; see below
-   * - Tile budgets and pin orders
-     - ``dsg_tile.func.sdc``, ``dsg_tile_pins.txt``
+   * - Tile views, budgets and pin order
+     - ``dsg_tile.lef``, ``dsg_tile_{ss,tt,ff}.lib``, ``dsg_tile.func.sdc``, ``dsg_tile_pins.txt``
      - for flat timing and for a reuse of the tile
 
 The macro views come from the ASAP7 platform and have typical timing only;

@@ -1,4 +1,4 @@
-# One view of the routed tile for the top: its abstract (VIEW_FILE ending in
+# One view of a routed level: its abstract (VIEW_FILE ending in
 # .lef) or its timing model at the one corner that CORNERS names
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -14,5 +14,5 @@ if {[file extension $view] eq ".lef"} {
     read_sdc $::env(VIEW_SDC)
     set_propagated_clock [all_clocks]
     read_spef $::env(RESULTS_DIR)/6_final.spef
-    write_timing_model -library_name dsg_tile_$::env(VIEW_CORNER) -cell_name dsg_tile $view
+    write_timing_model -library_name $::env(DESIGN_NAME)_$::env(VIEW_CORNER) -cell_name $::env(DESIGN_NAME) $view
 }
