@@ -37,3 +37,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline from the tile's 54% starting utilization, from the RTL freeze on
+[[goal]]
+figure = "die_area_um2"
+max = 9372

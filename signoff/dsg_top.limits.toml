@@ -91,3 +91,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_sustained_rate_pct"
 min = 80
+
+# square outline holding the four tiles, their channels and the macro bands, from the RTL freeze on
+[[goal]]
+figure = "die_area_um2"
+max = 64552
