@@ -292,9 +292,12 @@ both columns of a pair, column 2i first, and has the one state and slope table
 of pipeline 0.
 
 Rows are interleaved so that survivors clustered round the specular point
-spread evenly over the tiles, and the start pair is staggered so that the four
-tiles work on different columns, and therefore different bins and banks, at
-any time.
+spread evenly over the tiles. The start pair is staggered so that the tiles
+work on different columns, and therefore on different bins and banks, at the
+same time. The four start pairs differ for every npairs of 4 or more except 5,
+10 and 15. At those sizes some tiles start on the same pair (all four when
+npairs is 5), which changes how the load spreads over the banks but never the
+map.
 
 A PRNG state is loaded from its SEED register at core reset and whenever that
 register is written, and carries on from descriptor to descriptor and period
@@ -349,6 +352,8 @@ Outcomes where requests meet
      - refused; the master sends it again
    * - ring write and a facet evaluation
      - a write taken while the tile is idle lands before that tile evaluates another facet
+   * - guarded all-tiles write while descriptors are in flight
+     - each tile takes it once, at the first pass that finds it idle; tiles may meanwhile evaluate descriptors under different values (see Configuration ring)
 
 Configuration ring
 ------------------
@@ -399,6 +404,8 @@ Writes. A node takes a write addressed to it (or to all tiles, for a tile) and
 sets its own accept bit in byte 6, unless one of these holds, in which case it
 passes the frame on unchanged:
 
+- its own accept bit is already set in byte 6 (the write was taken on an
+  earlier pass);
 - the node's holding register still holds an earlier access that has not
   completed in the core domain (at the specified clocks the handshake ends
   within 7 ``ring_clk`` cycles, so frames sent back to back, eight cycles
@@ -408,9 +415,37 @@ passes the frame on unchanged:
   (addresses 0x000 to 0x006 and 0x100 to 0x3FF) and the tile is busy, as seen
   in the ring domain.
 
-The master resends a write until the accept bit of every addressed node is
-set. An all-tiles write resent this way is taken again by the tiles that had
-already taken it, which is harmless because every write is idempotent.
+The master sends a new frame with accept bits 4:0 clear. It resends a
+refused write with byte 6 as it came back, until the accept bit of every
+addressed node is set. A resend is therefore tried only by the nodes whose
+bits are still clear, and no node takes one write twice. This matters because
+not every write is idempotent: a second SEED write would reload a PRNG state
+that has moved on since the first.
+
+Guarded writes and descriptors. The guarded registers of a tile (addresses
+0x000 to 0x006 and 0x100 to 0x3FF) must be written with the engine idle. The
+system holds the descriptor link between descriptors (no beat offered on
+``desc_valid``), the master reads bit 0 of the top's STATUS as zero and then
+bit 0 of every tile's STATUS as zero, and the link is released only after
+every addressed accept bit is set. Every tile then evaluates the next
+descriptor under the new values, and the map follows from the registers as
+this document gives it.
+
+If a guarded all-tiles write meets descriptors anyway, a tile that is busy
+refuses it and keeps its old value, and a tile that is idle takes it and uses
+the new value from its next facet on. A write taken just before the tile
+becomes busy, as seen in the ring domain, lands within the start hold (see
+Busy), and no later one is taken while it is busy, so every descriptor that a
+tile evaluates within one busy stretch uses the values that the tile holds at
+the first facet of that stretch. Until the last tile has taken the write, the
+tiles can therefore evaluate the same descriptor under different values. For
+example, with tile 0 busy and tiles 1 to 3 idle, an all-tiles SEED0 write
+returns with accept bits ``11100``. The next descriptor draws slopes from the
+new seed in tiles 1 to 3, and in tile 0 from its old state unless a resend
+found tile 0 idle before that descriptor reached it. A resend is taken
+by tile 0 alone, at the first pass that finds it idle, and leaves tiles 1 to 3
+as they are. The map of such a period depends on when each tile took the
+write, which the reference model does not know.
 
 Reads. A read frame to node n carries, in bytes 2 to 5, the data of the
 previous read that node n took, and starts a read of its own address. The
@@ -429,10 +464,13 @@ tile is busy. After either reset the read result is zero.
 Busy. A tile is busy from the cycle in which the first beat of a descriptor
 reaches it until it has evaluated every facet of its descriptors and sent
 every survivor. When a tile that was idle becomes busy, it evaluates no facet
-for 24 ``clk`` cycles. That covers the busy flag's synchronizer in the ring
-domain (at most three ``ring_clk`` edges, 12 ns) and the crossing of a write
-that was taken just before (at most 4 ``clk`` cycles), so every write that a
-node takes as idle lands before the tile evaluates a facet.
+for 24 ``clk`` cycles (21.3 ns). That covers the busy flag's synchronizer in
+the ring domain (at most three ``ring_clk`` edges, 12 ns) and the path of a
+write that was taken just before, which is at most 7 ``clk`` edges (6.2 ns):
+three into the core domain, then one each for the node's access register, the
+register block's request latch, the write itself and the decoded slope shift.
+The sum is 18.2 ns, so every write that a node takes as idle lands before the
+tile evaluates a facet.
 
 Tile registers (nodes 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -135,8 +135,12 @@ module dsg_ring_node #(
         end
     end
 
+    // A write that already carries this node's accept bit was taken on an
+    // earlier pass, so it goes on unchanged. Taking a resent all-tiles write
+    // again would reload a PRNG state that has moved on since.
     wire last_byte = ring_in_valid && byte_index == 3'd6;
-    wire take_write = last_byte && !frame_read && holding_free && can_take;
+    wire taken_before = ring_in_data[node_id];
+    wire take_write = last_byte && !frame_read && !taken_before && holding_free && can_take;
     wire take_read = last_byte && read_insert && holding_free && can_take;
     wire take = take_write || take_read;
 

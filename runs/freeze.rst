@@ -9,3 +9,16 @@ P2). From here on an RTL change needs a reason from a report, the review
 table or a failing test, written in its commit and in a record here, and
 coverage runs in CI. The outline that the tile's 54% starting utilization
 gives is in the plan (section Sizes): a 254.07 um square, 64,552 um2.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Files
+   * - A ring node passes on unchanged a write whose own accept bit is already set
+     - review case C2 (design review table): a resent all-tiles SEED write was taken again by the tiles that had taken it, which reloaded their PRNG states; the ring run of the bench fails on the old RTL (run F3)
+     - ``rtl/dsg_ring_node.v``
