@@ -254,10 +254,11 @@ from idle to busy holds its first facet for 24 cycles:
      - 3 ``ring_clk`` edges, 12 ns
    * - a write taken at the last edge before that, into the core domain
      - 3 ``clk`` edges
-   * - the write performed
-     - 1 ``clk`` edge
+   * - the node's access register, the register block's request latch, the
+       write itself and the decoded slope shift
+     - 4 ``clk`` edges
    * - total
-     - 12 ns + 4 x 0.889 ns = 15.6 ns, 18 cycles; 24 are used
+     - 12 ns + 7 x 0.889 ns = 18.2 ns, 21 cycles; 24 are used
 
 Resets
 ------
