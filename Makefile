@@ -201,6 +201,7 @@ own-checks:
 	$(MAKE) --no-print-directory flat-timing scan-shift four-state
 	bash tb/run_latency.sh
 	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_tile/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final CHECK_STAGE=6_final
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_top/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final CHECK_STAGE=6_final
 
 # Pictures of the placed and the routed tile
 picture-tile: $(TILE_DIR)/dsg_tile_placed.png $(TILE_DIR)/dsg_tile_routed.png

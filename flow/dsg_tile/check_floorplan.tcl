@@ -117,7 +117,7 @@ foreach cell [all_registers -clock ring_clk -cells] {
 
 proc next_in_chain {net} {
     set nets [list $net]
-    for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 24 && [llength $nets]} {incr depth} {
         set further {}
         foreach net $nets {
             foreach bterm [$net getBTerms] {

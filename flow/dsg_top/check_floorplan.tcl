@@ -1,7 +1,9 @@
-# Checks of the placed top against its floorplan and scan targets
+# Checks of the placed or routed top against its floorplan and scan targets
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "3_place"}]
+load_design $stage.odb $stage.sdc
+puts "stage $stage"
 
 set block [ord::get_db_block]
 set failures 0
@@ -84,6 +86,34 @@ foreach net [$block getNets] {
 }
 check {$shapes == 0} "no grid shape below M8 in the keep-out ($shapes)"
 
+# Routed wires are read shape by shape wherever a net's wiring reaches the
+# keep-out.
+set routed 0
+set wired_nets 0
+set shape [odb::dbShape]
+set shapes_itr [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    incr wired_nets
+    if {![overlap [$wire getBBox] $keepout]} continue
+    $shapes_itr begin $wire
+    while {[$shapes_itr next $shape]} {
+        if {[$shape isVia]} {
+            set level [[[$shape getTechVia] getBottomLayer] getRoutingLevel]
+        } else {
+            set level [[$shape getTechLayer] getRoutingLevel]
+        }
+        if {$level < 8 && [$shape xMax] > [$keepout xMin] && [$shape yMax] > [$keepout yMin]} {
+            incr routed
+        }
+    }
+}
+if {$stage ne "3_place"} {
+    check {$wired_nets > 0} "the routed stage has signal wiring ($wired_nets nets)"
+}
+check {$routed == 0} "no signal wire below M8 in the keep-out ($routed shapes)"
+
 set layers {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
@@ -121,7 +151,7 @@ check {[llength $misplaced] == 0} "every pin on its edge ([llength $misplaced] m
 
 # scan chains
 # Each chain is followed from its input port through SI pins, and through the
-# buffers and inverters that repair put on the way.
+# buffers and inverters that repair put on the way, hold chains included.
 set ring_flops {}
 foreach cell [all_registers -clock ring_clk -cells] {
     dict set ring_flops [[sta::sta_to_db_inst $cell] getName] 1
@@ -129,7 +159,7 @@ foreach cell [all_registers -clock ring_clk -cells] {
 
 proc next_in_chain {net} {
     set nets [list $net]
-    for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 24 && [llength $nets]} {incr depth} {
         set further {}
         foreach net $nets {
             foreach bterm [$net getBTerms] {

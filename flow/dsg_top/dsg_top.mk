@@ -88,15 +88,15 @@ $(TOP_REPORTS)/place_timing.txt: $(TOP_DIR)/place_report.inputs
 	$(call failing_paths,$(TOP_FLOW),3_place)
 
 # Floorplan and scan targets, held against the placed top
-check-top: $(TOP_RESULTS)/3_place.odb flow/dsg_top/check_placed.tcl
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_top/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
+check-top: $(TOP_RESULTS)/3_place.odb flow/dsg_top/check_floorplan.tcl
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_top/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 # Clock tree, balanced against the tiles' insertion delay, then the port
 # budgets again and timing repair
 cts-top: $(TOP_RESULTS)/4_cts.odb $(TOP_REPORTS)/4_cts_timing.txt
 
 $(TOP_DIR)/cts.inputs: $(TOP_RESULTS)/3_place.odb FORCE
-	@$(call content_stamp,$@,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_TILE_LIB) $(TOP_TILE_LIB_FAST) \
+	@$(call content_stamp,$@,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_TILE_LIB) $(TOP_TILE_LIB_FAST) $(TOP_TILE_LATENCY) \
 		flow/dsg_top/config.mk flow/dsg_top/cts_pre.tcl flow/dsg_top/cts_post.tcl flow/dsg_top/modes.tcl)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_DIR)/cts.inputs
