@@ -140,7 +140,9 @@ view_corner_ff := fast
 
 $(TILE_VIEWS)/dsg_tile_%.lib: $(TILE_VIEWS)/dsg_tile.sdc
 	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_tile/views.tcl RUN_LOG_NAME_STEM=views_$* \
-		CORNERS=$(view_corner_$*) VIEW_CORNER=$* VIEW_SDC=$< VIEW_FILE=$@
+		CORNERS=$(view_corner_$*) VIEW_CORNER=$* VIEW_SDC=$< VIEW_FILE=$@ VIEW_LATENCY_FILE=$(TILE_VIEWS)/dsg_tile_$*.latency
+
+$(TILE_VIEWS)/dsg_tile_%.latency: $(TILE_VIEWS)/dsg_tile_%.lib ;
 
 $(TILE_VIEWS)/dsg_tile.lef: $(TILE_DIR)/views.inputs
 	mkdir -p $(TILE_VIEWS)

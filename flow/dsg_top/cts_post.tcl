@@ -91,6 +91,158 @@ foreach entry $::sram_clock_pins {
 }
 global_connect
 
+# tile clock balance
+# The tree builder lines up each tile's latest registers with the top's
+# registers, which leaves the middle of the tile's registers about 40 ps
+# early at SS, and every tile port budget pays for it. Buffers on each
+# tile's clk pin bring the mean of its registers to the mean of the top's.
+# Inside a tile, shift paths between the two trees were closed with both
+# clock pins at the same time, so the ring clock's root gets the delay that
+# brings each tile's ring_clk pin level with its clk pin again, and the top's
+# own ring registers move with it. Arrivals are the late ones at SS, the
+# slowest scene, on both sides of each comparison.
+proc read_tile_latency {file} {
+    set latency {}
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[string match #* $line]} continue
+        lassign $line clock late middle early
+        dict set latency $clock [list $late $early]
+    }
+    close $channel
+    return $latency
+}
+
+proc top_mean_arrival {clock side} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -edge_triggered -clock_pins -rise_clock $clock] {
+        set cell [get_property $pin instance]
+        if {[get_property $cell is_macro] || [get_property $cell is_clock_gate]} continue
+        set sum [expr {$sum + [get_property $pin arrival_${side}_rise]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
+proc pin_arrival {pin side} {
+    get_property [get_pins $pin] arrival_${side}_rise
+}
+
+# A chain of buffers in front of the loads, all of one kind, whose length and
+# kind bring the arrival at the watched pin closest to the delay asked for.
+# A buffer is 15 to 30 ps at SS, so the kinds and thresholds give the finer
+# steps.
+set ::delay_masters {}
+foreach size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx12f} {
+    foreach flavour {R L SL} {
+        lappend ::delay_masters ${size}_ASAP7_75t_$flavour
+    }
+}
+
+proc set_masters {buffers master} {
+    set db_master [[ord::get_db] findMaster $master]
+    foreach buffer $buffers {
+        [[ord::get_db_block] findInst $buffer] swapMaster $db_master
+    }
+    estimate_parasitics -placement
+}
+
+# Takes out the buffer next to the loads and hands its loads to its input net
+proc remove_last {buffer} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $buffer]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+}
+
+proc delay_clock {loads watched delay name} {
+    set start [pin_arrival $watched max]
+    set best [list $delay 0 ""]
+    set buffers {}
+    while {[llength $buffers] < 8} {
+        set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $loads] \
+            -buffer_name ${name}_delay -net_name ${name}_delay]
+        lappend buffers [get_full_name $buffer]
+        [sta::sta_to_db_net [get_nets -of_objects [get_pins $loads]]] setSigType CLOCK
+        set shortest 1e9
+        foreach master $::delay_masters {
+            set_masters $buffers $master
+            set added [expr {[pin_arrival $watched max] - $start}]
+            set shortest [expr {min($shortest, $added)}]
+            if {abs($delay - $added) < [lindex $best 0]} {
+                set best [list [expr {abs($delay - $added)}] [llength $buffers] $master]
+            }
+        }
+        if {$shortest > $delay + [lindex $best 0]} break
+    }
+    lassign $best error count master
+    while {[llength $buffers] > $count} {
+        remove_last [lindex $buffers end]
+        set buffers [lrange $buffers 0 end-1]
+    }
+    if {$count} {
+        set_masters $buffers $master
+        foreach buffer $buffers {
+            set_dont_touch [get_cells $buffer]
+        }
+    }
+    set added [expr {[pin_arrival $watched max] - $start}]
+    puts [format "%s: %d of %s, %.1f ps of %.1f ps asked" $name $count $master $added $delay]
+    return $added
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set tile_latency [read_tile_latency $::env(TILE_LATENCY_SS)]
+set tiles {u_tile0 u_tile1 u_tile2 u_tile3}
+set top_clk [top_mean_arrival clk max]
+set top_ring [top_mean_arrival ring_clk max]
+lassign [dict get $tile_latency clk] tile_clk
+lassign [dict get $tile_latency ring_clk] tile_ring
+
+set ring_root 0.0
+foreach tile $tiles {
+    set offset [expr {$top_clk - [pin_arrival $tile/clk max] - $tile_clk}]
+    set ring_offset [expr {$top_ring - [pin_arrival $tile/ring_clk max] - $tile_ring}]
+    puts [format "%s at SS: registers %.1f ps before the top's on clk, %.1f ps on ring_clk" $tile $offset $ring_offset]
+    if {$offset > 0} {
+        delay_clock [list $tile/clk] $tile/clk $offset ${tile}_clk
+    }
+    if {$ring_offset > 0} {
+        delay_clock [list $tile/ring_clk] $tile/ring_clk $ring_offset ${tile}_ring_clk
+    }
+    set ring_root [expr {$ring_root + [pin_arrival $tile/clk max] - [pin_arrival $tile/ring_clk max]}]
+}
+set ring_root [expr {$ring_root / [llength $tiles]}]
+
+# The ring root's buffers go between the port's own input buffer and the tree.
+set ring_port_net [get_nets -of_objects [get_ports ring_clk]]
+set ring_root_loads {}
+foreach pin [get_pins -of_objects $ring_port_net] {
+    if {[get_property $pin direction] eq "input"} {
+        lappend ring_root_loads [get_full_name $pin]
+    }
+}
+if {$ring_root > 0} {
+    delay_clock $ring_root_loads [lindex $tiles 0]/ring_clk $ring_root ring_clk_root
+}
+
+foreach tile $tiles {
+    puts [format "%s at SS: clk pin %.1f ps, ring_clk pin %.1f ps, registers %.1f ps from the top's mean on clk, %.1f on ring_clk" $tile \
+        [pin_arrival $tile/clk max] [pin_arrival $tile/ring_clk max] \
+        [expr {$top_clk - [pin_arrival $tile/clk max] - $tile_clk}] \
+        [expr {[top_mean_arrival ring_clk max] - [pin_arrival $tile/ring_clk max] - $tile_ring}]]
+}
+
 # port budgets
 # Budgets count from the registers' mean clock arrival, which the tree has
 # now fixed, so the constraints of both modes are read again.

@@ -20,12 +20,13 @@ TOP_TILE_LEF ?= $(BUILD)/dsg_tile/views/dsg_tile.lef
 TOP_TILE_LIB ?= $(BUILD)/dsg_tile/views/dsg_tile_ss.lib
 TOP_TILE_LIB_FAST ?= $(BUILD)/dsg_tile/views/dsg_tile_ff.lib
 TOP_TILE_GDS ?= $(BUILD)/dsg_tile/flow/results/asap7/dsg_tile/base/6_final.gds
+TOP_TILE_LATENCY ?= $(BUILD)/dsg_tile/views/dsg_tile_ss.latency
 
 # The flow takes our netlist in place of its own synthesis, so its synthesis
 # results are never remade.
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/dsg_top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \
-	TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_LIB_FAST=$(TOP_TILE_LIB_FAST) TILE_GDS=$(TOP_TILE_GDS) \
+	TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_LIB_FAST=$(TOP_TILE_LIB_FAST) TILE_GDS=$(TOP_TILE_GDS) TILE_LATENCY_SS=$(TOP_TILE_LATENCY) \
 	LAYOUT_TOOL_TCL=$(TOP_LAYOUT_TOOL_TCL) ROUTE_REPAIR_TCL=$(TOP_ROUTE_REPAIR_TCL) \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
