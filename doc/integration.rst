@@ -2,129 +2,351 @@ Integration notes
 =================
 
 The simulator ASIC carries two diffuse-scatter generators, one per simulated
-antenna. Each is delivered as one hardened block, ``dsg_top``, with the four
-scatter tiles inside it. This note covers what the chip needs to place,
-power, clock and drive the block. Ports, registers and behaviour are in the
-interface specification; sizes and budgets are derived in the plan.
+antenna. Each is one hardened block, ``dsg_top``, a square of 254.07 um with
+the four scatter tiles (``dsg_tile``) inside it. These notes give the chip
+integrator what is needed to place, power, clock, drive and test the block.
+Ports, registers and behaviour are in the interface specification, and sizes
+and budgets are derived in the plan.
 
-Hand-off
---------
+Hand-off views
+--------------
 
-``make handoff`` builds every view from the repository, into
-``build/handoff/``:
+``make handoff`` builds every view from the routed databases into
+``build/handoff/``, after ``make signoff`` has run on the same layouts. The
+folder is emptied first, and any view that fails to build fails the target.
+``MANIFEST`` lists each file with its size, the commit it was built from and
+its source. A commit marked ``-modified`` had local changes.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-     - Notes
-   * - GDS
-     - ``dsg_top.gds``
-     - tiles and macro abstracts merged in
-   * - LEF abstract
-     - ``dsg_top.lef``
-     - pins and obstructions as the layout tool's abstract writes them
-   * - Liberty
-     - ``dsg_top_ss.lib``, ``dsg_top_ff.lib``
-     - each written in a session of its own corner; the top has no typical view yet
-   * - Netlist
-     - ``dsg_top.v``, ``dsg_tile.v``
-     - the routed netlists of both levels
-   * - Parasitics
-     - ``dsg_top.spef``, ``dsg_tile.spef``
-     - the flow's extraction; the tile's is read once for each of its four instances
-   * - Constraints
-     - ``dsg_top.func.sdc``, ``dsg_top.shift.sdc``
-     - the block's own budgets; see below
-   * - Tile views, budgets and pin order
-     - ``dsg_tile.lef``, ``dsg_tile_{ss,tt,ff}.lib``, ``dsg_tile.func.sdc``, ``dsg_tile_pins.txt``
-     - for flat timing and for a reuse of the tile
+   * - File (``dsg_top`` and ``dsg_tile`` each)
+     - Contents
+     - Rests on
+   * - ``.odb``, ``.def``
+     - routed database, and the same layout as DEF
+     - the router's own format for ``.odb``, so other tools read the DEF
+   * - ``.gds``
+     - layout; the top's has the four tiles merged in
+     - the SRAMs are empty cells under their macro names, so their layouts
+       must be merged by the chip
+   * - ``.lef``
+     - abstract: pins, supply straps and obstructions
+     - the routed database
+   * - ``_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing model of the functional mode at SS, TT and FF
+     - the flow's extraction and the functional constraints without their
+       driving cells, each corner in a session of its own; the SRAMs' typical
+       views, so every arc through an SRAM is an estimate
+   * - ``.v``
+     - routed netlist; the top's instantiates the tile four times
+     - the routed database
+   * - ``_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - extracted parasitics
+     - the sign-off extraction; ASAP7 has one set of RC rules, so the three
+       files carry the same values
+   * - ``.func.sdc``, ``.shift.sdc``
+     - constraints of both modes, with the port budgets
+     - the sign-off command's SDC helper (``/opt/signoff/sdc.tcl``), which
+       sets the reference pin of every budget
+   * - ``.pins.csv``
+     - pin order
+     - the routed database
 
-The macro views come from the ASAP7 platform and have typical timing only;
-sign-off derates them by 10%, and every figure that rests on them is an
-estimate.
+The timing models carry the block's 5% derates and the 10% SRAM derate, so a
+chip that derates the block again counts them twice. Power (164 mW at TT on
+the sustained workload, 158.5 mW of it in the tiles and SRAMs) and the
+IR-drop figures also rest on the SRAMs' typical views and are estimates.
 
-Floorplan and keep-out
-----------------------
+Floorplan and pins
+------------------
 
-The block is a square of 254 um. It reserves the 36 x 36 um northeast corner
-for the chip PLL: no cell, signal wire or grid shape of the block lies below
-M8 there, and the chip may route or place the PLL inside it. The ports lie on
-fixed edges:
+The block reserves its 36 x 36 um northeast corner for the chip PLL. No cell,
+signal wire or grid shape of the block lies below M8 there, and the chip may
+place the PLL inside it. The block's M8 and M9 straps pass over the corner.
+Signals route up to M7.
+
+The ports stand on fixed edges, 0.192 um apart:
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Layer
      - Ports
    * - west
-     - ``desc_valid``, ``desc_data``, ``desc_ready``
+     - M4
+     - ``desc_*``
    * - east
-     - ``map_valid``, ``map_data``, ``map_last``, ``map_ready``
+     - M4
+     - ``map_*``
    * - south
+     - M5
      - ``ring_*``, ``scan_*``
    * - north, beside the keep-out
+     - M5
      - ``clk``, ``rst_n``
 
-The block routes signals up to M7. M8 and M9 carry its supply grid, and the
-chip's grid should meet its M9 straps. The static drop inside the block is
-held to 2.0% in the top and 1.0% in each tile, fed at the M9 straps, so the
-chip must keep its own drop down to the block's straps within what is left
-of its budget.
+``dsg_top.pins.csv`` and ``dsg_tile.pins.csv`` give the pin order of each
+level: every signal pin with its edge, its index along that edge, direction,
+layer and the position of its centre. Positions run from the southwest corner
+of the die, x along the north and south edges and y along the east and west
+edges. Within an edge the pins are listed by rising position. The supply
+straps are not listed. From the top's file:
 
-Clocks and resets
------------------
+.. code-block:: text
 
-``clk`` runs at 1.125 GHz and ``ring_clk`` at 250 MHz, asynchronous to each
-other. In scan shift one tester clock of 10 ns drives both. The block's clock
-tree is balanced internally; the chip sees each clock port as one sink.
+   edge,index,pin,direction,layer,position_um
+   north,1,rst_n,input,M5,216.060
+   north,2,clk,input,M5,216.252
+   east,1,map_ready,input,M4,96.012
+   east,2,map_valid,output,M4,96.204
+   east,3,map_last,output,M4,96.396
+   south,1,ring_clk,input,M5,121.164
+   south,2,ring_rst_n,input,M5,121.356
 
-``rst_n`` may assert and release at any time (it is synchronized inside) and
-must stay low at least 24 ns with both clocks running. ``ring_rst_n`` is
-synchronous to ``ring_clk`` and comes from the ring master; it must stay low
-for at least two ``ring_clk`` cycles. After a core reset the block clears its
-banks for 512 cycles before it broadcasts the first descriptor; descriptors
-may be sent meanwhile.
+The top has 260 signal pins (2 north, 131 east, 61 south, 66 west) and the
+tile 211 (177 north, 34 east). The tile's file is in the tile's own frame. In
+the top it is placed as ``u_tile0`` southwest (R0), ``u_tile1`` southeast
+(MY), ``u_tile2`` northeast (R180) and ``u_tile3`` northwest (MX). Each copy
+then has its spoke, status and clock pins at the crossing of the channels and
+its broadcast and drain pins on the horizontal channel.
 
-Interfaces
-----------
+Supply
+------
 
-The budgets below are the block's side of each interface, counted from the
-mean clock arrival at the block's port registers. The chip must meet the
-remainder.
+The block has one supply, ``VDD`` and ``VSS``, fed at its M9 straps. The
+straps run north to south over the whole core, 1.6 um wide at a pitch of
+10.8 um per rail: ``VDD`` from x = 8.88 um and ``VSS`` from x = 5.68 um, as
+the LEF gives them. The chip's grid should meet every strap.
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured
+     - Fed at
+   * - ``dsg_top``
+     - 2.0%
+     - 1.51% (``VDD``), 1.35% (``VSS``)
+     - its M9 straps
+   * - ``dsg_tile``
+     - 1.0%
+     - 0.88%
+     - its M6 straps, which the top's M7 straps meet
+
+Both figures take the M9 straps as ideal sources, so the drop in the chip's
+grid down to those straps is not part of the block's 3% and must be held by
+the chip's own budget.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Mode
+   * - ``clk``
+     - 888.9 ps (1.125 GHz)
+     - functional
+   * - ``ring_clk``
+     - 4.0 ns (250 MHz), asynchronous to ``clk``
+     - functional
+   * - ``clk`` and ``ring_clk`` from one tester clock
+     - 10 ns (100 MHz)
+     - scan shift
+
+Uncertainty is 27 ps for setup and 8 ps for hold in every mode. The block's
+trees are balanced inside it, and the chip sees each clock port as one sink.
+Each tile has a tree of its own from its ``clk`` and ``ring_clk`` pins, and
+its timing views come with its mean insertion delay per clock and corner
+(``dsg_tile_CORNER.latency`` beside the Liberty files). After the top's tree
+is built, a chain of buffers on each tile's ``clk`` pin brings the middle of
+the tile's registers to the mean of the top's registers at SS, and a delay at
+the root of the top's ``ring_clk`` tree brings each tile's ``ring_clk`` pin
+level with its ``clk`` pin, which is how the tile's own shift constraints
+see its two clocks.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Kind
+     - Minimum length
+   * - ``rst_n``
+     - asynchronous, synchronized inside
+     - 24 ns low, with both clocks running
+   * - ``ring_rst_n``
+     - synchronous to ``ring_clk``, from the ring master
+     - 2 ``ring_clk`` cycles low
+   * - both together
+     - as above
+     - the longer of the two
+
+The block's core reset follows ``rst_n`` by four ``clk`` edges. After it, the
+block clears its banks for 512 cycles before it broadcasts the first
+descriptor. ``desc_ready`` is low during the core reset and for two cycles
+after it, and then descriptors may be sent while the banks are cleared.
+
+Port budgets of the block
+-------------------------
+
+Every budget counts from the mean clock arrival at the block's registers.
+The delay given is the chip's share outside the block, and the block keeps
+the rest of the period. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and
+outputs load 10 fF.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Budget inside the block
-     - Left for the chip
-   * - ``desc_*``
-     - 488.9 ps (input delay 400 ps)
-     - 400 ps, the sequencer being across the die
-   * - ``map_*``
-     - 533.9 ps (output delay 355 ps)
-     - 355 ps
-   * - ``ring_*``
-     - 2.0 ns
-     - 2.0 ns each way
-   * - ``scan_*``, shift
-     - 8.0 ns
-     - 2.0 ns each way
+     - Mode
+     - Clock
+     - Outside, max / min (ps)
+     - Inside the block (ps)
+   * - ``desc_valid``, ``desc_data``, ``desc_ready``
+     - func
+     - ``clk``
+     - 400 / 0
+     - 488.9
+   * - ``map_valid``, ``map_data``, ``map_last``, ``map_ready``
+     - func
+     - ``clk``
+     - 355 / 0
+     - 533.9
+   * - ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+     - func
+     - ``ring_clk``
+     - 2,000 / 0
+     - 2,000
+   * - ``scan_in``, ``scan_out`` (held still)
+     - func
+     - ``clk``, and ``ring_clk`` for chains 3, 7, 11, 15 and 19
+     - 400 / 0
+     - 488.9
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - shift
+     - tester clock
+     - 2,000 / 0
+     - 8,000
+   * - every other signal port, held by the tester
+     - shift
+     - tester clock
+     - 2,000 / 0
+     - 8,000
 
-The ring master must follow the frame rules of the interface specification:
-seven-byte frames with at least one idle cycle between them, and a resend of
-every write until the accept bit of each addressed node is set. Both blocks
-of the chip answer to nodes 0 to 4, so each needs a ring of its own from the
-master.
+``rst_n`` has no budget. Its wire inside the block is bounded to one period
+of the mode (888.9 ps, or 10 ns in shift), and it has no hold check.
+``scan_en`` is held low in the functional mode.
+
+Port budgets of the tile
+------------------------
+
+The tile budgets are needed only to reuse the tile or to time it alone. They
+are derived in the tile's functional constraints from the top's registers and
+the wire lengths of the plan's floorplan (plan, sections Floorplan and Clocks
+and constraints). Each tile port meets a register in the top, whose clock to
+output is 110 ps at SS and whose setup is 45 ps. The broadcast, drain and
+reset travel up to 200 um to the west band or the period controller
+(180 ps with repeaters), and the spokes less than 40 um at the crossing
+(45 ps behind one driver). Hold assumes the fastest top register (30 ps clock
+to output at FF) with no wire, and a capture hold of 20 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input max / min (ps)
+     - Output max / min (ps)
+     - Derivation of the max
+   * - ``rst_n``, ``bcast_*``, ``drain_*``
+     - 300 / 30
+     - 230 / -20
+     - in 110 + 180, out 180 + 45
+   * - ``tile_id``, ``contrib_*``, ``bank_*``, ``tile_done``
+     - 160 / 30
+     - 100 / -20
+     - in 110 + 45, out 45 + 45
+   * - ``ring_in_*``, ``ring_out_*``
+     - 1,000 / 30
+     - 1,000 / -20
+     - a quarter of the 4 ns ring period each way, for up to 250 um between
+       nodes
+   * - ``scan_*``, func
+     - 300 / 30
+     - 230 / -20
+     - quiet, timed like the broadcast
+   * - ``scan_*``, shift
+     - 2,500 / 30
+     - 2,500 / -20
+     - the top's 2.0 ns outside and up to 0.5 ns across the top
 
 Scan
 ----
 
-The block has 20 chains: 0 to 3 through the top's own flops and 4t+4 to 4t+7
-through tile t. ``scan_en`` also enables every clock gate. Chain 3 of the top
-and chain 3 of each tile start on the ring clock tree and change to the core
-clock tree once, through a lockup latch. ASAP7's scan flop has only an
-inverting output, so each chain inverts at every stage; the tester must use
-each chain's length and parity, which ``make scan-shift`` prints.
+The block has 20 chains, which shift on one tester clock at 100 MHz on both
+clock ports with ``scan_en`` high. ``scan_en`` also opens every clock gate.
+Chains 0 to 3 run through the top's own flops, and chains 4t+4 to 4t+7
+through tile t. Chain 3 of the top and the last chain of each tile start on
+the ring clock tree and change to the core clock tree once, through a lockup
+latch. ASAP7's scan flop has only an inverting output, so a chain with an odd
+number of flops inverts. The tester must use these lengths and parities,
+which ``make scan-shift`` traces from the routed netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops each
+     - Lockup latch
+     - Output
+   * - 0, 1, 2
+     - 1,016
+     - none
+     - not inverted
+   * - 3
+     - 1,015
+     - one
+     - inverted
+   * - 4t+4, 4t+5, 4t+6 (t = 0 to 3)
+     - 1,354
+     - none
+     - not inverted
+   * - 4t+7 (t = 0 to 3)
+     - 1,354
+     - one
+     - not inverted
+
+That is 25,727 scan flops, and the longest chain takes 1,354 shift cycles
+(13.5 us).
+
+Ring master
+-----------
+
+The ring is an 8-bit bus with a valid bit on ``ring_clk`` and no ready. It
+passes the top's node (node 0) and then tiles 0 to 3 (nodes 1 to 4), and a
+byte leaves ``ring_out`` six ``ring_clk`` cycles after it enters. Both blocks
+of the chip answer to nodes 0 to 4, so each needs a ring of its own from the
+master. The master must keep these rules:
+
+* Every frame is seven bytes with ``ring_in_valid`` high, and frames are
+  separated by at least one idle cycle.
+* A write is resent until the accept bit of every addressed node is set.
+  Frames sent back to back, eight cycles apart, always find a node's holding
+  register free.
+* A tile refuses writes of its configuration, weight table and slope tables
+  while it is busy, and reads of its slope tables.
+* A register is read with two frames: one to its address, then any read to
+  the same node, which returns the data. Data in a frame whose accept bit is
+  clear means nothing. An all-tiles read is taken by no node.
+* A frame may start in the first ``ring_clk`` cycle after ``ring_rst_n``
+  rises. No node accepts anything while either of its resets is asserted.

@@ -1,19 +1,124 @@
-# Hand-off views of both levels, from the routed layouts
-HANDOFF := $(BUILD)/handoff
+# Hand-off views of both levels for chip integration
+
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(HANDOFF)-work
+
+# The parasitics are the sign-off runs' own extraction, so make signoff must
+# have run on these layouts first. They are never taken from the flow.
+HANDOFF_TILE_PARASITICS ?= $(BUILD)/signoff/dsg_tile/parasitics
+HANDOFF_TOP_PARASITICS ?= $(BUILD)/signoff/dsg_top/parasitics
+
+# Timing views
+# Each corner is written in a session that loads only that corner, from the
+# functional constraints without their driving cells. The top's flow settings
+# have no typical corner, so its typical libraries are named here, with the
+# tile's typical view.
+handoff_corner_ss := slow
+handoff_corner_tt := typical
+handoff_corner_ff := fast
+HANDOFF_TOP_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(TILE_VIEWS)/dsg_tile_tt.lib
+
+# $(call handoff_view,FLOW,LEVEL,CORNER)
+handoff_view = $(1) run RUN_SCRIPT=$(CURDIR)/flow/dsg_tile/views.tcl RUN_LOG_NAME_STEM=$(2)_$(3) \
+	LOG_DIR=$(HANDOFF_WORK)/logs CORNERS=$(handoff_corner_$(3)) VIEW_CORNER=$(3) \
+	VIEW_SDC=$(HANDOFF_WORK)/$(2).views.sdc VIEW_FILE=$(HANDOFF)/$(2)_$(3).lib \
+	VIEW_LATENCY_FILE=$(HANDOFF)/$(2)_$(3).latency
+
+# $(call handoff_abstract,FLOW,LEVEL)
+handoff_abstract = $(1) run RUN_SCRIPT=$(CURDIR)/flow/dsg_tile/views.tcl RUN_LOG_NAME_STEM=$(2)_lef \
+	LOG_DIR=$(HANDOFF_WORK)/logs VIEW_FILE=$(HANDOFF)/$(2).lef
+
+# Every file of the hand-off, with what it was made from, for the manifest
+HANDOFF_SOURCES = \
+	dsg_top.odb=$(TOP_RESULTS)/6_final.odb \
+	dsg_top.def=$(TOP_RESULTS)/6_final.def \
+	dsg_top.gds=$(TOP_RESULTS)/6_final.gds \
+	dsg_top.v=$(TOP_RESULTS)/6_final.v \
+	dsg_top.lef=$(TOP_RESULTS)/6_final.odb \
+	$(foreach corner,ss tt ff,dsg_top_$(corner).lib=$(TOP_RESULTS)/6_final.odb) \
+	$(foreach corner,ss tt ff,dsg_top_$(corner).latency=$(TOP_RESULTS)/6_final.odb) \
+	dsg_top_ss.spef=$(HANDOFF_TOP_PARASITICS)/SS.spef \
+	dsg_top_tt.spef=$(HANDOFF_TOP_PARASITICS)/TT.spef \
+	dsg_top_ff.spef=$(HANDOFF_TOP_PARASITICS)/FF.spef \
+	dsg_top.func.sdc=$(TOP_SDC) \
+	dsg_top.shift.sdc=$(TOP_SHIFT_SDC) \
+	dsg_top.pins.csv=$(TOP_RESULTS)/6_final.odb \
+	dsg_tile.odb=$(TILE_RESULTS)/6_final.odb \
+	dsg_tile.def=$(TILE_RESULTS)/6_final.def \
+	dsg_tile.gds=$(TILE_RESULTS)/6_final.gds \
+	dsg_tile.v=$(TILE_RESULTS)/6_final.v \
+	dsg_tile.lef=$(TILE_RESULTS)/6_final.odb \
+	$(foreach corner,ss tt ff,dsg_tile_$(corner).lib=$(TILE_RESULTS)/6_final.odb) \
+	$(foreach corner,ss tt ff,dsg_tile_$(corner).latency=$(TILE_RESULTS)/6_final.odb) \
+	dsg_tile_ss.spef=$(HANDOFF_TILE_PARASITICS)/SS.spef \
+	dsg_tile_tt.spef=$(HANDOFF_TILE_PARASITICS)/TT.spef \
+	dsg_tile_ff.spef=$(HANDOFF_TILE_PARASITICS)/FF.spef \
+	dsg_tile.func.sdc=$(TILE_SDC) \
+	dsg_tile.shift.sdc=$(TILE_SHIFT_SDC) \
+	dsg_tile.pins.csv=$(TILE_RESULTS)/6_final.odb
+
 .PHONY: handoff
 handoff: final-top views-tile
-	mkdir -p $(HANDOFF)
-	grep -v set_driving_cell constraints/dsg_top.func.sdc > $(HANDOFF)/dsg_top.views.sdc
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_tile/views.tcl RUN_LOG_NAME_STEM=handoff_lef VIEW_FILE=$(HANDOFF)/dsg_top.lef
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_tile/views.tcl RUN_LOG_NAME_STEM=handoff_ss \
-		CORNERS=slow VIEW_CORNER=ss VIEW_SDC=$(HANDOFF)/dsg_top.views.sdc VIEW_FILE=$(HANDOFF)/dsg_top_ss.lib
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_tile/views.tcl RUN_LOG_NAME_STEM=handoff_ff \
-		CORNERS=fast VIEW_CORNER=ff VIEW_SDC=$(HANDOFF)/dsg_top.views.sdc VIEW_FILE=$(HANDOFF)/dsg_top_ff.lib
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/dsg_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/dsg_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/dsg_top.spef
-	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/dsg_tile.v
-	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/dsg_tile.spef
-	cp constraints/dsg_top.func.sdc constraints/dsg_top.shift.sdc constraints/dsg_tile.func.sdc $(HANDOFF)/
-	cp $(TILE_VIEWS)/dsg_tile.lef $(TILE_VIEWS)/dsg_tile_*.lib $(HANDOFF)/
-	grep -E "^ *PIN " $(TILE_VIEWS)/dsg_tile.lef | awk '{print $$2}' > $(HANDOFF)/dsg_tile_pins.txt
+	$(if $(strip $(HANDOFF)),,$(error HANDOFF names no folder))
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)/logs
+
+# Commit of the checkout
+	git --no-optional-locks status --porcelain --untracked-files=no > $(HANDOFF_WORK)/changes
+	echo "$$(git rev-parse --short=12 HEAD)$$(test -s $(HANDOFF_WORK)/changes && echo -modified)" > $(HANDOFF_WORK)/commit
+
+# Sign-off parasitics, each newer than the layout it was extracted from
+	for corner in SS TT FF; do \
+		name=$$(echo $$corner | tr A-Z a-z); \
+		test $(HANDOFF_TILE_PARASITICS)/$$corner.spef -nt $(TILE_RESULTS)/6_final.def || \
+			{ echo "no $$corner parasitics of the routed tile in $(HANDOFF_TILE_PARASITICS): run make signoff"; exit 1; }; \
+		test $(HANDOFF_TOP_PARASITICS)/$$corner.spef -nt $(TOP_RESULTS)/6_final.def || \
+			{ echo "no $$corner parasitics of the routed top in $(HANDOFF_TOP_PARASITICS): run make signoff"; exit 1; }; \
+		cp $(HANDOFF_TILE_PARASITICS)/$$corner.spef $(HANDOFF)/dsg_tile_$$name.spef || exit 1; \
+		cp $(HANDOFF_TOP_PARASITICS)/$$corner.spef $(HANDOFF)/dsg_top_$$name.spef || exit 1; \
+	done
+
+# Routed databases, GDS and netlists
+	for suffix in odb def gds v; do \
+		cp $(TILE_RESULTS)/6_final.$$suffix $(HANDOFF)/dsg_tile.$$suffix || exit 1; \
+		cp $(TOP_RESULTS)/6_final.$$suffix $(HANDOFF)/dsg_top.$$suffix || exit 1; \
+	done
+
+# Constraints of both modes
+	cp $(TILE_SDC) $(TILE_SHIFT_SDC) $(TOP_SDC) $(TOP_SHIFT_SDC) $(HANDOFF)/
+
+# Abstracts
+	$(call handoff_abstract,$(TILE_FLOW),dsg_tile)
+	$(call handoff_abstract,$(TOP_FLOW),dsg_top)
+
+# Timing views
+	grep -v set_driving_cell $(TILE_SDC) > $(HANDOFF_WORK)/dsg_tile.views.sdc
+	grep -v set_driving_cell $(TOP_SDC) > $(HANDOFF_WORK)/dsg_top.views.sdc
+	$(call handoff_view,$(TILE_FLOW),dsg_tile,ss)
+	$(call handoff_view,$(TILE_FLOW),dsg_tile,tt)
+	$(call handoff_view,$(TILE_FLOW),dsg_tile,ff)
+	$(call handoff_view,$(TOP_FLOW),dsg_top,ss)
+	$(call handoff_view,$(TOP_FLOW),dsg_top,tt) 'TYPICAL_LIB_FILES=$(HANDOFF_TOP_TYPICAL_LIBS)'
+	$(call handoff_view,$(TOP_FLOW),dsg_top,ff)
+
+# Pin orders
+	ODB_FILE=$(TILE_RESULTS)/6_final.odb PIN_FILE=$(HANDOFF)/dsg_tile.pins.csv \
+		$(call layout_script,flow/handoff/pin_order.tcl) > $(HANDOFF_WORK)/logs/dsg_tile_pins.log || \
+		{ tail -5 $(HANDOFF_WORK)/logs/dsg_tile_pins.log; exit 1; }
+	ODB_FILE=$(TOP_RESULTS)/6_final.odb PIN_FILE=$(HANDOFF)/dsg_top.pins.csv \
+		$(call layout_script,flow/handoff/pin_order.tcl) > $(HANDOFF_WORK)/logs/dsg_top_pins.log || \
+		{ tail -5 $(HANDOFF_WORK)/logs/dsg_top_pins.log; exit 1; }
+
+# Manifest
+	{ echo "Hand-off of dsg_top and its tile dsg_tile, built $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
+	  echo; \
+	  printf '%-20s %11s  %-22s %s\n' file bytes commit "built from"; \
+	  for entry in $(HANDOFF_SOURCES); do \
+		file=$${entry%%=*}; \
+		source=$${entry#*=}; \
+		test -s $(HANDOFF)/$$file || { echo "$$file was not built" >&2; exit 1; }; \
+		printf '%-20s %11d  %-22s %s\n' $$file $$(stat -c %s $(HANDOFF)/$$file) $$(cat $(HANDOFF_WORK)/commit) \
+			$${source#$(CURDIR)/}; \
+	  done; } > $(HANDOFF)/MANIFEST
+	test $$(ls $(HANDOFF) | wc -l) -eq $$(( $(words $(HANDOFF_SOURCES)) + 1 ))
+	cat $(HANDOFF)/MANIFEST
