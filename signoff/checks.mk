@@ -56,7 +56,10 @@ $(PLACED_DIR)/%.spef: $(PLACED_DIR)/%.v ;
 # Flat timing
 # Each mode and corner is timed in a session of its own, and every session
 # runs before the verdict, so that one failure hides no other result. The
-# tile's port budgets are those of its functional constraints. Like the other
+# tile's port budgets are those of its constraints in the same mode, or of
+# FLAT_BUDGET_SDC where it is given. SS sessions compare the budgets' late
+# side and FF sessions their early side. Each session also writes the parts
+# of its worst boundary paths to a CSV file beside its log. Like the other
 # checks here, every call runs afresh.
 FLAT_SESSIONS := func-SS func-FF shift-SS shift-FF
 FLAT_LOGS := $(foreach session,$(FLAT_SESSIONS),$(CHECK_DIR)/flat/$(session).log)
@@ -64,11 +67,12 @@ FLAT_LOGS := $(foreach session,$(FLAT_SESSIONS),$(CHECK_DIR)/flat/$(session).log
 .PHONY: $(FLAT_LOGS)
 
 flat-timing: $(FLAT_LOGS)
-	@grep -h "^slack:\|^ports over budget\|^FLAT TIMING" $(FLAT_LOGS) || true
+	@grep -h "^slack:\|^ports over budget\|^ports without\|^FLAT TIMING" $(FLAT_LOGS) || true
 	@for log in $(FLAT_LOGS); do grep -q "^FLAT TIMING PASS" $$log || { echo "flat timing failed: $$log"; exit 1; }; done
 
 flat_mode = $(word 1,$(subst -, ,$*))
 flat_corner = $(word 2,$(subst -, ,$*))
+flat_budget_sdc = $(or $(FLAT_BUDGET_SDC),constraints/dsg_tile.$(flat_mode).sdc)
 
 $(FLAT_LOGS): $(CHECK_DIR)/flat/%.log: signoff/flat_timing.tcl $(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST)
 	mkdir -p $(dir $@)
@@ -76,7 +80,7 @@ $(FLAT_LOGS): $(CHECK_DIR)/flat/%.log: signoff/flat_timing.tcl $(FLAT_TILE_NETLI
 	LIBERTY_FILES="$(call corner_libs,$(flat_corner))" \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call level_spef,TOP,$(FLAT_TOP_SOURCE),dsg_top,$(flat_corner)) \
 	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(call level_spef,TILE,$(FLAT_TILE_SOURCE),dsg_tile,$(flat_corner)) \
-	FLAT_TOP_SDC=constraints/dsg_top.$(flat_mode).sdc FLAT_TILE_SDC=$(if $(filter func,$(flat_mode)),constraints/dsg_tile.func.sdc) \
+	FLAT_TOP_SDC=constraints/dsg_top.$(flat_mode).sdc FLAT_TILE_SDC=$(flat_budget_sdc) FLAT_PARTS_CSV=$(@:.log=.csv) \
 		$(call check_layout,signoff/flat_timing.tcl,$@) || true
 	@grep "^FLAT TIMING" $@ || echo "FLAT TIMING FAIL $*: no verdict, see $@"
 
