@@ -34,7 +34,6 @@ set spoke_inputs [get_ports {tile_id[*] contrib_credit[*] bank_valid bank_data[*
 set spoke_outputs [get_ports {contrib_valid contrib_data[*] tile_done}]
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*] ring_in_rst_n}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*] ring_out_rst_n}]
-set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
 # Drivers and loads
@@ -46,36 +45,46 @@ source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival clk]
 set ring_reference [at_mean_arrival ring_clk]
 
-# Every core port meets a register in the top. Outside the tile a path takes
-# that register's clock to output (110 ps at SS) or its setup (45 ps), plus
-# the wire: up to 200 um to the west band or the period controller for the
-# broadcast, drain and reset (180 ps with repeaters), and under 40 um for the
-# spokes at the crossing (45 ps behind one driver).
-#   long input    110 + 180 = 290, taken as 300
-#   long output   180 + 45  = 225, taken as 230
-#   spoke input   110 + 45  = 155, taken as 160
-#   spoke output  45 + 45   = 90,  taken as 100
-# Hold assumes the fastest top register (30 ps clock to output at FF) with no
-# wire, and a capture hold of 20 ps.
+# Every budget is derived in the plan (section Clocks and constraints) from
+# the routed top: the top register's clock against the tile's mean, with 5%
+# of OCV on the latency that the two trees do not share, then the top's
+# logic, wire and repeaters, and the capture, plus 20 ps. Hold budgets take
+# the earliest top register at FF, less 10 ps. Outputs promise 40 ps of hold
+# outside, which the tile's output registers give without padding.
 
 # Broadcast, drain and reset
-set_input_delay {*}$core_reference -max 300 $long_inputs
-set_input_delay {*}$core_reference -min 30 $long_inputs
-set_output_delay {*}$core_reference -max 230 $long_outputs
-set_output_delay {*}$core_reference -min -20 $long_outputs
+set_input_delay {*}$core_reference -max 350 [get_ports {rst_n drain_start}]
+set_input_delay {*}$core_reference -max 430 [get_ports bcast_valid]
+set_input_delay {*}$core_reference -max 510 [get_ports {bcast_data[*]}]
+set_input_delay {*}$core_reference -min 15 $long_inputs
+set_output_delay {*}$core_reference -max 290 [get_ports bcast_ready]
+set_output_delay {*}$core_reference -max 230 [get_ports drain_valid]
+set_output_delay {*}$core_reference -max 350 [get_ports {drain_data[*]}]
+set_output_delay {*}$core_reference -min -40 $long_outputs
 
 # Contribution and bank spokes, status, identity
-set_input_delay {*}$core_reference -max 160 $spoke_inputs
-set_input_delay {*}$core_reference -min 30 $spoke_inputs
-set_output_delay {*}$core_reference -max 100 $spoke_outputs
-set_output_delay {*}$core_reference -min -20 $spoke_outputs
+# The crossbar decodes the owning bank of each contribution ahead of its
+# input registers, so the contribution's budget carries that logic.
+set_input_delay {*}$core_reference -max 330 [get_ports {contrib_credit[*]}]
+set_input_delay {*}$core_reference -max 300 [get_ports bank_valid]
+set_input_delay {*}$core_reference -max 360 [get_ports {bank_data[*]}]
+set_input_delay {*}$core_reference -max 160 [get_ports {tile_id[*]}]
+set_input_delay {*}$core_reference -min 5 $spoke_inputs
+set_output_delay {*}$core_reference -max 420 [get_ports {contrib_data[*]}]
+set_output_delay {*}$core_reference -max 240 [get_ports contrib_valid]
+set_output_delay {*}$core_reference -max 160 [get_ports tile_done]
+set_output_delay {*}$core_reference -min -40 $spoke_outputs
 
-# Scan ports are quiet in this mode. They are timed like the broadcast so
-# that no endpoint is left open once the chains are stitched.
-set_input_delay {*}$core_reference -max 300 $scan_inputs
-set_input_delay {*}$core_reference -min 30 $scan_inputs
-set_output_delay {*}$core_reference -max 230 $scan_outputs
-set_output_delay {*}$core_reference -min -20 $scan_outputs
+# Scan ports are quiet in this mode, and timed from the top's scan pins,
+# whose own budget is 400 ps, across the top. Chain 3 starts on the ring
+# clock tree.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay {*}$core_reference -max 580 $core_scan_inputs
+set_input_delay {*}$core_reference -min 0 $core_scan_inputs
+set_input_delay {*}$ring_reference -max 580 [get_ports {scan_in[3]}]
+set_input_delay {*}$ring_reference -min 0 [get_ports {scan_in[3]}]
+set_output_delay {*}$core_reference -max 550 $scan_outputs
+set_output_delay {*}$core_reference -min -40 $scan_outputs
 
 # Ring. Neighbouring nodes are up to 250 um apart, which needs about 300 ps
 # each way. We give each side a quarter of the 4 ns period.

@@ -33,7 +33,6 @@ set spoke_inputs [get_ports {tile_id[*] contrib_credit[*] bank_valid bank_data[*
 set spoke_outputs [get_ports {contrib_valid contrib_data[*] tile_done}]
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*] ring_in_rst_n}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*] ring_out_rst_n}]
-set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
 # Drivers and loads
@@ -47,22 +46,35 @@ set ring_reference [at_mean_arrival ring_clk]
 
 # Scan chains. The top gives its scan pins 2.0 ns outside the chip, and its
 # own wiring from the south edge to a tile's east edge takes up to 0.5 ns, so
-# the tile's chains see 2.5 ns each way.
-set_input_delay {*}$core_reference -max 2500 $scan_inputs
-set_input_delay {*}$core_reference -min 30 $scan_inputs
+# the tile's chains see 2.5 ns each way. Chain 3 starts on the ring clock
+# tree.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay {*}$core_reference -max 2500 $core_scan_inputs
+set_input_delay {*}$core_reference -min 0 $core_scan_inputs
+set_input_delay {*}$ring_reference -max 2500 [get_ports {scan_in[3]}]
+set_input_delay {*}$ring_reference -min 0 [get_ports {scan_in[3]}]
 set_output_delay {*}$core_reference -max 2500 $scan_outputs
-set_output_delay {*}$core_reference -min -20 $scan_outputs
+set_output_delay {*}$core_reference -min -40 $scan_outputs
 
 # Functional ports keep their functional budgets, which are far inside the
 # shift period.
-set_input_delay {*}$core_reference -max 300 $long_inputs
-set_input_delay {*}$core_reference -min 30 $long_inputs
-set_output_delay {*}$core_reference -max 230 $long_outputs
-set_output_delay {*}$core_reference -min -20 $long_outputs
-set_input_delay {*}$core_reference -max 160 $spoke_inputs
-set_input_delay {*}$core_reference -min 30 $spoke_inputs
-set_output_delay {*}$core_reference -max 100 $spoke_outputs
-set_output_delay {*}$core_reference -min -20 $spoke_outputs
+set_input_delay {*}$core_reference -max 350 [get_ports {rst_n drain_start}]
+set_input_delay {*}$core_reference -max 430 [get_ports bcast_valid]
+set_input_delay {*}$core_reference -max 510 [get_ports {bcast_data[*]}]
+set_input_delay {*}$core_reference -min 15 $long_inputs
+set_output_delay {*}$core_reference -max 290 [get_ports bcast_ready]
+set_output_delay {*}$core_reference -max 230 [get_ports drain_valid]
+set_output_delay {*}$core_reference -max 350 [get_ports {drain_data[*]}]
+set_output_delay {*}$core_reference -min -40 $long_outputs
+set_input_delay {*}$core_reference -max 330 [get_ports {contrib_credit[*]}]
+set_input_delay {*}$core_reference -max 300 [get_ports bank_valid]
+set_input_delay {*}$core_reference -max 360 [get_ports {bank_data[*]}]
+set_input_delay {*}$core_reference -max 160 [get_ports {tile_id[*]}]
+set_input_delay {*}$core_reference -min 5 $spoke_inputs
+set_output_delay {*}$core_reference -max 420 [get_ports {contrib_data[*]}]
+set_output_delay {*}$core_reference -max 240 [get_ports contrib_valid]
+set_output_delay {*}$core_reference -max 160 [get_ports tile_done]
+set_output_delay {*}$core_reference -min -40 $spoke_outputs
 set_input_delay {*}$ring_reference -max 1000 $ring_inputs
 set_input_delay {*}$ring_reference -min 30 $ring_inputs
 set_output_delay {*}$ring_reference -max 1000 $ring_outputs

@@ -327,9 +327,177 @@ Top port budgets, counted from the mean clock arrival at the port registers:
      - 2.0 ns
      - 2.0 ns
 
-The tile's port budgets are derived in the tile constraints, from the top's
-registers and the wire lengths of the floorplan, and are checked against flat
-timing across both levels.
+Tile port budgets. Each tile port meets a register in the top, and its
+budget is what the top's side of the path takes, counted from the mean clock
+arrival at the tile's registers. After the top's tree is built, buffers on
+each tile's ``clk`` pin bring that mean to the mean of the top's own
+registers at SS, and a delay at the root of the ring clock brings each
+tile's ``ring_clk`` pin level with its ``clk`` pin, as the tile's own shift
+constraints see them. Three terms remain on the top's side at SS: the top
+register's clock against that mean, which is 5% of OCV on the 465 ps of
+latency that the two trees do not share plus the register's own skew (18 to
+40 ps); the top's clock-to-output, logic, wire and repeaters; and, for an
+output, the capturing register's setup. The figures below are the worst of
+the four tiles in flat timing of run B1 (the routed top of run P2 with its
+tile clocks balanced), and each budget adds 20 ps and rounds up. Hold
+budgets (in brackets) take the earliest arrival at FF less 10 ps for an
+input; an output promises 40 ps of hold outside, which its output register
+gives without padding. All figures are in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Top register
+     - Clock term
+     - Top's part
+     - Flat (B1)
+     - Budget
+     - Hold at FF (budget)
+   * - rst_n, drain_start
+     - west band, period controller
+     - 26 to 28
+     - 303
+     - 330
+     - 350
+     - 34 (15)
+   * - bcast_valid
+     - west band, broadcast
+     - 18
+     - 383
+     - 401
+     - 430
+     - 31 (15)
+   * - bcast_data
+     - west band, broadcast
+     - 26
+     - 463
+     - 490
+     - 510
+     - 25 (15)
+   * - contrib_credit
+     - crossbar, credit pulse
+     - 37
+     - 273
+     - 310
+     - 330
+     - 18 (5)
+   * - bank_valid
+     - crossbar, output
+     - 39
+     - 238
+     - 277
+     - 300
+     - 37 (5)
+   * - bank_data
+     - crossbar, output
+     - 40
+     - 296
+     - 336
+     - 360
+     - 17 (5)
+   * - scan_in
+     - top's scan pin (400 ps outside)
+     - 451
+     - 100
+     - 551
+     - 580
+     - 10 (0)
+   * - ring_in_*
+     - previous ring node
+     - 19 to 22
+     - 234 to 287
+     - 309
+     - 1000
+     - 52 (30)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Top register
+     - Clock term
+     - Top's part
+     - Setup
+     - Flat (B1)
+     - Budget
+     - Hold at FF (budget)
+   * - bcast_ready
+     - broadcast
+     - 23
+     - 208
+     - 55
+     - 271
+     - 290
+     - 20 (-40)
+   * - drain_valid
+     - map buffer
+     - 24
+     - 87
+     - 45
+     - 136
+     - 230
+     - 22 (-40)
+   * - drain_data
+     - map buffer
+     - 24
+     - 247
+     - 72
+     - 327
+     - 350
+     - 5 (-40)
+   * - contrib_data
+     - crossbar, bank decode and input register
+     - 23
+     - 350
+     - 48
+     - 394
+     - 420
+     - -5 (-40)
+   * - contrib_valid
+     - crossbar, input register
+     - 23
+     - 166
+     - 48
+     - 210
+     - 240
+     - 19 (-40)
+   * - tile_done
+     - period controller
+     - 29
+     - 72
+     - 57
+     - 131
+     - 160
+     - 11 (-40)
+   * - scan_out
+     - top's scan pin (400 ps outside)
+     - 33
+     - 109
+     - 408
+     - 524
+     - 550
+     - 30 (-40)
+   * - ring_out_*
+     - next ring node
+     - 20 to 21
+     - 265 to 403
+     - 28 to 45
+     - 425
+     - 1000
+     - 28 (-20)
+
+Outputs count the setup uncertainty of 27 ps as the tile's own, so their
+flat figure is the sum of the three terms less 27 ps. The old budgets came
+from wire lengths alone. They missed the clock term, the crossbar's bank
+decode between ``contrib_data`` and its input registers (some 280 ps of the
+350), the repeaters of the broadcast to the east tiles and the 400 ps that
+the top's scan pins are given outside. Only ``tile_id`` keeps its old budget,
+since it is tied in the top and no path starts there. The ring's budgets of
+a quarter period are far above what the ring takes. Chain 3 of each tile
+starts on the ring clock tree, so its ``scan_in`` counts from ``ring_clk``.
+``make flat-timing`` holds the four tiles to these budgets, on both sides,
+in both modes.
 
 Floorplan
 ---------

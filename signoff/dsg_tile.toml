@@ -76,9 +76,9 @@ scheme = "static"
 from = ["tile_id"]
 reason = "the tile number is tied to a constant in the top"
 
-# Port budgets of the tile, as its constraints derive them from the top's
-# plan: every port meets a register in the top, across up to 200 um for the
-# broadcast, drain and reset and under 40 um for the spokes.
+# Port budgets of the tile, as the plan derives them from the routed top
+# (section Clocks and constraints). Where a group's ports differ, the entry
+# holds the least of them.
 [[timing.port]]
 name = "clk"
 driver = "BUFx4_ASAP7_75t_R"
@@ -89,39 +89,39 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.03, 0.30]
+input_ns = [0.015, 0.35]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "bcast_*"
-input_ns = [0.03, 0.30]
-output_ns = [-0.02, 0.23]
+input_ns = [0.015, 0.43]
+output_ns = [-0.04, 0.29]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "drain_*"
-input_ns = [0.03, 0.30]
-output_ns = [-0.02, 0.23]
+input_ns = [0.015, 0.35]
+output_ns = [-0.04, 0.23]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "contrib_*"
-input_ns = [0.03, 0.16]
-output_ns = [-0.02, 0.10]
+input_ns = [0.005, 0.33]
+output_ns = [-0.04, 0.24]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "bank_*"
-input_ns = [0.03, 0.16]
+input_ns = [0.005, 0.30]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "tile_*"
-input_ns = [0.03, 0.16]
-output_ns = [-0.02, 0.10]
+input_ns = [0.005, 0.16]
+output_ns = [-0.04, 0.16]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -141,12 +141,12 @@ load_ff = 10
 name = "scan_en"
 driver = "BUFx4_ASAP7_75t_R"
 
-# scan chains: quiet in func, timed like the broadcast
+# scan chains: quiet in func, timed from the top's scan pins across the top
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.03, 0.30]
-output_ns = [-0.02, 0.23]
+input_ns = [0.0, 0.55]
+output_ns = [-0.04, 0.55]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -155,7 +155,7 @@ load_ff = 10
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.03, 2.5]
-output_ns = [-0.02, 2.5]
+input_ns = [0.0, 2.5]
+output_ns = [-0.04, 2.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
