@@ -256,10 +256,12 @@ The map holds 2,048 unsigned 32-bit bins over four banks. Tile t holds bank t.
 
    * - Item
      - Rule
-   * - owning bank
-     - ``(bin[1:0] + bin[6:5]) mod 4``, that is Doppler bin bits 1:0 plus delay bin bits 2:1
    * - local index k
      - ``bin[10:2]`` (9 bits)
+   * - rotation g(k)
+     - ``(3 k[0] + 2 k[1] + 2 k[2] + k[5]) mod 4``, that is 3 Doppler bit 2 + 2 Doppler bit 3 + 2 delay bit 0 + delay bit 3
+   * - owning bank
+     - ``(bin[1:0] + g(k)) mod 4``
    * - macro
      - ``k[0]``
    * - row
@@ -267,9 +269,10 @@ The map holds 2,048 unsigned 32-bit bins over four banks. Tile t holds bank t.
    * - half of the 64-bit row
      - ``k[1]`` (half 0 is bits 31:0)
 
-Any eight consecutive bins along the delay axis, the Doppler axis or a
-diagonal fall twice into each bank. Given the bank and k, ``bin[1:0]`` is
-``(bank - k[4:3]) mod 4``, so the mapping is one to one.
+Given the bank and k, ``bin[1:0]`` is ``(bank - g(k)) mod 4``, so the mapping
+is one to one and the four bins of a map beat lie in four different banks. For
+example, bin 231 (delay 14, Doppler 7) has k = 57, g(k) = (3 + 1) mod 4 = 0 and
+owning bank 3. The plan derives g in its section Bank mapping.
 
 A bin adds each contribution and saturates at 2^32 - 1. Since every power is
 non-negative, the final value does not depend on the order in which
@@ -312,7 +315,7 @@ until the period's map has been drained from the banks into the map buffer.
 
 The drain starts when every contribution of the period has been added, and
 when the previous map has left on the map link. It reads bins in the order
-k = 0 to 511, bank j giving bin ``4k + ((j - k[4:3]) mod 4)`` at step k, and
+k = 0 to 511, bank j giving bin ``4k + ((j - g(k)) mod 4)`` at step k, and
 leaves every bank at zero. The map beat k carries bins 4k to 4k+3. A map is
 streamed once its drain is complete.
 

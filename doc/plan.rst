@@ -112,8 +112,8 @@ Contribution path and latency
 -----------------------------
 
 A contribution is ``{bin[10:0], power[23:0]}``. Its owning bank is
-``(bin[1:0] + bin[6:5]) mod 4``, Doppler bits 1:0 plus delay bits 2:1. Tile t
-owns bank t. Latency is counted in ``clk`` edges, from the edge that loads the
+``(bin[1:0] + g(bin[10:2])) mod 4`` (see Bank mapping below). Tile t owns
+bank t. Latency is counted in ``clk`` edges, from the edge that loads the
 source tile's contribution register.
 
 .. list-table::
@@ -179,11 +179,11 @@ workload, in which about 40% of facets survive.
 * Merge port. A tile offers 2 x 0.4 = 0.8 contributions per cycle to a port
   that sends one per cycle, so the port is 80% loaded.
 * Banks. The four tiles offer 3.2 contributions per cycle to four banks that
-  each add one per cycle, 80% load on average. The mapping spreads any eight
-  consecutive bins along an axis or a diagonal evenly over the banks, and the
+  each add one per cycle, 80% load on average. The bank mapping below keeps
+  every 32-facet run across the map at 58.8% of peak or better, and the
   tiles work on different rows and columns at any time (interface
-  specification, section Facet order), so the offered load stays near the
-  average over the few cycles that the queues cover.
+  specification, section Facet order), so over the workload the offered load
+  stays near the average.
 * Crossbar. A single FIFO per input would block behind its head and saturate
   near 65% of the port rate under uniform traffic, below the 80% load. With a
   virtual output queue per bank the crossbar is limited only by the bank rate.
@@ -197,6 +197,69 @@ A single hot bin is a limit case that no mapping can spread: its bank adds one
 contribution per cycle, so a descriptor whose survivors all fall into one bin
 runs at 1 / (8 x 0.4) = 31% of peak at 40% survivors. The workload does not
 count it; the bank collision run of the testbench exercises it.
+
+Bank mapping
+~~~~~~~~~~~~
+
+The owning bank of a bin is ``(bin[1:0] + g(k)) mod 4`` with k = bin[10:2].
+Adding the Doppler bits 1:0 keeps the four bins of a map beat in four banks, so
+the drain only has to rotate lanes by g(k). The rotation g decides how the
+bins along a line of facets share out over the banks. Our first rule,
+g(k) = k[4:3] (Doppler bits 1:0 plus delay bits 2:1), spread the axes and the
+diagonals evenly but starved two banks along a 2:1 line. With the delay
+falling half a bin and the Doppler rising a quarter bin per facet, a 64-facet
+row put 48 facets into bank 3 and none into banks 1 and 2, so bank 3 was
+offered 2.4 contributions per cycle and the rate fell to 42% of peak. Every
+sum of two fixed bit fields has such a line.
+
+We chose g by enumeration. ``model/bank_map.py`` runs it in about half a
+minute and prints every figure in this section. The family is the weighted
+sums g(k) = (w0 k[0] + ... + w8 k[8]) mod 4, with each weight 0 to 3, which is
+262,144 candidates, or 132,096 once a candidate and its mirror image along
+the delay axis (which score the same) are counted once. Each candidate is
+scored on every line of facets through the map whose delay and Doppler slopes
+are m/q bins per facet with q up to 4 and m/q up to 8 in size, at every
+phase. A window is 32 consecutive facets on the map: one row pass of the
+32-column workload grid, 16 cycles, which is about what a tile's bank queues
+can hold back. If the busiest bank takes a share s of the window's facets, the
+window runs at min(1, 1 / (3.2 s)) of peak. A steeper line leaves the 16
+Doppler bins within 32 facets and offers less, so 171 of the 4,704 slope
+pairs have windows.
+
+No candidate sends every 8 consecutive distinct bins to all four banks, so we
+took the candidate whose worst window keeps the highest rate. Exactly one
+does::
+
+    g(k) = (3 k[0] + 2 k[1] + 2 k[2] + k[5]) mod 4
+
+which is 3 Doppler bit 2 + 2 Doppler bit 3 + 2 delay bit 0 + delay bit 3. In
+logic it is one XOR and two 2-bit additions, in each of the four carry
+variants of facet pipeline stage 2, in the crossbar decode and in the drain
+lane rotation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - k[4:3] (first rule)
+     - Chosen g
+   * - worst window
+     - delay +1/2, Doppler -1/4 bin per facet: all 32 facets in one bank, 31.2%
+     - delay +2/3, Doppler -1/4 bin per facet: 17 of 32 facets in one bank, 58.8%
+   * - mean over the 171 slope pairs of each pair's worst window
+     - 92.8%
+     - 79.7%
+   * - 64-facet row, dl0 64 bins, dlx -1/2, dpx +1/4 bin per facet
+     - banks 16, 0, 0, 48: 41.7%
+     - banks 18, 14, 18, 14: 100%
+   * - the same with dlx +1/2
+     - banks 32, 0, 32, 0: 62.5%
+     - 16 facets in each bank: 100%
+
+The price is a weaker spread on the easy lines. Eight consecutive delay bins
+can now reach only two banks (sixteen reach each bank four times), and the
+mean over slope pairs falls, but no line drops below 58.8% where the first
+rule dropped to 31%.
 
 Period end and drain
 --------------------
@@ -218,7 +281,7 @@ for its last beat.
 
 During the drain all four banks read in lockstep, one bin per cycle, in local
 index order k = 0 to 511. At step k, bank j holds bin
-``4k + ((j - k[4:3]) mod 4)``, so the top places bank ``(l + k[4:3]) mod 4`` in
+``4k + ((j - g(k)) mod 4)``, so the top places bank ``(l + g(k)) mod 4`` in
 lane l of row k of the map buffer. Each bank reads a macro row once, keeps its
 second half for its turn two steps later, and writes the zero row one edge
 after the read, so no read meets a write of its own row. The banks start the

@@ -47,13 +47,19 @@ def xorshift32(state):
     return state
 
 
+def bank_rotation(index):
+    """g(k) = (3 k[0] + 2 k[1] + 2 k[2] + k[5]) mod 4 of the local index k = bin[10:2]."""
+    bit = [(index >> position) & 1 for position in range(9)]
+    return (3 * bit[0] + 2 * bit[1] + 2 * bit[2] + bit[5]) & 3
+
+
 def owning_bank(bin_index):
-    return ((bin_index & 3) + ((bin_index >> 5) & 3)) & 3
+    return ((bin_index & 3) + bank_rotation(bin_index >> 2)) & 3
 
 
 def drain_bin(bank, step):
     """Bin that bank gives at drain step k."""
-    return 4 * step + ((bank - ((step >> 3) & 3)) & 3)
+    return 4 * step + ((bank - bank_rotation(step)) & 3)
 
 
 class Descriptor:

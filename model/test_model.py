@@ -36,7 +36,6 @@ class Facet(unittest.TestCase):
         tile = hand_worked_tile()
         self.assertEqual(tile.facet(HAND_WORKED, 0, 3, 2), (14 * 16 + 7, 171140))
         self.assertEqual(tile.state[0], 270369)
-        self.assertEqual(model.owning_bank(231), 2)
 
     def test_floor_drops(self):
         tile = hand_worked_tile()
@@ -117,23 +116,43 @@ class Order(unittest.TestCase):
 
 class Banks(unittest.TestCase):
 
-    def test_drain_order_matches_owner(self):
-        for step in range(512):
-            lanes = sorted(model.drain_bin(bank, step) for bank in range(4))
-            self.assertEqual(lanes, [4 * step + lane for lane in range(4)])
-            for bank in range(4):
-                self.assertEqual(model.owning_bank(model.drain_bin(bank, step)), bank)
+    def test_rotation_formula(self):
+        # bin 231 is delay 14, Doppler 7: k = 57, g = 3 + 1, bank (3 + 0) mod 4
+        self.assertEqual([model.bank_rotation(index) for index in (0, 1, 2, 4, 32, 57)], [0, 3, 2, 2, 1, 0])
+        self.assertEqual(model.owning_bank(231), 3)
 
-    def test_eight_in_a_row_spread(self):
-        for delay in range(128 - 7):
+    def test_one_to_one(self):
+        for step in range(512):
+            banks = sorted(model.owning_bank(4 * step + lane) for lane in range(4))
+            self.assertEqual(banks, [0, 1, 2, 3])
+
+    def test_drain_covers_every_bin_once(self):
+        seen = [0] * model.BINS
+        for step in range(512):
+            for bank in range(4):
+                bin_index = model.drain_bin(bank, step)
+                self.assertEqual(bin_index >> 2, step)
+                self.assertEqual(model.owning_bank(bin_index), bank)
+                seen[bin_index] += 1
+        self.assertEqual(seen, [1] * model.BINS)
+
+    def test_delay_axis_spread(self):
+        for delay in range(128 - 15):
             for doppler in range(16):
-                runs = [[(delay + n, doppler) for n in range(8)]]
-                if doppler <= 8:
-                    runs.append([(delay, doppler + n) for n in range(8)])
-                    runs.append([(delay + n, doppler + n) for n in range(8)])
-                for run in runs:
-                    banks = [model.owning_bank(16 * row + column) for row, column in run]
-                    self.assertEqual(sorted(banks), [0, 0, 1, 1, 2, 2, 3, 3])
+                banks = [model.owning_bank(16 * (delay + n) + doppler) for n in range(16)]
+                self.assertEqual(sorted(banks), [bank for bank in range(4) for _ in range(4)])
+
+    def test_two_to_one_spreads(self):
+        # 64 x 64 grid, dl0 = 64 bins, dpx = +1/4 bin per facet, dlx = -1/2 or
+        # +1/2 bin per facet: the former rule gave one bank 48 or 32 of a row.
+        for dlx in (-512, 512):
+            tile = model.Tile(0)
+            descriptor = model.Descriptor(dl0=64 * 256, dlx=dlx, dpx=256)
+            per_bank = [0] * 4
+            for x in range(64):
+                bin_index, _ = tile.facet(descriptor, 0, x, 0)
+                per_bank[model.owning_bank(bin_index)] += 1
+            self.assertLessEqual(max(per_bank), 18, per_bank)
 
 
 class Saturation(unittest.TestCase):

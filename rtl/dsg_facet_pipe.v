@@ -251,10 +251,16 @@ module dsg_facet_pipe #(
     wire [3:0] doppler_bin = doppler_field_carry[23] ? doppler_bin_carried : doppler_bin_plain;
 
     // Bank, for each pair of carries into the fields
-    wire [1:0] bank_plain = doppler_bin_plain[1:0] + delay_bin_plain[2:1];
-    wire [1:0] bank_doppler_carried = doppler_bin_carried[1:0] + delay_bin_plain[2:1];
-    wire [1:0] bank_delay_carried = doppler_bin_plain[1:0] + delay_bin_carried[2:1];
-    wire [1:0] bank_both_carried = doppler_bin_carried[1:0] + delay_bin_carried[2:1];
+    // (Doppler bits 1:0 + 3 Doppler bit 2 + 2 Doppler bit 3 + 2 delay bit 0
+    // + delay bit 3) mod 4
+    wire [1:0] bank_plain = doppler_bin_plain[1:0] + {2{doppler_bin_plain[2]}}
+                          + {doppler_bin_plain[3] ^ delay_bin_plain[0], delay_bin_plain[3]};
+    wire [1:0] bank_doppler_carried = doppler_bin_carried[1:0] + {2{doppler_bin_carried[2]}}
+                                    + {doppler_bin_carried[3] ^ delay_bin_plain[0], delay_bin_plain[3]};
+    wire [1:0] bank_delay_carried = doppler_bin_plain[1:0] + {2{doppler_bin_plain[2]}}
+                                  + {doppler_bin_plain[3] ^ delay_bin_carried[0], delay_bin_carried[3]};
+    wire [1:0] bank_both_carried = doppler_bin_carried[1:0] + {2{doppler_bin_carried[2]}}
+                                 + {doppler_bin_carried[3] ^ delay_bin_carried[0], delay_bin_carried[3]};
     reg  [1:0] bank;
 
     always @(*) begin

@@ -1,8 +1,8 @@
 // The map buffer holds one drained map in two 256x128 SRAMs and streams it on
 // the map link. A drain step writes row k with the four banks' lanes rotated
-// by k[4:3], so that lane l carries bin 4k + l. Reads have one cycle of
-// latency, so an output register and one skid register keep a beat going
-// every cycle while map_ready stays high.
+// by g(k) = (3 k[0] + 2 k[1] + 2 k[2] + k[5]) mod 4, so that lane l carries
+// bin 4k + l. Reads have one cycle of latency, so an output register and one
+// skid register keep a beat going every cycle while map_ready stays high.
 module dsg_map_out (
     input              clk,
     input              rst_n,
@@ -34,10 +34,11 @@ module dsg_map_out (
     end
 
     // Lane rotation
+    wire [1:0]  rotation = {drain_row[1] ^ drain_row[2], drain_row[5]} + {2{drain_row[0]}};
     reg [127:0] row_data;
 
     always @(*) begin
-        case (drain_row[4:3])
+        case (rotation)
             2'd0: row_data = drain_q;
             2'd1: row_data = {drain_q[31:0], drain_q[127:32]};
             2'd2: row_data = {drain_q[63:0], drain_q[127:64]};

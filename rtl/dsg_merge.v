@@ -56,7 +56,8 @@ module dsg_merge #(
     wire [1:0] queued = finished & result_survive;
     wire [1:0] dropped = finished & ~result_survive;
 
-    // A queue entry drops bin[1:0], which its bank and bin[6:5] give back.
+    // A queue entry drops bin[1:0], which its bank and the rotation of
+    // bin[10:2] give back.
     wire [32:0] survivor0 = {result_bin[10:2], result_power[23:0]};
     wire [32:0] survivor1 = (PIPES == 2) ? {result_bin[21:13], result_power[47:24]} : survivor0;
     wire [1:0]  survivor_bank0 = result_bank[1:0];
@@ -82,6 +83,7 @@ module dsg_merge #(
 
     wire [32:0] entries [0:63];
     wire [32:0] heads [0:3];
+    wire [1:0]  head_bin_lows [0:3];
     wire [4:0]  reserved_next [0:3];
     wire [3:0]  candidate;
     wire [3:0]  grant;
@@ -112,6 +114,12 @@ module dsg_merge #(
             assign reserved_next[bank] = reserved[bank] + {3'd0, increments} - {3'd0, decrements}
                                          - {4'd0, grant[bank]};
             assign heads[bank] = entries[16 * bank + read_pointer[bank]];
+
+            // bin[1:0] of the head, found ahead of the grant mux
+            localparam [1:0] BANK = bank;
+            wire [1:0] head_rotation = {heads[bank][25] ^ heads[bank][26], heads[bank][29]} + {2{heads[bank][24]}};
+
+            assign head_bin_lows[bank] = BANK - head_rotation;
 
             always @(posedge clk) begin
                 if (!rst_n) begin
@@ -178,7 +186,7 @@ module dsg_merge #(
 
     // Output register (E0)
     wire [32:0] head = heads[grant_bank];
-    wire [1:0]  head_bin_low = grant_bank - head[28:27];
+    wire [1:0]  head_bin_low = head_bin_lows[grant_bank];
     wire        contrib_clk;
 
     dsg_clock_gate u_gate_output (

@@ -16,7 +16,8 @@ module dsg_xbar (
     output         empty
 );
 
-    // Owning bank, (bin[1:0] + bin[6:5]) mod 4 with the bin in bits 34:24
+    // Owning bank, (bin[1:0] + 3 bin[2] + 2 bin[3] + 2 bin[4] + bin[7]) mod 4
+    // with the bin in bits 34:24
     wire [15:0] arriving_write;
 
     genvar source;
@@ -24,7 +25,8 @@ module dsg_xbar (
     generate
         for (source = 0; source < 4; source = source + 1) begin : g_decode
             wire [34:0] arriving = in_data[35 * source +: 35];
-            wire [1:0]  owner = arriving[25:24] + arriving[30:29];
+            wire [1:0]  rotation = {arriving[27] ^ arriving[28], arriving[31]} + {2{arriving[26]}};
+            wire [1:0]  owner = arriving[25:24] + rotation;
 
             assign arriving_write[4 * source +: 4] = {4{in_valid[source]}} & (4'b0001 << owner);
         end

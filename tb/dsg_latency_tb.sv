@@ -123,7 +123,7 @@ module dsg_latency_tb;
   end
 
   function automatic int owning_bank(input logic [10:0] bin);
-    return (bin[1:0] + bin[6:5]) % 4;
+    return (bin[1:0] + 3 * bin[2] + 2 * bin[3] + 2 * bin[4] + bin[7]) % 4;
   endfunction
 
   // latency of single contributions
