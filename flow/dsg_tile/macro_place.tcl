@@ -61,6 +61,15 @@ foreach bank [macros_of fakeregfile_128x64] {
     place_macro -macro_name [$bank getName] -location [list $x $y] -orientation R0 -exact
     $bank setPlacementStatus FIRM
     set top [expr {$y - $stack_gap}]
+
+    # The register file's M4 rails start 24 nm east of its pins, in the same
+    # tracks as some of them, and its M4 obstruction only 0.1 um in. The
+    # router dropped vias from M5 into that gap and left spacing markers
+    # against the rails, so M5 is barred over the pin edge and every pin is
+    # reached along its M4 track from the west.
+    set box [$bank getBBox]
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
+        [$box xMin] [$box yMin] [expr {[$box xMin] + [ord::microns_to_dbu 0.3]}] [$box yMax]
 }
 
 # Slope tables, stacked on the west edge from the southwest corner, pipeline 0

@@ -40,7 +40,9 @@ $(TOP_RESULTS)/%.def: LAYOUT_THREADS := $(TOP_THREADS)
 # Synthesis
 synth-top: $(TOP_NETLIST)
 
-$(TOP_DIR)/synth.inputs: FORCE
+# The tile's views are built first, so that no stage of the top reads stale
+# ones.
+$(TOP_DIR)/synth.inputs: $(TOP_TILE_LIB) $(TOP_TILE_LEF) FORCE
 	@$(call content_stamp,$@,$(TOP_RTL) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_LEF) tools/top.mk)
 
 $(TOP_NETLIST): $(TOP_DIR)/synth.inputs
@@ -50,7 +52,7 @@ $(TOP_NETLIST): $(TOP_DIR)/synth.inputs
 # power grid
 floorplan-top: $(TOP_RESULTS)/2_floorplan.def
 
-$(TOP_DIR)/floorplan.inputs: $(TOP_NETLIST) FORCE
+$(TOP_DIR)/floorplan.inputs: $(TOP_NETLIST) $(TOP_TILE_LIB_FAST) FORCE
 	@$(call content_stamp,$@,$(TOP_NETLIST) $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_LIB_FAST) \
 		flow/dsg_top/config.mk flow/dsg_top/floorplan.tcl flow/dsg_top/keepout.tcl flow/dsg_top/scan_swap.tcl \
 		flow/dsg_top/macro_place.tcl flow/dsg_top/pins.tcl flow/dsg_top/pdn.tcl flow/dsg_top/fastroute.tcl \
@@ -96,7 +98,7 @@ check-top: $(TOP_RESULTS)/3_place.odb flow/dsg_top/check_floorplan.tcl
 # budgets again and timing repair
 cts-top: $(TOP_RESULTS)/4_cts.odb $(TOP_REPORTS)/4_cts_timing.txt
 
-$(TOP_DIR)/cts.inputs: $(TOP_RESULTS)/3_place.odb FORCE
+$(TOP_DIR)/cts.inputs: $(TOP_RESULTS)/3_place.odb $(TOP_TILE_LATENCY) FORCE
 	@$(call content_stamp,$@,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_TILE_LIB) $(TOP_TILE_LIB_FAST) $(TOP_TILE_LATENCY) \
 		flow/dsg_top/config.mk flow/dsg_top/cts_pre.tcl flow/dsg_top/cts_post.tcl flow/dsg_top/modes.tcl)
 
@@ -119,7 +121,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_DIR)/route.inputs
 # Final database, DEF, netlist and the GDS merged with the tile's
 final-top: $(TOP_RESULTS)/6_final.gds $(TOP_REPORTS)/6_final_timing.txt
 
-$(TOP_DIR)/final.inputs: $(TOP_RESULTS)/5_route.odb FORCE
+$(TOP_DIR)/final.inputs: $(TOP_RESULTS)/5_route.odb $(TOP_TILE_GDS) FORCE
 	@$(call content_stamp,$@,$(TOP_RESULTS)/5_route.odb $(TOP_TILE_GDS) flow/dsg_top/config.mk flow/dsg_top/final_pre.tcl)
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_DIR)/final.inputs
