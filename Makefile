@@ -148,9 +148,11 @@ $(TILE_VIEWS)/dsg_tile.lef: $(TILE_DIR)/views.inputs
 	mkdir -p $(TILE_VIEWS)
 	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_tile/views.tcl RUN_LOG_NAME_STEM=views_lef VIEW_FILE=$@
 
-# Sign-off of the routed tile, both modes, one run at a time
+# Sign-off of the routed tile, both modes, one run at a time. SIGNOFF_FLAGS
+# passes --record or --release to the sign-off runs of both levels.
+SIGNOFF_FLAGS ?=
 signoff-tile: $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds
-	signoff run signoff/dsg_tile.toml --out $(BUILD)/signoff/dsg_tile
+	signoff run signoff/dsg_tile.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dsg_tile
 
 # A DEF beside each saved stage, for the open tools and sign-off
 %.def: %.odb

@@ -164,4 +164,4 @@ $(TOP_DIR)/dsg_top_routed.png: $(TOP_DIR)/picture_routed.inputs
 
 # Sign-off of the routed top, after the tile's own run on the same GDS
 signoff-top: final-top
-	signoff run signoff/dsg_top.toml --out $(BUILD)/signoff/dsg_top
+	signoff run signoff/dsg_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dsg_top
