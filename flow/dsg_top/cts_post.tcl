@@ -209,17 +209,24 @@ set top_ring [top_mean_arrival ring_clk max]
 lassign [dict get $tile_latency clk] tile_clk
 lassign [dict get $tile_latency ring_clk] tile_ring
 
+# Each chain loads the tree above the tiles that were balanced before it, so
+# a second pass mends what the first left.
+foreach pass {1 2} {
+    foreach tile $tiles {
+        set offset [expr {$top_clk - [pin_arrival $tile/clk max] - $tile_clk}]
+        set ring_offset [expr {$top_ring - [pin_arrival $tile/ring_clk max] - $tile_ring}]
+        puts [format "%s at SS, pass %d: registers %.1f ps before the top's on clk, %.1f ps on ring_clk" \
+            $tile $pass $offset $ring_offset]
+        if {$offset > 0} {
+            delay_clock [list $tile/clk] $tile/clk $offset ${tile}_clk
+        }
+        if {$ring_offset > 0} {
+            delay_clock [list $tile/ring_clk] $tile/ring_clk $ring_offset ${tile}_ring_clk
+        }
+    }
+}
 set ring_root 0.0
 foreach tile $tiles {
-    set offset [expr {$top_clk - [pin_arrival $tile/clk max] - $tile_clk}]
-    set ring_offset [expr {$top_ring - [pin_arrival $tile/ring_clk max] - $tile_ring}]
-    puts [format "%s at SS: registers %.1f ps before the top's on clk, %.1f ps on ring_clk" $tile $offset $ring_offset]
-    if {$offset > 0} {
-        delay_clock [list $tile/clk] $tile/clk $offset ${tile}_clk
-    }
-    if {$ring_offset > 0} {
-        delay_clock [list $tile/ring_clk] $tile/ring_clk $ring_offset ${tile}_ring_clk
-    }
     set ring_root [expr {$ring_root + [pin_arrival $tile/clk max] - [pin_arrival $tile/ring_clk max]}]
 }
 set ring_root [expr {$ring_root / [llength $tiles]}]
