@@ -71,9 +71,10 @@
       "tests/cases/reset.hex",
       "tests/cases/crossing.hex",
       "tests/cases/backpressure.hex",
-      "tests/cases/workload.hex"
+      "tests/cases/workload.hex",
+      "tests/cases/direction.hex"
     ],
-    "seconds": 20,
+    "seconds": 25,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=smoke",
@@ -86,7 +87,8 @@
       "+test=reset +seed=3",
       "+test=crossing",
       "+test=backpressure",
-      "+test=workload"
+      "+test=workload",
+      "+test=direction"
     ],
     "instance": "dut.u_tile0"
   },

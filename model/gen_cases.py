@@ -37,6 +37,7 @@ OP_SURVIVORS = 0x15
 OP_NOTE = 0x16
 OP_RING_CUT = 0x17
 OP_WAIT_IDLE = 0x18
+OP_CLK_PERIOD = 0x19
 
 CORE_RESET_PS = 24000
 RING_RESET_CYCLES = 2
@@ -74,11 +75,16 @@ class Program:
 
     # housekeeping
 
-    def note(self, text):
+    @staticmethod
+    def text_words(text):
         data = text.encode("ascii")
         chunks = [data[offset:offset + 8].ljust(8, b"\0") for offset in range(0, len(data), 8)]
-        self.words.append(command(OP_NOTE, len(chunks)))
-        self.words.extend(int.from_bytes(chunk, "big") for chunk in chunks)
+        return [int.from_bytes(chunk, "big") for chunk in chunks]
+
+    def note(self, text):
+        words = self.text_words(text)
+        self.words.append(command(OP_NOTE, len(words)))
+        self.words.extend(words)
 
     def new_slot(self):
         self.slots += 1
@@ -91,6 +97,9 @@ class Program:
 
     def wait_ring(self, cycles):
         self.words.append(command(OP_WAIT_RING, cycles))
+
+    def clk_period(self, period_ps=0):
+        self.words.append(command(OP_CLK_PERIOD, period_ps))
 
     # ring
 
@@ -241,9 +250,12 @@ class Program:
 
     # figures
 
-    def figure_rate(self, first_map, last_map):
+    def figure_rate(self, first_map, last_map, name="sustained_rate_pct"):
+        """The rate between two maps, as a FIGURE line if it has a name."""
         facets = self.facets_at_map[last_map] - self.facets_at_map[first_map]
-        self.words.append(command(OP_FIGURE_RATE, (first_map << 48) | (last_map << 40) | facets))
+        words = self.text_words(name) if name else []
+        self.words.append(command(OP_FIGURE_RATE, (first_map << 48) | (last_map << 40) | (len(words) << 32) | facets))
+        self.words.extend(words)
         return facets
 
     def survivor_share(self, first_map, last_map):
@@ -329,8 +341,26 @@ def glistening(direction, delay_bins, doppler_bins, gain, clustered=False, delay
         fields.update(dlx=bins_to_units(delay_rate * 0.75, 1024), dly=bins_to_units(delay_rate * 0.75, 1024),
                       dpx=bins_to_units(doppler_rate / 2, 1024), dpy=bins_to_units(doppler_rate / 2, 1024))
     if clustered:
-        # required slope linear in position and zero at the grid centre
-        fields.update(rxx=4096, rx0=-(4096 * (cols - 1)) // 128, ryy=4096, ry0=-(4096 * (rows - 1)) // 128)
+        fields.update(clustered_slopes(cols, rows))
+    return Descriptor(period_end=period_end, **fields)
+
+
+def clustered_slopes(cols, rows):
+    """Required slope linear in position and zero at the grid centre."""
+    return dict(rxx=4096, rx0=-(4096 * (cols - 1)) // 128, ryy=4096, ry0=-(4096 * (rows - 1)) // 128)
+
+
+def sloped(axis, delay_bins, doppler_bins, gain, delay_step, doppler_step, delay_curvature=0,
+           doppler_curvature=0, clustered=False, period_end=False, cols=32, rows=32):
+    """A descriptor whose bins move by fixed steps (bins per facet) along rows or columns."""
+    fields = dict(dl0=bins_to_units(delay_bins, 256), dp0=bins_to_units(doppler_bins, 256),
+                  dlq=delay_curvature, dpq=doppler_curvature, g0=gain, gx=-3, gy=2)
+    if axis == "rows":
+        fields.update(dlx=bins_to_units(delay_step, 1024), dpx=bins_to_units(doppler_step, 1024))
+    else:
+        fields.update(dly=bins_to_units(delay_step, 1024), dpy=bins_to_units(doppler_step, 1024))
+    if clustered:
+        fields.update(clustered_slopes(cols, rows))
     return Descriptor(period_end=period_end, **fields)
 
 
@@ -388,6 +418,21 @@ def build_smoke():
     program.read(4, model.SLOPE1_BASE + 200)
     program.read(1, model.SEED0)
     program.read(1, 0x0FF)
+    program.ring_sync()
+
+    # Each unused address differs from a register in one high address bit.
+    program.note("writes to unused addresses")
+    for address in (0x403, 0x505, 0x603, 0x805, 0xF00):
+        program.write(model.NODE_ALL_TILES, address, 0x0F0F0F0F)
+    for address in (0x403, 0x803, 0xF03):
+        program.write(model.NODE_TOP, address, 0x0F0F0F0F)
+    program.ring_sync()
+    for node in range(1, 5):
+        for address in (model.FLOOR, model.WEIGHT_BASE + 5, model.SLOPE0_BASE + 3, model.SEED0, model.GRID,
+                        0x403, 0x805):
+            program.read(node, address)
+    for address in (model.TOP_SCRATCH, 0x403, 0x803):
+        program.read(model.NODE_TOP, address)
     program.ring_sync()
 
     program.note("weight tables read back")
@@ -605,6 +650,73 @@ def descriptor_write_trials(program, rng, config):
     program.map_sync()
 
 
+def resent_tile_writes(program):
+    """All-tiles GRID and SEED0 writes that tile 0 refuses while busy.
+
+    Tiles 1 to 3 are idle and take both writes on the first pass. Tile 0
+    stays busy through two long descriptors and a third one sent after that
+    pass, so it evaluates the third under its old values and takes the
+    writes from a resend after it. The resends carry the accept bits of
+    tiles 1 to 3, which must not take the writes again: a second SEED0 load
+    there would make the period-end descriptor repeat the slope draws of the
+    third one.
+    """
+    program.note("resent all-tiles writes, tile 0 busy")
+    program.configure({model.GRID: grid(64, 64)}, node=1)
+    for node in (2, 3, 4):
+        program.configure({model.GRID: grid(16, 16)}, node=node)
+    program.descriptor(glistening("rows", 10, 1, 4000, cols=64, rows=64, delay_rate=1.5))
+    program.descriptor(glistening("columns", 40, 1, 4000, cols=64, rows=64, delay_rate=0.5))
+    program.desc_sync()
+    program.wait_clk(400)
+    program.ring_gap(1)
+    writes = ((model.GRID, grid(32, 32)), (model.SEED0, 0x6A09E667))
+    for address, value in writes:
+        program.write(model.NODE_ALL_TILES, address, value, first=(0x1C, 0x1F), apply=False, while_busy=True)
+    program.wait_ring(30)
+    for tile in program.engine.tiles[1:]:
+        for address, value in writes:
+            tile.write(address, value)
+    program.descriptor(glistening("diagonal", 70, 1, 4000, cols=64, rows=64), timed=True)
+    for address, value in writes:
+        program.engine.tiles[0].write(address, value)
+    program.ring_sync()
+    program.read(1, model.SEED0)
+    program.read(4, model.GRID)
+    program.ring_sync()
+    program.descriptor(glistening("rows", 90, 1, 4000, cols=32, rows=32, delay_rate=0.5, period_end=True))
+    program.map_sync()
+
+
+def slow_core_writes(program):
+    """Two writes to one register, the second sent 0 to 30 ring cycles after the first.
+
+    With clk at 9.7 ns the handshake lasts several frames, so the second
+    write meets the holding register at every stage of the handshake, also
+    after the request has fallen and before the acknowledge has. It must be
+    refused until the acknowledge has fallen too, or the core never sees a
+    new request and the write is lost.
+    """
+    program.note("back-to-back writes at a slow core clock")
+    program.wait_idle()
+    program.ring_sync()
+    program.clk_period(9700)
+    program.ring_gap(1)
+    floor = program.engine.read(2, model.FLOOR)
+    for gap in range(0, 32, 2):
+        for node, address in ((model.NODE_TOP, model.TOP_SCRATCH), (2, model.FLOOR)):
+            program.write(node, address, 0x00C0FFEE + gap)
+            program.wait_frame_sent()
+            program.wait_ring(gap)
+            program.write(node, address, 0x00BEEF00 + gap)
+            program.ring_sync()
+            program.read(node, address)
+            program.ring_sync()
+    program.clk_period()
+    program.write(2, model.FLOOR, floor)
+    program.ring_sync()
+
+
 def build_ring():
     rng = random.Random(505)
     program = Program("ring", watchdog=600000)
@@ -679,6 +791,9 @@ def build_ring():
     program.configure({model.GRID: grid(16, 16)})
     program.descriptor(glistening("columns", 50, 1, 3000, period_end=True))
     program.map_sync()
+
+    resent_tile_writes(program)
+    slow_core_writes(program)
 
     program.note("ring reset in mid-frame")
     program.write(2, model.FLOOR, 6500)
@@ -945,37 +1060,123 @@ def survivor_fraction(engine, descriptors):
     return (trial.survivors - survivors) / (trial.facets - facets)
 
 
+def gain_for_share(engine, make, share=0.40):
+    """The lowest gain at which about share of the facets of make(gain) survive."""
+    low, high = 20, 32767
+    for _ in range(12):
+        middle = (low + high) // 2
+        if survivor_fraction(engine, make(middle)) < share:
+            low = middle + 1
+        else:
+            high = middle
+    return high
+
+
+def rate_case(program, name, make, count, gain=None):
+    """A one-descriptor period, then count descriptors in one period, timed."""
+    if gain is None:
+        gain = gain_for_share(program.engine, lambda gain: [make(gain, False)] * 2)
+    program.descriptor(make(gain, True))
+    program.map_sync()
+    first = program.map_count - 1
+    for index in range(count):
+        program.descriptor(make(gain, index == count - 1))
+    program.map_sync()
+    facets = program.figure_rate(first, first + 1, name)
+    share = program.survivor_share(first, first + 1)
+    print(f"direction: {name}, gain {gain}, {facets} facets, survivor share {100 * share:.1f}%")
+
+
+def build_direction():
+    rng = random.Random(1010)
+    program = Program("direction", watchdog=400000)
+    program.configure(standard_config(cols=64, rows=64, floor=20000))
+    program.load_slopes(sea_slopes(rng))
+
+    # Delay falls half a bin and Doppler rises a quarter bin per column, so
+    # the old bank map sent every facet to banks 0 and 3.
+    program.note("delay -0.5, Doppler +0.25 bin per column")
+    rate_case(program, "rate_2to1_pct",
+              lambda gain, end: Descriptor(dl0=64 * 256, dlx=-512, dpx=256, g0=gain, period_end=end), 16)
+
+    # The bank map's search names the window of facets along a line that
+    # loads one bank most. The grid is made as wide as that window, so that
+    # every row repeats it.
+    delay, doppler, delay_step, doppler_step, bins, text = worst_direction()
+    program.note(f"worst direction: delay {delay_step}, Doppler {doppler_step} bin per column "
+                 f"from delay {float(delay):g}, Doppler {float(doppler):g}")
+
+    # Steps such as 2/3 bin have no exact code. Rounding every field up
+    # keeps each facet less than 0.07 bin above its exact place, which is
+    # never enough to cross into the next bin, since the exact places are
+    # whole multiples of a third or a quarter bin.
+    def worst(gain, end):
+        return Descriptor(dl0=math.ceil(delay * 256), dlx=math.ceil(delay_step * 1024),
+                          dp0=math.ceil(doppler * 256), dpx=math.ceil(doppler_step * 1024), g0=gain,
+                          period_end=end)
+
+    assert [model.Tile(0).facet(worst(1, False), 0, x, 0)[0] for x in range(len(bins))] == bins
+    program.configure({model.GRID: grid(len(bins), 64)})
+    rate_case(program, "rate_worst_direction_pct", worst, 1024 // len(bins))
+    print(f"direction: worst window of the bank map search: {text}")
+    program.end()
+    return program
+
+
+def worst_direction():
+    """The worst window of the reference model's bank map, from the bank map search."""
+    import bank_map
+    lines = [bank_map.Lines(delay_step, doppler_step) for delay_step, doppler_step in bank_map.directions()]
+    worst = bank_map.worst_window(bank_map.model_table(), lines)
+    delay, doppler = worst.lines.position(worst.line, worst.start)
+    window = [int(index) for index in worst.window()]
+    bins = window[:window.index(bank_map.NO_BIN)] if bank_map.NO_BIN in window else window
+    assert all(index == bank_map.NO_BIN for index in window[len(bins):])
+    return delay, doppler, worst.lines.delay_step, worst.lines.doppler_step, bins, worst.describe()
+
+
 def build_workload():
     rng = random.Random(909)
-    program = Program("workload", watchdog=900000)
+    program = Program("workload", watchdog=1500000)
     program.configure(standard_config(cols=32, rows=32, floor=20000))
     program.load_slopes(sea_slopes(rng))
-    periods = [("rows", False), ("columns", True), ("diagonal", False),
-               ("rows", True), ("columns", False), ("diagonal", True)]
     per_period = 60
-    for number, (direction, clustered) in enumerate(periods):
+
+    def glistening_period(direction, clustered):
         start_delay = rng.uniform(8, 40)
         start_doppler = rng.uniform(0.2, 1.2)
+        jitter = [rng.uniform(-0.1, 0.1) for _ in range(per_period)]
+        return lambda index, gain: glistening(direction, start_delay + 0.3 * index, start_doppler + jitter[index],
+                                              gain, clustered=clustered, period_end=index == per_period - 1)
 
-        def make(index, gain):
-            return glistening(direction, start_delay + 0.3 * index, start_doppler + rng.uniform(-0.1, 0.1),
-                              gain, clustered=clustered, period_end=index == per_period - 1)
+    # Steps of half and a quarter bin per facet, delay-major and
+    # Doppler-major, with the Doppler start chosen so the 32 facets of a line
+    # stay within the 16 Doppler bins.
+    def stepped_period(axis, delay_step, doppler_step, delay_curvature=0, doppler_curvature=0, clustered=False):
+        start_delay = rng.uniform(24, 60)
+        start_doppler = 15.6 - 31 * abs(doppler_step) if doppler_step > 0 else 15.6
+        start_doppler += rng.uniform(-0.1, 0.1)
+        return lambda index, gain: sloped(axis, start_delay + 0.3 * index, start_doppler, gain, delay_step,
+                                          doppler_step, delay_curvature, doppler_curvature, clustered,
+                                          period_end=index == per_period - 1)
 
-        # Gain sets the share of survivors: pick it on a few descriptors
-        # of the period so that about 40% survive.
-        low, high = 20, 32767
-        for _ in range(10):
-            middle = (low + high) // 2
-            state = rng.getstate()
-            share = survivor_fraction(program.engine, [make(index, middle) for index in range(3)])
-            rng.setstate(state)
-            if share < 0.40:
-                low = middle + 1
-            else:
-                high = middle
+    periods = [glistening_period("rows", False), glistening_period("columns", True),
+               glistening_period("diagonal", False), glistening_period("rows", True),
+               glistening_period("columns", False), glistening_period("diagonal", True),
+               stepped_period("rows", -0.5, 0.25), stepped_period("columns", 0.5, 0.25, clustered=True),
+               stepped_period("rows", 0.25, -0.5), stepped_period("columns", -0.25, 0.5),
+               stepped_period("rows", -0.5, 0.25, delay_curvature=160, doppler_curvature=-48, clustered=True),
+               stepped_period("columns", 0.5, -0.25, delay_curvature=-160, doppler_curvature=48)]
+
+    # Gain sets the share of survivors: pick it on a few descriptors of each
+    # period so that about 40% survive.
+    for make in periods:
+        gain = gain_for_share(program.engine, lambda gain: [make(index, gain) for index in range(3)])
         for index in range(per_period):
-            program.descriptor(make(index, high))
+            program.descriptor(make(index, gain))
     program.map_sync()
+    for number in range(1, len(periods)):
+        program.figure_rate(number - 1, number, None)
     facets = program.figure_rate(0, len(periods) - 1)
     share = program.survivor_share(0, len(periods) - 1)
     program.end()
@@ -993,6 +1194,7 @@ BUILDERS = {
     "crossing": build_crossing,
     "backpressure": build_backpressure,
     "workload": build_workload,
+    "direction": build_direction,
 }
 
 

@@ -34,6 +34,7 @@ module dsg_tb;
   localparam logic [7:0] OP_NOTE = 8'h16;
   localparam logic [7:0] OP_RING_CUT = 8'h17;
   localparam logic [7:0] OP_WAIT_IDLE = 8'h18;
+  localparam logic [7:0] OP_CLK_PERIOD = 8'h19;
 
   localparam logic [1:0] FRAME_WRITE = 2'd0;
   localparam logic [1:0] FRAME_READ = 2'd1;
@@ -130,10 +131,14 @@ module dsg_tb;
   int clk_low_ps;
   int clk_high_ps;
 
+  function automatic void set_clk_period(input int period_ps);
+    clk_low_ps = period_ps / 2;
+    clk_high_ps = period_ps - clk_low_ps;
+  endfunction
+
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
-    clk_low_ps = $rtoi(clk_period_ns * 1000.0 + 0.5) / 2;
-    clk_high_ps = $rtoi(clk_period_ns * 1000.0 + 0.5) - clk_low_ps;
+    set_clk_period($rtoi(clk_period_ns * 1000.0 + 0.5));
     forever begin
       #(clk_low_ps * 1ps);
       clk = 1'b1;
@@ -384,7 +389,7 @@ module dsg_tb;
       3: return frame.data[15:8];
       4: return frame.data[23:16];
       5: return frame.data[31:24];
-      default: return {frame.reserved, 5'b0};
+      default: return {frame.reserved, frame.kind == FRAME_WRITE ? frame.got : 5'b0};
     endcase
   endfunction
 
@@ -400,6 +405,16 @@ module dsg_tb;
   // takes after the reset has ended brings zero.
   logic [7:0] read_cleared = 8'hFF;
   logic [31:0] read_cleared_edge = '0;
+
+  // A write taken just before a reset may be dropped, so every write still
+  // pending or in flight when a reset begins is sent again as a new frame.
+  logic [31:0] accept_cleared_edge = '0;
+
+  function automatic void clear_accepts();
+    accept_cleared_edge = ring_edge;
+    foreach (ring_pending[index])
+      ring_pending[index].got = '0;
+  endfunction
 
   // A read that was taken but whose data has not come back yet is lost in a
   // reset, so it is sent again and the next data of its node is ignored.
@@ -444,6 +459,7 @@ module dsg_tb;
           end
           sender_idle = 0;
           forget_reads(1'b0);
+          clear_accepts();
           if (core_hold_with_ring) begin
             rst_n = 1'b0;
             core_assert_time = $realtime;
@@ -584,6 +600,11 @@ module dsg_tb;
 
     // A refused frame goes to the back, so that every queued frame gets its
     // first attempt while the engine is still busy.
+    if ((accept & frame.got) != frame.got)
+      fail($sformatf("ring write to node %0d address %03h: accept bits %05b sent, %05b came back",
+                     frame.node, frame.address, frame.got, accept));
+    if (frame.send_edge <= accept_cleared_edge)
+      frame.got = '0;
     frame.got = frame.got | (accept & need);
     if (frame.got != need)
       ring_pending.push_back(frame);
@@ -735,6 +756,7 @@ module dsg_tb;
       map_beat = 0;
       map_in_progress = 1'b0;
       forget_reads(1'b0);
+      clear_accepts();
     end
   endtask
 
@@ -857,6 +879,14 @@ module dsg_tb;
           wait_idle();
         end
         OP_RING_GAP: ring_gap_max = int'(command[7:0]);
+        // A slower core clock for a stretch of ring traffic, so that the
+        // handshake outlasts a frame and nodes must refuse; 0 restores it.
+        OP_CLK_PERIOD: begin
+          if (command[31:0] == 0)
+            set_clk_period($rtoi(clk_period_ns * 1000.0 + 0.5));
+          else
+            set_clk_period(int'(command[31:0]));
+        end
         OP_WAIT_FRAME_SENT: begin
           while (ring_pending.size() > 0 || sender_busy)
             @(posedge ring_clk);
@@ -884,11 +914,15 @@ module dsg_tb;
           // and leaves out the bank clear after reset.
           longint cycles;
           real rate;
+          string name;
           cycles = longint'(map_last_cycle[command[47:40]]) - longint'(map_last_cycle[command[55:48]]);
           rate = 100.0 * real'(command[31:0]) / (8.0 * real'(cycles));
-          $display("rate window: maps %0d to %0d, %0d facets in %0d cycles",
-                   command[55:48], command[47:40], command[31:0], cycles);
-          $display("FIGURE sustained_rate_pct %0.1f", rate);
+          name = note_text(pc, int'(command[39:32]));
+          pc += int'(command[39:32]);
+          $display("rate%s%s: maps %0d to %0d, %0d facets in %0d cycles, %0.1f%% of peak",
+                   name == "" ? "" : " ", name, command[55:48], command[47:40], command[31:0], cycles, rate);
+          if (name != "")
+            $display("FIGURE %s %0.1f", name, rate);
         end
         OP_SURVIVORS: begin
           $display("survivor share %0.1f%% (%0d of %0d facets, from the model)",

@@ -1,0 +1,171 @@
+// Assertions on internal handshakes, bound into the RTL modules
+`timescale 1ns/1ps
+
+// Ring end of a node's four-phase handshake. The request may rise only
+// while the synchronized acknowledge is low, and may fall only on the
+// acknowledge or a clear. The checks start after the first clear, so that
+// a random start state in gate-level runs is not judged.
+module dsg_handshake_checks (
+  input ring_clk,
+  input clear,
+  input request,
+  input acknowledge
+);
+
+  logic armed = 1'b0;
+  logic clear_before;
+  logic request_before;
+  logic acknowledge_before;
+
+  always @(posedge ring_clk) begin
+    if (armed && request && !request_before && acknowledge_before)
+      $error("ring node request rose while the acknowledge was still high");
+    if (armed && !request && request_before && !acknowledge_before && !clear_before)
+      $error("ring node request fell before the acknowledge");
+    if (clear_before)
+      armed <= 1'b1;
+    clear_before <= clear;
+    request_before <= request;
+    acknowledge_before <= acknowledge;
+  end
+
+endmodule
+
+// Core end: the read data held for the ring changes only when a read is
+// acknowledged.
+module dsg_read_hold_checks (
+  input        clk,
+  input        clear,
+  input        capture,
+  input [31:0] read_data
+);
+
+  logic armed = 1'b0;
+  logic capture_before;
+  logic [31:0] read_data_before;
+
+  always @(posedge clk) begin
+    if (armed && !capture_before && read_data !== read_data_before)
+      $error("core port read data changed without a read acknowledge");
+    if (clear)
+      armed <= 1'b1;
+    capture_before <= capture;
+    read_data_before <= read_data;
+  end
+
+endmodule
+
+// Tile register block: read and write strobes only with an access of their
+// kind, and every write answered in the next cycle.
+module dsg_register_checks (
+  input       clk,
+  input       rst_n,
+  input       request,
+  input       request_write,
+  input       weight_read,
+  input       weight_write,
+  input [1:0] seed_load,
+  input       reg_ack
+);
+
+  logic armed = 1'b0;
+  logic write_before;
+
+  always @(posedge clk) begin
+    if (armed && rst_n) begin
+      if (weight_read && !(request && !request_write))
+        $error("weight table read strobe without a read request");
+      if ((weight_write || seed_load != 2'b00) && !(request && request_write))
+        $error("register write strobe without a write request");
+      if (write_before && !reg_ack)
+        $error("register write not acknowledged in the next cycle");
+    end
+    if (!rst_n)
+      armed <= 1'b1;
+    write_before <= rst_n && request && request_write;
+  end
+
+endmodule
+
+// Merge queue slots have no reset, so each slot's clock gate must be open
+// while the reset is asserted (the slot then loads a defined value).
+// tile_done may rise only once no survivor is left in a queue or on its way
+// to one. A bank that can send is passed over by at most three grants.
+module dsg_merge_checks (
+  input       clk,
+  input       rst_n,
+  input       tile_done,
+  input       waiting,
+  input [3:0] candidate,
+  input [3:0] grant
+);
+
+  logic armed = 1'b0;
+  logic done_before;
+  logic waiting_before;
+  int passed_over [4];
+
+  always @(posedge clk) begin
+    if (armed && rst_n && tile_done && !done_before && waiting_before)
+      $error("tile_done rose while a survivor was still queued");
+    for (int bank = 0; bank < 4; bank++) begin
+      if (!rst_n || !candidate[bank] || grant[bank])
+        passed_over[bank] <= 0;
+      else if (grant != 4'b0000)
+        passed_over[bank] <= passed_over[bank] + 1;
+      if (armed && passed_over[bank] > 3)
+        $error("merge queue %0d passed over by %0d grants in a row", bank, passed_over[bank]);
+    end
+    if (!rst_n)
+      armed <= 1'b1;
+    done_before <= tile_done;
+    waiting_before <= waiting;
+  end
+
+  genvar bank;
+  genvar slot;
+  generate
+    for (bank = 0; bank < 4; bank = bank + 1) begin : g_bank_check
+      for (slot = 0; slot < 16; slot = slot + 1) begin : g_slot_check
+        always @(posedge clk)
+          if (!rst_n && g_bank[bank].g_slot[slot].u_gate.enable !== 1'b1)
+            $error("merge queue %0d slot %0d: clock gate closed in reset", bank, slot);
+      end
+    end
+  endgenerate
+
+endmodule
+
+bind dsg_ring_node dsg_handshake_checks u_handshake_checks (
+  .ring_clk    (ring_clk),
+  .clear       (ring_clear),
+  .request     (request),
+  .acknowledge (ack_ring)
+);
+
+bind dsg_ring_core_port dsg_read_hold_checks u_read_hold_checks (
+  .clk       (clk),
+  .clear     (clear),
+  .capture   (pending && reg_ack && !access_write),
+  .read_data (read_hold)
+);
+
+bind dsg_tile_regs dsg_register_checks u_register_checks (
+  .clk           (clk),
+  .rst_n         (rst_n),
+  .request       (request),
+  .request_write (request_write),
+  .weight_read   (weight_read),
+  .weight_write  (weight_write),
+  .seed_load     (seed_load),
+  .reg_ack       (reg_ack)
+);
+
+bind dsg_merge dsg_merge_checks u_merge_checks (
+  .clk       (clk),
+  .rst_n     (rst_n),
+  .tile_done (tile_done),
+  .waiting   (reserved[0] != 5'd0 || reserved[1] != 5'd0 || reserved[2] != 5'd0 || reserved[3] != 5'd0),
+  .candidate (candidate),
+  .grant     (grant)
+);
