@@ -166,9 +166,9 @@ $(TILE_DIR)/equiv_netlist.v: $(TILE_RESULTS)/3_3_place_gp.odb flow/dsg_tile/equi
 	ODB_FILE=$< NETLIST_FILE=$@ $(call layout_script,flow/dsg_tile/equiv_netlist.tcl)
 
 # CI, on every landing: the function checks at both levels, the latency
-# bench, the model's own tests, the tile flow through global placement with
-# its checks, equivalence and early sign-off, and the top placed on the
-# tile's views with its checks and early sign-off
+# bench and the assertion runs, the model's own tests, the tile flow through
+# global placement with its checks, equivalence and early sign-off, and the
+# top placed on the tile's views with its checks and early sign-off
 .PHONY: ci-model ci-function ci-latency ci-top
 ci: ci-model ci-function ci-latency ci-tile ci-top
 
@@ -181,6 +181,7 @@ ci-function:
 
 ci-latency:
 	bash tb/run_latency.sh
+	bash tb/run_assertions.sh
 
 ci-tile: $(TILE_RESULTS)/3_3_place_gp.def
 	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_tile/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
@@ -204,6 +205,7 @@ signoff: signoff-tile signoff-top
 own-checks:
 	$(MAKE) --no-print-directory flat-timing scan-shift four-state
 	bash tb/run_latency.sh
+	bash tb/run_assertions.sh
 	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_tile/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final CHECK_STAGE=6_final
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_top/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final CHECK_STAGE=6_final
 
