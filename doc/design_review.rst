@@ -4,7 +4,9 @@ Design review
 The architecture was reviewed against the requirements before any design work
 by readers who had no part in writing it, in passes on normal operation, on
 limits, errors and mode changes, and on budgets, and later in a second pass on
-the plan alone. Each row gives a failing case that the review showed, the fix
+the plan alone. A third pass took the bank mapping, the row split, the
+per-node accept bits and the start hold as they stood after the second pass
+(rows C1 to C3 and M1 to M2). Each row gives a failing case that the review showed, the fix
 now in the design, and the test or run that covers it. A row whose cover is
 marked "open" has no passing test yet.
 
@@ -114,7 +116,8 @@ marked "open" has no passing test yet.
      - serious
      - Bank = (Doppler bits 1:0 + delay bits 2:1) mod 4, so any eight
        consecutive bins along an axis or a diagonal fall twice into each
-       bank; the drain order and lane permutation follow.
+       bank; the drain order and lane permutation follow. Replaced by the
+       rotation of C1.
      - bench run ``test=workload`` (diagonal periods)
    * - S2
      - One accept bit for an all-tiles write: tile 0 refuses while its busy
@@ -139,3 +142,56 @@ marked "open" has no passing test yet.
      - Tile t takes rows y with y mod 4 = t, and starts each row at a
        staggered column pair.
      - bench run ``test=workload`` (clustered periods)
+   * - C1
+     - GRID 64 x 64, dl0 = 64 bins, dlx = -0.5 bin and dpx = +0.25 bin per
+       facet: with bank = (Doppler bits 1:0 + delay bits 2:1) mod 4 a row
+       puts 48 facets into bank 3 and none into banks 1 and 2, so the rate
+       falls to 42% of peak (62% with dlx = +0.5). Every sum of two bit
+       fields has such a line, and the workload held only axes and
+       diagonals.
+     - serious
+     - Bank = (Doppler bits 1:0 + g(k)) mod 4 with g(k) = (3 k[0] + 2 k[1] +
+       2 k[2] + k[5]) mod 4, the weighted sum whose worst 32-facet window
+       keeps the highest rate (58.8%) over 4,704 slope pairs, found by
+       enumeration (plan, section Bank mapping); no weighted sum gives four
+       banks to every 8 consecutive bins.
+     - bench run ``test=direction`` (2:1 case 88.2%, worst direction 54.1%),
+       ``test=workload`` with 2:1 and curved periods (81.3%), run F3
+   * - C2
+     - Tile 0 refuses an all-tiles SEED0 write that tiles 1 to 3 take; a
+       descriptor advances their PRNG states, and the resent write is taken
+       by tiles 1 to 3 again, which reloads SEED0 and repeats the slope
+       draws.
+     - serious
+     - A node passes on unchanged a write whose own accept bit is set; the
+       master resends with byte 6 as it came back, configures only with the
+       engine idle and the descriptor link held, and the outcome of a
+       guarded write that meets descriptors is stated (interface
+       specification, section Configuration ring).
+     - bench run ``test=ring`` (fails on the old node: 21 bins of the next
+       map differ), run F3
+   * - C3
+     - The tile budgets count from the tile's mean clock arrival and leave
+       out that the tile's registers sat 35 ps ahead of the top's at SS and
+       the OCV on the latency the two trees do not share, so a spoke input
+       needs at least 213 ps against 160, and the top pads the spokes for
+       hold.
+     - serious
+     - The top balances each tile's clock pins against its own registers,
+       in both clocks; the budgets are derived from the routed top with the
+       clock term explicit, and hold budgets at FF join the comparison
+       (plan, section Clocks and constraints). No hold buffer remains on a
+       spoke.
+     - ``make flat-timing``, both sides and modes, runs B1, R1 and R2
+   * - M1
+     - The start pair (5t) mod npairs repeats when npairs is 5, 10 or 15,
+       so the tiles do not always work on different columns.
+     - minor
+     - The specification says when the start pairs differ; the map is not
+       affected.
+     - documents only; no rate loss was found
+   * - M2
+     - The start-hold table counted 4 core edges where the RTL has 7.
+     - minor
+     - The table counts 7 edges, 18.2 ns of the 24 cycles.
+     - documents only
