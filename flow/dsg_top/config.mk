@@ -84,6 +84,7 @@ export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE           = $(SDC_FILE)
 export TOP_SHIFT_SDC_FILE     = $(PROJECT_DIR)/constraints/dsg_top.shift.sdc
+export TILE_SDC_FILE          = $(PROJECT_DIR)/constraints/dsg_tile.func.sdc
 
 # Without a bound on skew the tree builder spends skew on timing. The bound
 # stays under the 30 ps that sign-off allows at the port registers. Only the

@@ -100,7 +100,8 @@ cts-top: $(TOP_RESULTS)/4_cts.odb $(TOP_REPORTS)/4_cts_timing.txt
 
 $(TOP_DIR)/cts.inputs: $(TOP_RESULTS)/3_place.odb $(TOP_TILE_LATENCY) FORCE
 	@$(call content_stamp,$@,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_TILE_LIB) $(TOP_TILE_LIB_FAST) $(TOP_TILE_LATENCY) \
-		flow/dsg_top/config.mk flow/dsg_top/cts_pre.tcl flow/dsg_top/cts_post.tcl flow/dsg_top/modes.tcl)
+		flow/dsg_top/config.mk flow/dsg_top/cts_pre.tcl flow/dsg_top/cts_post.tcl flow/dsg_top/modes.tcl \
+		flow/dsg_top/tile_budgets.tcl constraints/dsg_tile.func.sdc)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_DIR)/cts.inputs
 	rm -f $(TOP_RESULTS)/4_*
@@ -110,8 +111,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_DIR)/cts.inputs
 route-top: $(TOP_RESULTS)/5_route.odb $(TOP_REPORTS)/5_route_timing.txt
 
 $(TOP_DIR)/route.inputs: $(TOP_RESULTS)/4_cts.odb FORCE
-	@$(call content_stamp,$@,$(TOP_RESULTS)/4_cts.odb $(TOP_SDC) $(TOP_SHIFT_SDC) flow/dsg_top/config.mk flow/dsg_top/modes.tcl \
-		flow/dsg_top/grt_post.tcl flow/dsg_top/crossing_congestion.tcl \
+	@$(call content_stamp,$@,$(TOP_RESULTS)/4_cts.odb $(TOP_SDC) $(TOP_SHIFT_SDC) flow/dsg_top/config.mk flow/dsg_top/modes.tcl flow/dsg_top/tile_budgets.tcl \
+		constraints/dsg_tile.func.sdc flow/dsg_top/grt_post.tcl flow/dsg_top/crossing_congestion.tcl \
 		flow/dsg_top/route_repair.tcl $(TOP_ROUTE_REPAIR_TCL))
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_DIR)/route.inputs

@@ -7,6 +7,7 @@
 set ::clock_tree_built 1
 read_sdc -mode func $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] tile_budgets.tcl]
 
 # Each mode holds scan_en still, so no repair would see the slew on its
 # buffer tree, which sign-off checks. The flow leaves it free in the
