@@ -251,44 +251,53 @@ of the mode (888.9 ps, or 10 ns in shift), and it has no hold check.
 Port budgets of the tile
 ------------------------
 
-The tile budgets are needed only to reuse the tile or to time it alone. They
-are derived in the tile's functional constraints from the top's registers and
-the wire lengths of the plan's floorplan (plan, sections Floorplan and Clocks
-and constraints). Each tile port meets a register in the top, whose clock to
-output is 110 ps at SS and whose setup is 45 ps. The broadcast, drain and
-reset travel up to 200 um to the west band or the period controller
-(180 ps with repeaters), and the spokes less than 40 um at the crossing
-(45 ps behind one driver). Hold assumes the fastest top register (30 ps clock
-to output at FF) with no wire, and a capture hold of 20 ps.
+The tile budgets are needed only to reuse the tile or to time it alone.
+Each counts from the mean clock arrival at the tile's registers, which the
+top balances against its own registers. They are derived from flat timing of
+two routed tops, as the worse figure plus 40 ps, with the top register's
+clock term (OCV on the unshared latency and skew), the top's logic, wire and
+repeaters and the capture written out per bus (plan, section Clocks and
+constraints). The top's repair holds the top's part of every tile input to
+its budget less 60 ps, and ``make flat-timing`` checks all four tiles on both
+sides. Hold budgets take the earliest arrival at FF less 10 ps, and outputs
+promise 40 ps of hold outside. All figures are in ps.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Input max / min (ps)
-     - Output max / min (ps)
-     - Derivation of the max
-   * - ``rst_n``, ``bcast_*``, ``drain_*``
-     - 300 / 30
-     - 230 / -20
-     - in 110 + 180, out 180 + 45
-   * - ``tile_id``, ``contrib_*``, ``bank_*``, ``tile_done``
-     - 160 / 30
-     - 100 / -20
-     - in 110 + 45, out 45 + 45
+     - Input max / min
+     - Output max / min
+   * - ``rst_n``
+     - 410 / 15
+     -
+   * - ``drain_start``; ``drain_valid``; ``drain_data``
+     - 380 / 15
+     - 230 / -40; 370 / -40
+   * - ``bcast_valid``; ``bcast_data``; ``bcast_ready``
+     - 470 / 15; 550 / 15
+     - 360 / -40
+   * - ``contrib_credit``; ``contrib_valid``; ``contrib_data``
+     - 360 / 5
+     - 260 / -40; 440 / -40
+   * - ``bank_valid``; ``bank_data``
+     - 340 / 5; 390 / 5
+     -
+   * - ``tile_id``; ``tile_done``
+     - 160 / 5 (tied, no path)
+     - 180 / -40
    * - ``ring_in_*``, ``ring_out_*``
      - 1,000 / 30
      - 1,000 / -20
-     - a quarter of the 4 ns ring period each way, for up to 250 um between
-       nodes
-   * - ``scan_*``, func
-     - 300 / 30
-     - 230 / -20
-     - quiet, timed like the broadcast
+   * - ``scan_*``, func (chain 3's input on ``ring_clk``)
+     - 600 / -5
+     - 570 / -40
    * - ``scan_*``, shift
-     - 2,500 / 30
-     - 2,500 / -20
-     - the top's 2.0 ns outside and up to 0.5 ns across the top
+     - 2,500 / -5
+     - 2,500 / -40
+   * - the other ports in shift
+     - as in func
+     - as in func
 
 Scan
 ----
