@@ -46,44 +46,45 @@ set core_reference [at_mean_arrival clk]
 set ring_reference [at_mean_arrival ring_clk]
 
 # Every budget is derived in the plan (section Clocks and constraints) from
-# the routed top: the top register's clock against the tile's mean, with 5%
+# two routed tops: the top register's clock against the tile's mean, with 5%
 # of OCV on the latency that the two trees do not share, then the top's
-# logic, wire and repeaters, and the capture, plus 20 ps. Hold budgets take
+# logic, wire and repeaters, and the capture, plus 40 ps. Hold budgets take
 # the earliest top register at FF, less 10 ps. Outputs promise 40 ps of hold
 # outside, which the tile's output registers give without padding.
 
 # Broadcast, drain and reset
-set_input_delay {*}$core_reference -max 350 [get_ports {rst_n drain_start}]
-set_input_delay {*}$core_reference -max 430 [get_ports bcast_valid]
-set_input_delay {*}$core_reference -max 510 [get_ports {bcast_data[*]}]
+set_input_delay {*}$core_reference -max 410 [get_ports rst_n]
+set_input_delay {*}$core_reference -max 380 [get_ports drain_start]
+set_input_delay {*}$core_reference -max 470 [get_ports bcast_valid]
+set_input_delay {*}$core_reference -max 550 [get_ports {bcast_data[*]}]
 set_input_delay {*}$core_reference -min 15 $long_inputs
-set_output_delay {*}$core_reference -max 290 [get_ports bcast_ready]
+set_output_delay {*}$core_reference -max 360 [get_ports bcast_ready]
 set_output_delay {*}$core_reference -max 230 [get_ports drain_valid]
-set_output_delay {*}$core_reference -max 350 [get_ports {drain_data[*]}]
+set_output_delay {*}$core_reference -max 370 [get_ports {drain_data[*]}]
 set_output_delay {*}$core_reference -min -40 $long_outputs
 
 # Contribution and bank spokes, status, identity
 # The crossbar decodes the owning bank of each contribution ahead of its
 # input registers, so the contribution's budget carries that logic.
-set_input_delay {*}$core_reference -max 330 [get_ports {contrib_credit[*]}]
-set_input_delay {*}$core_reference -max 300 [get_ports bank_valid]
-set_input_delay {*}$core_reference -max 360 [get_ports {bank_data[*]}]
+set_input_delay {*}$core_reference -max 360 [get_ports {contrib_credit[*]}]
+set_input_delay {*}$core_reference -max 340 [get_ports bank_valid]
+set_input_delay {*}$core_reference -max 390 [get_ports {bank_data[*]}]
 set_input_delay {*}$core_reference -max 160 [get_ports {tile_id[*]}]
 set_input_delay {*}$core_reference -min 5 $spoke_inputs
-set_output_delay {*}$core_reference -max 420 [get_ports {contrib_data[*]}]
-set_output_delay {*}$core_reference -max 240 [get_ports contrib_valid]
-set_output_delay {*}$core_reference -max 160 [get_ports tile_done]
+set_output_delay {*}$core_reference -max 440 [get_ports {contrib_data[*]}]
+set_output_delay {*}$core_reference -max 260 [get_ports contrib_valid]
+set_output_delay {*}$core_reference -max 180 [get_ports tile_done]
 set_output_delay {*}$core_reference -min -40 $spoke_outputs
 
 # Scan ports are quiet in this mode, and timed from the top's scan pins,
 # whose own budget is 400 ps, across the top. Chain 3 starts on the ring
 # clock tree.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
-set_input_delay {*}$core_reference -max 580 $core_scan_inputs
-set_input_delay {*}$core_reference -min 0 $core_scan_inputs
-set_input_delay {*}$ring_reference -max 580 [get_ports {scan_in[3]}]
-set_input_delay {*}$ring_reference -min 0 [get_ports {scan_in[3]}]
-set_output_delay {*}$core_reference -max 550 $scan_outputs
+set_input_delay {*}$core_reference -max 600 $core_scan_inputs
+set_input_delay {*}$core_reference -min -5 $core_scan_inputs
+set_input_delay {*}$ring_reference -max 600 [get_ports {scan_in[3]}]
+set_input_delay {*}$ring_reference -min -5 [get_ports {scan_in[3]}]
+set_output_delay {*}$core_reference -max 570 $scan_outputs
 set_output_delay {*}$core_reference -min -40 $scan_outputs
 
 # Ring. Neighbouring nodes are up to 250 um apart, which needs about 300 ps

@@ -397,15 +397,18 @@ each tile's ``clk`` pin bring that mean to the mean of the top's own
 registers at SS, and a delay at the root of the ring clock brings each
 tile's ``ring_clk`` pin level with its ``clk`` pin, as the tile's own shift
 constraints see them. Three terms remain on the top's side at SS: the top
-register's clock against that mean, which is 5% of OCV on the 465 ps of
-latency that the two trees do not share plus the register's own skew (18 to
-40 ps); the top's clock-to-output, logic, wire and repeaters; and, for an
-output, the capturing register's setup. The figures below are the worst of
-the four tiles in flat timing of run B1 (the routed top of run P2 with its
-tile clocks balanced), and each budget adds 20 ps and rounds up. Hold
-budgets (in brackets) take the earliest arrival at FF less 10 ps for an
-input; an output promises 40 ps of hold outside, which its output register
-gives without padding. All figures are in ps.
+register's clock against the tile's mean, which is 5% of OCV on the 465 ps
+of latency that the two trees do not share, the register's own skew and
+what is left of the balance (18 to 58 ps); the top's clock-to-output, logic,
+wire and repeaters; and, for an output, the capturing register's setup. The
+figures below are the worst of the four tiles in flat timing of two routed
+tops on the same floorplan: run B1 (the top of run P2 with its tile clocks
+balanced) and run R1 (the first full layout with the present bank mapping).
+The top's part moved by up to 50 ps between them (``bcast_ready``), so each
+budget adds 40 ps to the worse of the two and rounds up. Hold budgets (in
+brackets) take the earlier of the two at FF less 10 ps for an input; an
+output promises 40 ps of hold outside, which its output register gives
+without padding. All figures are in ps, B1 / R1.
 
 .. list-table::
    :header-rows: 1
@@ -414,65 +417,72 @@ gives without padding. All figures are in ps.
      - Top register
      - Clock term
      - Top's part
-     - Flat (B1)
+     - Flat
      - Budget
      - Hold at FF (budget)
-   * - rst_n, drain_start
-     - west band, period controller
-     - 26 to 28
-     - 303
-     - 330
-     - 350
+   * - rst_n
+     - period controller
+     - 26 / 35
+     - 303 / 329
+     - 329 / 364
+     - 410
+     - 90 (15)
+   * - drain_start
+     - period controller
+     - 28 / 56
+     - 302 / 277
+     - 330 / 333
+     - 380
      - 34 (15)
    * - bcast_valid
-     - west band, broadcast
-     - 18
-     - 383
-     - 401
-     - 430
+     - broadcast, west band
+     - 18 / 45
+     - 383 / 377
+     - 401 / 423
+     - 470
      - 31 (15)
    * - bcast_data
-     - west band, broadcast
-     - 26
-     - 463
-     - 490
-     - 510
+     - broadcast, west band
+     - 26 / 40
+     - 463 / 465
+     - 490 / 504
+     - 550
      - 25 (15)
    * - contrib_credit
      - crossbar, credit pulse
-     - 37
-     - 273
-     - 310
-     - 330
+     - 37 / 58
+     - 273 / 260
+     - 310 / 318
+     - 360
      - 18 (5)
    * - bank_valid
      - crossbar, output
-     - 39
-     - 238
-     - 277
-     - 300
+     - 39 / 51
+     - 238 / 246
+     - 277 / 298
+     - 340
      - 37 (5)
    * - bank_data
      - crossbar, output
-     - 40
-     - 296
-     - 336
-     - 360
+     - 40 / 53
+     - 296 / 288
+     - 336 / 340
+     - 390
      - 17 (5)
    * - scan_in
-     - top's scan pin (400 ps outside)
-     - 451
-     - 100
-     - 551
-     - 580
-     - 10 (0)
+     - top's scan pin, 400 ps outside
+     - 451 / 473
+     - 100 / 69
+     - 551 / 543
+     - 600
+     - 8 (-5)
    * - ring_in_*
      - previous ring node
-     - 19 to 22
-     - 234 to 287
-     - 309
+     - 18 to 25
+     - 200 to 287
+     - 309 / 287
      - 1000
-     - 52 (30)
+     - 42 (30)
 
 .. list-table::
    :header-rows: 1
@@ -482,82 +492,82 @@ gives without padding. All figures are in ps.
      - Clock term
      - Top's part
      - Setup
-     - Flat (B1)
+     - Flat
      - Budget
      - Hold at FF (budget)
    * - bcast_ready
      - broadcast
-     - 23
-     - 208
-     - 55
-     - 271
-     - 290
-     - 20 (-40)
+     - 34 / 24
+     - 208 / 258
+     - 55 / 63
+     - 271 / 318
+     - 360
+     - 13 (-40)
    * - drain_valid
      - map buffer
-     - 24
-     - 87
-     - 45
-     - 136
+     - 31 / 27
+     - 87 / 101
+     - 45 / 47
+     - 136 / 148
      - 230
-     - 22 (-40)
+     - 16 (-40)
    * - drain_data
      - map buffer
-     - 24
-     - 247
-     - 72
-     - 327
-     - 350
-     - 5 (-40)
+     - 36 / 25
+     - 247 / 235
+     - 72 / 60
+     - 327 / 293
+     - 370
+     - 4 (-40)
    * - contrib_data
      - crossbar, bank decode and input register
-     - 23
-     - 350
-     - 48
-     - 394
-     - 420
-     - -5 (-40)
+     - 23 / 21
+     - 350 / 326
+     - 48 / 37
+     - 394 / 392
+     - 440
+     - -6 (-40)
    * - contrib_valid
      - crossbar, input register
-     - 23
-     - 166
-     - 48
-     - 210
-     - 240
-     - 19 (-40)
+     - 23 / 20
+     - 166 / 138
+     - 48 / 65
+     - 210 / 196
+     - 260
+     - 14 (-40)
    * - tile_done
      - period controller
-     - 29
-     - 72
-     - 57
-     - 131
-     - 160
-     - 11 (-40)
+     - 29 / 28
+     - 72 / 56
+     - 57 / 46
+     - 131 / 102
+     - 180
+     - 3 (-40)
    * - scan_out
-     - top's scan pin (400 ps outside)
-     - 33
-     - 109
-     - 408
-     - 524
-     - 550
+     - top's scan pin, 400 ps outside
+     - 34 / 40
+     - 109 / 125
+     - 408 / 389
+     - 524 / 527
+     - 570
      - 30 (-40)
    * - ring_out_*
      - next ring node
-     - 20 to 21
-     - 265 to 403
-     - 28 to 45
-     - 425
+     - 21 to 26
+     - 265 to 406
+     - 27 to 45
+     - 425 / 440
      - 1000
-     - 28 (-20)
+     - 23 (-20)
 
 Outputs count the setup uncertainty of 27 ps as the tile's own, so their
-flat figure is the sum of the three terms less 27 ps. The old budgets came
+flat figure is the sum of the three terms less 27 ps. The first budgets came
 from wire lengths alone. They missed the clock term, the crossbar's bank
 decode between ``contrib_data`` and its input registers (some 280 ps of the
 350), the repeaters of the broadcast to the east tiles and the 400 ps that
-the top's scan pins are given outside. Only ``tile_id`` keeps its old budget,
-since it is tied in the top and no path starts there. The ring's budgets of
-a quarter period are far above what the ring takes. Chain 3 of each tile
+the top's scan pins are given outside. ``tile_id`` keeps its first budget,
+since it is tied in the top and no path starts there, and the ring keeps a
+quarter period each way, far above what it takes. Chain 3 of each tile
 starts on the ring clock tree, so its ``scan_in`` counts from ``ring_clk``.
 ``make flat-timing`` holds the four tiles to these budgets, on both sides,
 in both modes.

@@ -89,39 +89,39 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.015, 0.35]
+input_ns = [0.015, 0.41]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "bcast_*"
-input_ns = [0.015, 0.43]
-output_ns = [-0.04, 0.29]
+input_ns = [0.015, 0.47]
+output_ns = [-0.04, 0.36]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "drain_*"
-input_ns = [0.015, 0.35]
+input_ns = [0.015, 0.38]
 output_ns = [-0.04, 0.23]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "contrib_*"
-input_ns = [0.005, 0.33]
-output_ns = [-0.04, 0.24]
+input_ns = [0.005, 0.36]
+output_ns = [-0.04, 0.26]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "bank_*"
-input_ns = [0.005, 0.30]
+input_ns = [0.005, 0.34]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "tile_*"
 input_ns = [0.005, 0.16]
-output_ns = [-0.04, 0.16]
+output_ns = [-0.04, 0.18]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -145,8 +145,8 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.55]
-output_ns = [-0.04, 0.55]
+input_ns = [-0.005, 0.57]
+output_ns = [-0.04, 0.57]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -155,7 +155,7 @@ load_ff = 10
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.0, 2.5]
+input_ns = [-0.005, 2.5]
 output_ns = [-0.04, 2.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
