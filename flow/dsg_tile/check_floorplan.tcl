@@ -27,7 +27,22 @@ check {$::env(MAX_ROUTING_LAYER) eq "M6"} "signals route up to M6 ($::env(MAX_RO
 
 # starting utilization
 # Cells that synthesis or the scan swap made, and the macros, over the core.
-# Taps, end caps and fill are physical only and are left out.
+# Taps, end caps and fill are physical only and are left out. On a later
+# stage the buffers and resized cells of repair and the clock tree are left
+# out as well, by counting only the instances of the synthesized netlist.
+set synthesized {}
+if {$stage ne "3_3_place_gp"} {
+    set netlist [open $::env(RESULTS_DIR)/1_2_yosys.v]
+    while {[gets $netlist line] >= 0} {
+        if {[regexp {^\s+\w+_ASAP7_75t_\w+\s+\\?(\S+)\s+\(} $line -> name]} {
+            dict set synthesized $name 1
+        }
+    }
+    close $netlist
+    if {![dict size $synthesized]} {
+        error "no cell read from the synthesized netlist"
+    }
+}
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0
@@ -40,11 +55,12 @@ foreach inst [$block getInsts] {
         continue
     }
     if {[$master getType] ne "CORE"} continue
-    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     incr cells
     if {[string match *_SL [$master getName]]} {
         incr slvt
     }
+    if {[dict size $synthesized] && ![dict exists $synthesized [string map {\\ {}} [$inst getName]]]} continue
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
 check {abs($utilization - 54.0) <= 3.0} [format "utilization near 54%% (%.1f%%)" $utilization]
