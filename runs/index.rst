@@ -90,6 +90,76 @@ is the standard-cell area in um2. Each run has a record below the table.
      - 57 edges (global route, derated)
      - 0
      - 2,661
+   * - B1
+     - dsg_top
+     - 66a1ec3
+     - clock tree to GDS on the placement of P2, flat timing
+     - +29.8 (flat)
+     - 0.0
+     - +5.4 (flat, FF)
+     - not read
+     - not run
+     - n/a
+   * - F3
+     - both
+     - bf7b0d4
+     - bench, mutants, assertion runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R1
+     - dsg_tile
+     - 3796bba
+     - sign-off, record failed (figures moved)
+     - +28.6
+     - 0.0
+     - +7.5 (FF)
+     - not read
+     - 0
+     - 4,052
+   * - R1
+     - dsg_top
+     - 3796bba
+     - sign-off, levels failed (the tile's verdict); flat timing 5 ports over
+     - +88.1
+     - 0.0
+     - +9.5 (FF)
+     - not read
+     - 0
+     - 2,629
+   * - R2
+     - dsg_tile
+     - 2a28bd3
+     - sign-off, SIGNOFF PASS
+     - +38.6
+     - 0.0
+     - +8.1 (FF)
+     - not read
+     - 0
+     - 4,062
+   * - R2
+     - dsg_top
+     - 2a28bd3 without 991dcdf
+     - sign-off, SIGNOFF PASS; flat timing 2 ports over
+     - +83.2
+     - 0.0
+     - +4.0 (FF)
+     - not read
+     - 0
+     - 2,585
+   * - R3
+     - dsg_top
+     - 2a28bd3
+     - sign-off, SIGNOFF PASS; flat timing 15 ports over
+     - +64.2
+     - 0.0
+     - +6.8 (FF)
+     - not read
+     - 0
+     - 2,611
 
 Records
 -------
@@ -103,3 +173,6 @@ Records
    t2_tile_signoff
    p2_top_signoff
    freeze
+   b1_tile_budgets
+   f3_function
+   r1_layout
