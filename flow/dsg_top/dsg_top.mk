@@ -163,6 +163,7 @@ $(TOP_DIR)/dsg_top_routed.png: $(TOP_DIR)/picture_routed.inputs
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TOP_LEFS)" DEF_FILE=$(TOP_RESULTS)/6_final.def IMAGE_FILE=$@ \
 		openroad -exit flow/dsg_top/picture.tcl
 
-# Sign-off of the routed top, after the tile's own run on the same GDS
-signoff-top: final-top
+# Sign-off of the routed top, after the tile's own run on the same GDS. It
+# reads the tile's views at every corner, the typical one included.
+signoff-top: final-top views-tile
 	signoff run signoff/dsg_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dsg_top
