@@ -54,9 +54,9 @@ its source. A commit marked ``-modified`` had local changes.
      - the routed database
 
 The timing models carry the block's 5% derates and the 10% SRAM derate, so a
-chip that derates the block again counts them twice. Power (164 mW at TT on
-the sustained workload, 158.5 mW of it in the tiles and SRAMs) and the
-IR-drop figures also rest on the SRAMs' typical views and are estimates.
+chip that derates the block again counts them twice. Power (166.2 mW at TT on
+the sustained workload, run REL1) and the IR-drop figures also rest on
+the SRAMs' typical views and are estimates.
 
 Floorplan and pins
 ------------------
@@ -171,7 +171,35 @@ is built, a chain of buffers on each tile's ``clk`` pin brings the middle of
 the tile's registers to the mean of the top's registers at SS, and a delay at
 the root of the top's ``ring_clk`` tree brings each tile's ``ring_clk`` pin
 level with its ``clk`` pin, which is how the tile's own shift constraints
-see its two clocks.
+see its two clocks. The insertion delays of release 1.0 (run REL1, the
+middle between early and late arrival, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and clock
+     - SS
+     - TT
+     - FF
+   * - ``dsg_top``, ``clk`` (the chip's port to the top's registers)
+     - 520.5
+     - 367.8
+     - 280.8
+   * - ``dsg_top``, ``ring_clk``
+     - 379.5
+     - 270.2
+     - 207.2
+   * - ``dsg_tile``, ``clk`` (tile pin to the tile's registers)
+     - 265.0
+     - 191.1
+     - 148.9
+   * - ``dsg_tile``, ``ring_clk``
+     - 121.5
+     - 90.9
+     - 73.0
+
+After extraction the tiles' registers sit 4.7 to 10.9 ps before the top's
+mean at SS, and the tile budgets carry that.
 
 Resets
 ------

@@ -618,7 +618,8 @@ synthesis with two facet pipelines per tile gave 20,271 cells per tile and
 9,873 in the top's own logic, 91,000 in all (run T1 and P1). One pipeline
 per tile would give about half the tile and miss the rate, so ``PIPES``
 stays at 2, the nearer of the two to the estimate; nothing is added to reach
-it. After the timing changes of commit a626a06 the tile has 20,654 cells.
+it. After the timing changes of commit a626a06 the tile had 20,654 cells, and
+with the bank mapping of review case C1 it has 20,913 (release 1.0).
 
 Tile. The tile's starting utilization is its synthesized cell area with the
 scan flops, plus its macros, over its core:

@@ -160,6 +160,46 @@ is the standard-cell area in um2. Each run has a record below the table.
      - not read
      - 0
      - 2,611
+   * - R4
+     - dsg_top
+     - 31adb0e
+     - sign-off, SIGNOFF PASS; flat timing passes
+     - +70.3
+     - 0.0
+     - +5.9 (FF)
+     - not read
+     - 0
+     - 2,584
+   * - REL0
+     - both
+     - 87a8481
+     - release run from an empty build: tile SIGNOFF PASS, top stopped (tile's TT view missing)
+     - +38.6 (tile)
+     - 0.0
+     - +8.1 (tile, FF)
+     - not read
+     - 0 (tile)
+     - 4,062 (tile)
+   * - REL1
+     - dsg_tile
+     - d6948f9
+     - release 1.0: SIGNOFF PASS with --release
+     - +38.6
+     - 0.0
+     - +8.1 (FF)
+     - not read
+     - 0
+     - 4,062
+   * - REL1
+     - dsg_top
+     - d6948f9
+     - release 1.0: SIGNOFF PASS with --release, own checks pass, hand-off built
+     - +70.3
+     - 0.0
+     - +5.9 (FF)
+     - not read
+     - 0
+     - 2,584
 
 Records
 -------
@@ -176,3 +216,4 @@ Records
    b1_tile_budgets
    f3_function
    r1_layout
+   release_1_0
