@@ -377,11 +377,18 @@ master. The master must keep these rules:
 
 * Every frame is seven bytes with ``ring_in_valid`` high, and frames are
   separated by at least one idle cycle.
-* A write is resent until the accept bit of every addressed node is set.
-  Frames sent back to back, eight cycles apart, always find a node's holding
-  register free.
+* A new frame goes out with accept bits 4:0 clear. A refused write is
+  resent with byte 6 as it came back, until the accept bit of every
+  addressed node is set, so that no node takes one write twice. Frames sent
+  back to back, eight cycles apart, always find a node's holding register
+  free.
 * A tile refuses writes of its configuration, weight table and slope tables
-  while it is busy, and reads of its slope tables.
+  while it is busy, and reads of its slope tables. These are written with
+  the engine idle: the descriptor link is held, the top's STATUS bit 0 and
+  then every tile's read as zero, and the link is released only once every
+  addressed accept bit is set. A write that meets descriptors anyway lands in
+  each tile at the first pass that finds it idle (interface specification,
+  section Configuration ring).
 * A register is read with two frames: one to its address, then any read to
   the same node, which returns the data. Data in a frame whose accept bit is
   clear means nothing. An all-tiles read is taken by no node.
