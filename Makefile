@@ -237,5 +237,8 @@ doc-images: $(TILE_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
 # Checks of our own beside sign-off
 include signoff/checks.mk
 
+# Hold buffers by class and power by group
+include flow/reports.mk
+
 # Hand-off views for chip integration
 include flow/handoff.mk

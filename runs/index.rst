@@ -217,3 +217,4 @@ Records
    f3_function
    r1_layout
    release_1_0
+   a1_release_1_0_breakdown
