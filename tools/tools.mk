@@ -10,6 +10,10 @@ synthesize = mkdir -p $(3) && \
 # Layout: laypnr runs every OpenROAD step of the flow
 export OPENROAD_EXE := $(shell command -v laypnr)
 
+# laypnr's repair on extracted wires after detailed routing, which both
+# levels' flows get as ROUTE_REPAIR_TCL
+LAYOUT_ROUTE_REPAIR_TCL := $(CURDIR)/tools/route_repair.tcl
+
 # A layout script of our own: $(call layout_script,SCRIPT)
 layout_script = $(OPENROAD_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(1)
 

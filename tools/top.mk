@@ -8,7 +8,7 @@ TOP_THREADS ?= 4
 # keeps, and its repair on extracted wires after detailed routing. The flow
 # gets them as LAYOUT_TOOL_TCL and ROUTE_REPAIR_TCL.
 TOP_LAYOUT_TOOL_TCL := $(CURDIR)/tools/top_layout.tcl
-TOP_ROUTE_REPAIR_TCL := $(CURDIR)/tools/top_route.tcl
+TOP_ROUTE_REPAIR_TCL := $(LAYOUT_ROUTE_REPAIR_TCL)
 
 # Synthesis: $(call synthesize_top,SDC,OUT_DIR,TILE_LIB,TILE_LEF)
 # The script below is written into OUT_DIR when the recipe is expanded.
