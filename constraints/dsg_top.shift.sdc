@@ -24,6 +24,17 @@ set_timing_derate -cell_check -late 1.10 $srams
 # Shifting holds scan_en high, which also opens every clock gate.
 set_case_analysis 1 [get_ports scan_en]
 
+# Functional data pins
+# While scan_en is 1 a scan flop loads SI, so nothing that reaches its D pin
+# is sampled in this mode, and hold there is false. The flop's timing view
+# keeps a hold check on D that no condition names, beside the two for
+# scan_en low, and case analysis leaves that one in place, so it is cut here.
+# Left in, it held the ring core port's clk to ring_clk paths and took 277
+# hold buffers in the tile and 413 in the top. Setup stays as the bound,
+# and paths from the ports keep their hold checks.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+set_false_path -hold -from [all_registers] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+
 # tester drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
