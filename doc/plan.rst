@@ -369,6 +369,20 @@ Uncertainty is 27 ps for setup and 8 ps for hold. Timing holds at SS (0.63 V,
 the handshake, and is bounded by a maximum delay with its hold check removed;
 no clock groups or blanket false paths are used.
 
+Memory clocks. Every memory clock pin has a clock gate in the memory's
+wrapper, opened by the access that the memory samples at that edge: the read
+and write enables for the two clocks of a bank register file, and the chip
+enable for each single-port SRAM. We gate them because the kit's memory
+views charge 1.345 pJ at every clock edge whatever the enables. In release
+1.0 that was 84.5 mW of the block's 166.2 mW at TT on the sustained workload
+(run A1), while the enables are high in only 28 to 30% of cycles at the
+register files, 69% at the slope tables, 4.6% at the map SRAMs and 1.1% at
+the descriptor SRAM. A memory then sees no edge in a cycle without an
+access, so its read data holds until the next access. As at every other
+gate, ``scan_en`` is the test enable, so in shift each memory is clocked on
+every tester cycle with whatever enables the shifting flops give, and its
+contents are not kept.
+
 Top port budgets, counted from the mean clock arrival at the port registers:
 
 .. list-table::

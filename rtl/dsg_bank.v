@@ -167,6 +167,7 @@ module dsg_bank (
 
     dsg_regfile_128x64 u_macro0 (
         .clk     (clk),
+        .scan_en (scan_en),
         .rd_en   (read_enable0),
         .rd_addr (read_address),
         .rd_data (macro0_data),
@@ -177,6 +178,7 @@ module dsg_bank (
 
     dsg_regfile_128x64 u_macro1 (
         .clk     (clk),
+        .scan_en (scan_en),
         .rd_en   (read_enable1),
         .rd_addr (read_address),
         .rd_data (macro1_data),

@@ -5,6 +5,7 @@
 module dsg_desc_queue (
     input            clk,
     input            rst_n,
+    input            scan_en,
     input            write_valid,
     input  [255:0]   write_data,
     input            read_request,
@@ -23,12 +24,13 @@ module dsg_desc_queue (
     wire [5:0] address = write_valid ? write_pointer : read_pointer;
 
     dsg_sram_64x256 u_desc_sram (
-        .clk   (clk),
-        .en    (access),
-        .we    (write_valid),
-        .addr  (address),
-        .wdata (write_data),
-        .rdata (read_data)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .en      (access),
+        .we      (write_valid),
+        .addr    (address),
+        .wdata   (write_data),
+        .rdata   (read_data)
     );
 
     always @(posedge clk) begin

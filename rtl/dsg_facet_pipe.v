@@ -97,12 +97,13 @@ module dsg_facet_pipe #(
     wire [7:0] table_address = (PRESENT == 0) ? 8'd0 : slope_access ? slope_address : draw_address;
 
     dsg_sram_256x32 u_slope (
-        .clk   (clk),
-        .en    (table_enable),
-        .we    (slope_access & slope_write),
-        .addr  (table_address),
-        .wdata (slope_wdata),
-        .rdata (slope_rdata)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .en      (table_enable),
+        .we      (slope_access & slope_write),
+        .addr    (table_address),
+        .wdata   (slope_wdata),
+        .rdata   (slope_rdata)
     );
 
     // Stage 1: products of the facet position

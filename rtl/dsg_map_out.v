@@ -6,6 +6,7 @@
 module dsg_map_out (
     input              clk,
     input              rst_n,
+    input              scan_en,
     input  [127:0]     drain_data,
     input              drain_write,
     input  [8:0]       drain_row,
@@ -62,25 +63,31 @@ module dsg_map_out (
     wire [7:0]   address = drain_write ? drain_row[7:0] : read_row[7:0];
     wire         lower_enable = drain_write ? ~drain_row[8] : read_issue & ~read_row[8];
     wire         upper_enable = drain_write ? drain_row[8] : read_issue & read_row[8];
+    wire         lower_clock = drain_write ? ~drain_row[8] : reading & ~read_row[8];
+    wire         upper_clock = drain_write ? drain_row[8] : reading & read_row[8];
     wire [127:0] lower_rdata;
     wire [127:0] upper_rdata;
 
     dsg_sram_256x128 u_map_sram0 (
-        .clk   (clk),
-        .en    (lower_enable),
-        .we    (drain_write),
-        .addr  (address),
-        .wdata (row_data),
-        .rdata (lower_rdata)
+        .clk      (clk),
+        .scan_en  (scan_en),
+        .clock_en (lower_clock),
+        .en       (lower_enable),
+        .we       (drain_write),
+        .addr     (address),
+        .wdata    (row_data),
+        .rdata    (lower_rdata)
     );
 
     dsg_sram_256x128 u_map_sram1 (
-        .clk   (clk),
-        .en    (upper_enable),
-        .we    (drain_write),
-        .addr  (address),
-        .wdata (row_data),
-        .rdata (upper_rdata)
+        .clk      (clk),
+        .scan_en  (scan_en),
+        .clock_en (upper_clock),
+        .en       (upper_enable),
+        .we       (drain_write),
+        .addr     (address),
+        .wdata    (row_data),
+        .rdata    (upper_rdata)
     );
 
     wire [127:0] read_word = in_flight_upper ? upper_rdata : lower_rdata;

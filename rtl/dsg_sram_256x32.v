@@ -2,6 +2,7 @@
 
 module dsg_sram_256x32 (
     input         clk,
+    input         scan_en,
     input         en,
     input         we,
     input  [7:0]  addr,
@@ -9,8 +10,21 @@ module dsg_sram_256x32 (
     output [31:0] rdata
 );
 
+    // Memory clock
+    // The macro draws clock power on every edge whatever its enable, so its
+    // clock runs only in access cycles. The enable carries no reset, since
+    // the macro has no state to clear.
+    wire gated_clk;
+
+    dsg_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (en),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+    );
+
     fakeram7_256x32 u_mem (
-        .clk     (clk),
+        .clk     (gated_clk),
         .ce_in   (en),
         .we_in   (we),
         .addr_in (addr),

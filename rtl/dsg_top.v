@@ -67,6 +67,7 @@ module dsg_top (
     dsg_desc_queue u_queue (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .write_valid  (queue_write),
         .write_data   (queue_write_data),
         .read_request (queue_read_request),
@@ -136,6 +137,7 @@ module dsg_top (
     dsg_map_out u_map (
         .clk         (clk),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .drain_data  (drain_data),
         .drain_write (drain_write),
         .drain_row   (drain_row),

@@ -136,6 +136,55 @@ module dsg_merge_checks (
 
 endmodule
 
+// Memory clock gates: with scan_en low, the gated clock pulses once in each
+// cycle whose rising edge finds the memory's enable high, and never in any
+// other. Its rising edges are counted from one falling edge of clk to the
+// next, so each count holds exactly one rising edge of clk.
+module dsg_memory_gate_checks (
+  input clk,
+  input scan_en,
+  input enable,
+  input gated_clk
+);
+
+  logic armed = 1'b0;
+  logic expected = 1'b0;
+  logic judged = 1'b0;
+  int pulses = 0;
+  int counted = 0;
+
+  always @(posedge gated_clk)
+    pulses <= pulses + 1;
+
+  always @(posedge clk) begin
+    expected <= enable;
+    judged <= !scan_en;
+  end
+
+  always @(negedge clk) begin
+    if (armed && judged && !$isunknown(expected) && pulses - counted != (expected ? 1 : 0))
+      $error("%0d memory clock pulses in a cycle with enable %b", pulses - counted, expected);
+    counted <= pulses;
+    armed <= 1'b1;
+  end
+
+endmodule
+
+// A memory whose gate opens on its own clock enable is never accessed in a
+// cycle where that enable is low.
+module dsg_memory_access_checks (
+  input clk,
+  input scan_en,
+  input access,
+  input clock_en
+);
+
+  always @(posedge clk)
+    if (!scan_en && access === 1'b1 && clock_en !== 1'b1)
+      $error("memory access in a cycle with its clock gate closed");
+
+endmodule
+
 bind dsg_ring_node dsg_handshake_checks u_handshake_checks (
   .ring_clk    (ring_clk),
   .clear       (ring_clear),
@@ -168,4 +217,46 @@ bind dsg_merge dsg_merge_checks u_merge_checks (
   .waiting   (reserved[0] != 5'd0 || reserved[1] != 5'd0 || reserved[2] != 5'd0 || reserved[3] != 5'd0),
   .candidate (candidate),
   .grant     (grant)
+);
+
+bind dsg_regfile_128x64 dsg_memory_gate_checks u_read_gate_checks (
+  .clk       (clk),
+  .scan_en   (scan_en),
+  .enable    (rd_en),
+  .gated_clk (read_clk)
+);
+
+bind dsg_regfile_128x64 dsg_memory_gate_checks u_write_gate_checks (
+  .clk       (clk),
+  .scan_en   (scan_en),
+  .enable    (wr_en),
+  .gated_clk (write_clk)
+);
+
+bind dsg_sram_256x32 dsg_memory_gate_checks u_gate_checks (
+  .clk       (clk),
+  .scan_en   (scan_en),
+  .enable    (en),
+  .gated_clk (gated_clk)
+);
+
+bind dsg_sram_256x128 dsg_memory_gate_checks u_gate_checks (
+  .clk       (clk),
+  .scan_en   (scan_en),
+  .enable    (clock_en),
+  .gated_clk (gated_clk)
+);
+
+bind dsg_sram_256x128 dsg_memory_access_checks u_access_checks (
+  .clk      (clk),
+  .scan_en  (scan_en),
+  .access   (en),
+  .clock_en (clock_en)
+);
+
+bind dsg_sram_64x256 dsg_memory_gate_checks u_gate_checks (
+  .clk       (clk),
+  .scan_en   (scan_en),
+  .enable    (en),
+  .gated_clk (gated_clk)
 );
