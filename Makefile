@@ -37,7 +37,7 @@ TILE_REPORTS := $(TILE_WORK)/reports/asap7/dsg_tile/base
 # results are never remade.
 TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/dsg_tile/config.mk WORK_HOME=$(TILE_WORK) NUM_CORES=$(LAYOUT_THREADS) \
-	-o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
+	ROUTE_REPAIR_TCL=$(LAYOUT_ROUTE_REPAIR_TCL) -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
 
 # Synthesis
 synth-tile: $(TILE_NETLIST)
@@ -86,8 +86,8 @@ $(TILE_REPORTS)/place_timing.txt: $(TILE_RESULTS)/3_place.odb flow/dsg_tile/repo
 cts-tile: $(TILE_RESULTS)/4_cts.def $(TILE_REPORTS)/4_cts_timing.txt
 
 $(TILE_DIR)/cts.inputs: $(TILE_RESULTS)/3_place.odb FORCE
-	@$(call content_stamp,$@,$(TILE_RESULTS)/3_place.odb $(TILE_SHIFT_SDC) flow/dsg_tile/cts.tcl \
-		flow/dsg_tile/cts_repair.tcl flow/dsg_tile/modes.tcl)
+	@$(call content_stamp,$@,$(TILE_RESULTS)/3_place.odb $(TILE_SHIFT_SDC) flow/dsg_tile/config.mk flow/dsg_tile/cts.tcl \
+		flow/dsg_tile/cts_repair.tcl flow/dsg_tile/modes.tcl flow/common/scan_reorder.tcl flow/common/memory_clock.tcl)
 
 $(TILE_RESULTS)/4_cts.odb: $(TILE_DIR)/cts.inputs
 	rm -f $(TILE_RESULTS)/4_*
@@ -97,8 +97,8 @@ $(TILE_RESULTS)/4_cts.odb: $(TILE_DIR)/cts.inputs
 route-tile: $(TILE_RESULTS)/5_route.def $(TILE_REPORTS)/5_route_timing.txt
 
 $(TILE_DIR)/route.inputs: $(TILE_RESULTS)/4_cts.odb FORCE
-	@$(call content_stamp,$@,$(TILE_RESULTS)/4_cts.odb $(TILE_SHIFT_SDC) flow/dsg_tile/modes.tcl \
-		flow/dsg_tile/route_check.tcl)
+	@$(call content_stamp,$@,$(TILE_RESULTS)/4_cts.odb $(TILE_SHIFT_SDC) flow/dsg_tile/config.mk flow/dsg_tile/modes.tcl \
+		flow/dsg_tile/route_check.tcl flow/dsg_tile/route_repair.tcl $(LAYOUT_ROUTE_REPAIR_TCL))
 
 $(TILE_RESULTS)/5_route.odb: $(TILE_DIR)/route.inputs
 	rm -f $(TILE_RESULTS)/5_*

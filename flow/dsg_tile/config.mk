@@ -77,14 +77,28 @@ export POST_CTS_TCL           = $(TILE_FLOW_DIR)/cts_repair.tcl
 export TILE_SDC_FILE          = $(SDC_FILE)
 export TILE_SHIFT_SDC_FILE    = $(PROJECT_DIR)/constraints/dsg_tile.shift.sdc
 
-# Hold is repaired to 8 ps at both corners. Flat timing at the top reads
-# hold inside a tile 4 to 6 ps worse than the tile does alone.
-export HOLD_SLACK_MARGIN = 8
+# Hold repair before routing pads only the paths that miss by over 5 ps on
+# estimated wires. In release 1.0 a third of the tile's hold buffers, added
+# there, were not needed on the extracted layout. The repair after detailed
+# routing, on extracted wires, then pads only the paths under its margin of
+# 9 ps beyond the 8 ps uncertainty. Release 1.0 signed off with 8.1 ps of
+# hold slack, which stays the floor. At the top of release 1.0 the flow's
+# final hold read 0.5 ps from sign-off's.
+export HOLD_SLACK_MARGIN = -5
+export ROUTE_HOLD_MARGIN = 9
+
+# Setup is repaired to 20 ps beyond the 27 ps uncertainty at every stage
+# after the tree. Release 1.0 signed off with 38.6 ps of setup slack, 7 ps
+# over the flow's own final figure, and that slack stays the floor.
+export SETUP_SLACK_MARGIN = 20
+export ROUTE_SETUP_MARGIN = 20
 
 # route
-# Global routing repairs timing again, in both modes.
+# Global routing repairs timing again, in both modes, and so does the
+# router's own repair on extracted wires after detailed routing, which the
+# tool layer passes in as ROUTE_REPAIR_TCL.
 export PRE_GLOBAL_ROUTE_TCL  = $(TILE_FLOW_DIR)/modes.tcl
-export POST_DETAIL_ROUTE_TCL = $(TILE_FLOW_DIR)/route_check.tcl
+export POST_DETAIL_ROUTE_TCL = $(TILE_FLOW_DIR)/route_repair.tcl
 
 # views
 # The top times the tile at SS, TT and FF. Each model is written in a

@@ -5,15 +5,29 @@ set block [ord::get_db_block]
 # platform's clock value is almost three times M5's resistance.
 set_wire_rc -clock -layer M5
 
-# The tree builder would put the slope tables and bank register files on a
-# branch of their own and clock them well before the registers that talk to
-# them. Their clock pins leave the core clock net here and are hung on leaves
-# of the register tree after it is built.
+# Memory clock gates
+# Each memory clock pin is fed by a clock gate of its own. The tree builder
+# would treat the gates as sinks and clock the memories one gate delay after
+# the registers that talk to them, so the gates leave the core clock net here
+# and are hung beside leaves of the register tree after it is built.
 set clock_net [[$block findBTerm clk] getNet]
-set ::macro_clock_pins {}
-foreach iterm [$clock_net getITerms] {
-    if {![[[$iterm getInst] getMaster] isBlock]} continue
-    lappend ::macro_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-    $iterm disconnect
+set ::memory_gates {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} continue
+        foreach driver [[$iterm getNet] getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set gate [$driver getInst]
+            if {![string match ICG* [[$gate getMaster] getName]]} {
+                error "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+            }
+            if {[[$gate findITerm CLK] getNet] ne $clock_net} {
+                error "[$gate getName] is not on the core clock net"
+            }
+            lappend ::memory_gates [list [$gate getName] [$inst getName] [[$iterm getMTerm] getName]]
+            [$gate findITerm CLK] disconnect
+        }
+    }
 }
-puts "Macro clock pins taken off clk: [llength $::macro_clock_pins]"
+puts "Memory clock gates taken off clk: [llength $::memory_gates]"

@@ -39,21 +39,18 @@ foreach inst [$block getInsts] {
 }
 puts "Core clock leaves: [dict size $leaves]"
 
-# Each macro gets a clock buffer of its own, a sibling of the leaf buffer
-# nearest to its clock pins, so that it sees the same arrival as the
-# registers around it. A macro clock pin loads 25 fF, which would slow the
-# leaf and every register on it. The buffer stands just outside the macro's
-# row halo, beside the pins.
+# Each memory clock gate is fed like the leaf buffer nearest to its memory
+# pin, and stands just outside the memory's row halo, beside the pin, as an
+# ICGx4 for the pin's 25 fF. It is then moved up the tree until the memory
+# sees about the arrival of the registers around it.
 set dbu [$block getDbUnitsPerMicron]
-set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-set macro_count 0
-foreach inst_name [lsort -unique [lmap pin $::macro_clock_pins {lindex $pin 0}]] {
-    set macro [$block findInst $inst_name]
-    set pins [lmap pin $::macro_clock_pins {
-        if {[lindex $pin 0] ne $inst_name} continue
-        $macro findITerm [lindex $pin 1]
-    }]
-    set box [[lindex $pins 0] getBBox]
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set gate_entries {}
+foreach entry $::memory_gates {
+    lassign $entry gate_name memory_name pin_name
+    set gate [$block findInst $gate_name]
+    set memory [$block findInst $memory_name]
+    set box [[$memory findITerm $pin_name] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
 
@@ -73,28 +70,27 @@ foreach inst_name [lsort -unique [lmap pin $::macro_clock_pins {lindex $pin 0}]]
         }
     }
 
-    set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$macro_count]
-    set net [odb::dbNet_create $block clknet_macro_$macro_count]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    foreach iterm $pins {
-        $iterm connect $net
-    }
-    set macro_box [$macro getBBox]
-    if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
-        set buffer_x [expr {[$macro_box xMin] - int(2.5 * $dbu)}]
+    $gate swapMaster $gate_master
+    [$gate findITerm CLK] connect $parent
+    set memory_box [$memory getBBox]
+    if {$x - [$memory_box xMin] < [$memory_box xMax] - $x} {
+        set gate_x [expr {[$memory_box xMin] - int(2.5 * $dbu) - [$gate_master getWidth]}]
     } else {
-        set buffer_x [expr {[$macro_box xMax] + int(2.5 * $dbu)}]
+        set gate_x [expr {[$memory_box xMax] + int(2.5 * $dbu)}]
     }
-    $buffer setLocation $buffer_x $y
-    $buffer setPlacementStatus PLACED
-    set_dont_touch [get_cells clkbuf_macro_$macro_count]
-    puts "$inst_name: [llength $pins] clock pins on clkbuf_macro_$macro_count, beside [$best getName]"
-    incr macro_count
+    $gate setLocation $gate_x $y
+    $gate setPlacementStatus PLACED
+    $gate setDoNotTouch 1
+    lappend gate_entries [list $gate_name $memory_name/$pin_name [$best getName]]
 }
 global_connect
 detailed_placement
+source [file join [file dirname [info script]] .. common memory_clock.tcl]
+balance_memory_gates $gate_entries
+
+# Scan chains in the tree's order
+source [file join [file dirname [info script]] .. common scan_reorder.tcl]
+scan_reorder 4
 
 # Constraints again, now that the tree stands
 source [file join [file dirname [info script]] modes.tcl]
@@ -102,6 +98,11 @@ source [file join [file dirname [info script]] modes.tcl]
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1
+foreach entry $::memory_gates {
+    lassign $entry gate_name memory_name pin_name
+    set pin [get_pins $memory_name/$pin_name]
+    puts [format "%s/%s clock arrival %.1f ps" $memory_name $pin_name [get_property $pin arrival_max_rise]]
+}
 
 # Setup and hold
 repair_timing_helper

@@ -1,3 +1,10 @@
+# Hold cells
+# The platform bars every xp cell, the hold buffers among them, and repair
+# then pads with plain buffers: a BUFx2 gives 13 ps at FF where an HB4xp67
+# gives 34 ps. Release 1.0 padded memory inputs, which need about 50 ps at
+# FF, with up to six buffers each.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+
 # Both modes for repair
 # The functional constraints come first, read after the tree so that the
 # port budgets count from its mean arrival. Shift mode gets its own slow and

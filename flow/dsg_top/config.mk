@@ -92,10 +92,14 @@ export TILE_SDC_FILE          = $(PROJECT_DIR)/constraints/dsg_tile.func.sdc
 # tree took tracks that the crossing of the channels lacks.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -apply_ndr root_only
 
-# Hold is repaired at both corners with 5 ps in hand. With 15 ps, half of the
-# crossbar's scan hops, between gated branches a few ps apart, took hold
-# buffers, which overfilled the crossing.
-export HOLD_SLACK_MARGIN = 5
+# Hold repair before routing pads only the paths that miss by over 5 ps on
+# estimated wires. In release 1.0 a third of the top's hold buffers, added
+# there, were not needed on the extracted layout. The last repair runs on
+# the routed top's extracted wires and pads only the paths under its margin
+# of 7 ps beyond the 8 ps uncertainty. Release 1.0 signed off with 5.9 ps of
+# hold slack, which stays the floor; its flow's final hold was 0.5 ps from
+# sign-off's.
+export HOLD_SLACK_MARGIN = -5
 
 # global route
 # Global routing repairs timing again, in both modes.
@@ -108,7 +112,8 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_post.tcl
 # layer passes in as ROUTE_REPAIR_TCL. The flow clears HOLD_SLACK_MARGIN at
 # this stage, so the repair gets the margin under a name of its own.
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
-export ROUTE_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)
+export ROUTE_HOLD_MARGIN     = 7
+export ROUTE_SETUP_MARGIN    = 0
 
 # finishing
 # The GDS takes in the routed tile. The SRAMs, the tile's ones included, have

@@ -32,17 +32,19 @@ proc on_free_tree {net port} {
     return 0
 }
 
-# SRAM clock pins
+# SRAM clocks
 # Each SRAM is clocked with the logic around it, beside the leaf of the
-# ungated tree whose registers or clock gates lie nearest its clock pin. A
-# buffer of its own stands by the leaf's driver and is fed like it, so the
-# SRAM sees about the leaf's arrival. Hung on the leaf itself, the wire of up
-# to 100 um to a map SRAM slowed the edges at the leaf's registers past
-# 60 ps.
+# ungated tree whose registers or clock gates lie nearest its clock pin. Its
+# clock gate stands by the leaf's driver and is fed like it, and a buffer of
+# its own behind the gate drives the wire. The gate then moves up the tree
+# until the SRAM sees about the leaf's arrival. Hung on the leaf itself, the
+# wire of up to 100 um to a map SRAM slowed the edges at the leaf's
+# registers past 60 ps.
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set index 0
-foreach entry $::sram_clock_pins {
-    lassign $entry name clock_net
+set gate_entries {}
+foreach entry $::sram_clock_gates {
+    lassign $entry name gate_name clock_net
     set pin [[$block findInst $name] findITerm clk]
     lassign [$pin getAvgXY] - pin_x pin_y
 
@@ -76,20 +78,34 @@ foreach entry $::sram_clock_pins {
             set driver [$iterm getInst]
         }
     }
+    set feed [[$driver findITerm A] getNet]
+    set gate [$block findInst $gate_name]
+    $gate setLocation {*}[$driver getLocation]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $feed
+    set gated [[$gate findITerm GCLK] getNet]
+    $gated setSigType CLOCK
+    $gate setDoNotTouch 1
+
     set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer$index]
     $buffer setLocation {*}[$driver getLocation]
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm A] connect $gated
     set sram_clock [odb::dbNet_create $block sram_clock$index]
     $sram_clock setSigType CLOCK
     [$buffer findITerm Y] connect $sram_clock
+    $pin disconnect
     $pin connect $sram_clock
     set_dont_touch [get_cells sram_clock_buffer$index]
-    puts [format "%s is clocked beside %s by sram_clock_buffer%d, %.1f um from its registers" $name \
-        [$best getName] $index [ord::dbu_to_microns $best_distance]]
+    puts [format "%s is clocked beside %s through %s and sram_clock_buffer%d, %.1f um from its registers" $name \
+        [$best getName] $gate_name $index [ord::dbu_to_microns $best_distance]]
+    lappend gate_entries [list $gate_name $name/clk [$best getName]]
     incr index
 }
 global_connect
+detailed_placement
+source [file join [file dirname [info script]] .. common memory_clock.tcl]
+balance_memory_gates $gate_entries
 
 # tile clock balance
 # The tree builder lines up each tile's latest registers with the top's
@@ -249,6 +265,10 @@ foreach tile $tiles {
         [expr {$top_clk - [pin_arrival $tile/clk max] - $tile_clk}] \
         [expr {[top_mean_arrival ring_clk max] - [pin_arrival $tile/ring_clk max] - $tile_ring}]]
 }
+
+# Scan chains 0 to 3, the top's own, in the tree's order
+source [file join [file dirname [info script]] .. common scan_reorder.tcl]
+scan_reorder 4
 
 # port budgets
 # Budgets count from the registers' mean clock arrival, which the tree has

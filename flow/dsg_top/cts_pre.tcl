@@ -6,15 +6,25 @@ set block [ord::get_db_block]
 # the platform's average of 51 ohm/um.
 set_wire_rc -clock -layer M5
 
-# SRAM clock pins
-# The tree builder would put the SRAMs on one macro tree with the tiles and
-# clock them well ahead of their registers. Their clock pins leave the clock
-# net here and join the register tree once it is built.
-set ::sram_clock_pins {}
+# SRAM clock gates
+# Each SRAM's clock pin is fed by a clock gate of its own. The tree builder
+# would put the gates on one tree with the tiles, well ahead of the SRAMs'
+# registers, so they leave the clock net here and join the register tree
+# once it is built.
+set ::sram_clock_gates {}
 foreach inst [$block getInsts] {
     if {![string match fakeram* [[$inst getMaster] getName]]} continue
-    set pin [$inst findITerm clk]
-    lappend ::sram_clock_pins [list [$inst getName] [[$pin getNet] getName]]
-    $pin disconnect
+    set gate ""
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "[$inst getName]/clk is not driven by a clock gate"
+    }
+    set clock [$gate findITerm CLK]
+    lappend ::sram_clock_gates [list [$inst getName] [$gate getName] [[$clock getNet] getName]]
+    $clock disconnect
 }
-puts "Took [llength $::sram_clock_pins] SRAM clock pins off the clock net."
+puts "Took [llength $::sram_clock_gates] SRAM clock gates off the clock net."
