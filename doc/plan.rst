@@ -586,6 +586,48 @@ starts on the ring clock tree, so its ``scan_in`` counts from ``ring_clk``.
 ``make flat-timing`` holds the four tiles to these budgets, on both sides,
 in both modes.
 
+Hold repair. Every hold check carries the specification's 8 ps of
+uncertainty, and the flows add a repair margin on top: 9 ps in the tile and
+7 ps at the top. Release 1.0 signed off with 8.1 ps and 5.9 ps of hold
+slack, and those figures are the floor of every later release, so the
+margins stay just above them. The margin applies only in the last repair,
+which runs after detailed routing on extracted wires. The repairs after the
+tree and at global routing pad only paths that miss by more than 5 ps on
+estimated wires, because in release 1.0 a third of the hold buffers that
+they added were not needed on the extracted layout (run A1). Each repair
+may use the kit's HB hold cells, which give about 2.5 times a small
+buffer's delay for 1.4 times its area.
+
+We looked at each class of hold buffer that release 1.0 carried:
+
+- Shift mode. One tester clock drives ``clk`` and ``ring_clk``, so hold
+  between the two trees is real on every path that shifts: each link from
+  a scan flop's ``QN`` to the next ``SI``, the lockup latch where a chain
+  passes from the ring tree to the core tree, and the scan ports. A
+  functional ``D`` pin does not shift. The scan flop's next state is
+  ``SE ? SI : D``, so while ``scan_en`` is 1 nothing that reaches ``D`` is
+  sampled. Its timing view has hold checks on ``D`` for ``!SE`` only, which
+  case analysis turns off, and one more with no condition, which the timer
+  keeps. The shift constraints therefore cut hold from every register to
+  every scan flop's ``D`` pin, and keep setup there as the bound. This is
+  the proof that the exception needs. Ports keep their hold checks.
+- Functional mode. ``SI`` is not sampled while ``scan_en`` is 0, and the
+  timer keeps its unconditioned check too. These are the same paths, with
+  the same clocks and uncertainty, as in shift mode, so they ask for no
+  buffer that shift does not, and we leave them.
+- Chain links. The chains are stitched by placement and then put in order
+  again once the tree stands, leaf by leaf, so that only 331 of the tile's
+  5,416 links and 299 of the top's 4,063 pass between two leaves (4,410 and
+  2,927 before). The chains keep their flops, lengths, inversions and lockup
+  latches, and a synchronizer's second stage stays behind its first.
+- Port minimum delays. The top's ``desc_*`` and ``map_*`` inputs have the
+  specification's minimum delay of 0, which the descriptor input registers
+  pad. The tile's inputs already take their minimum delays from the top's
+  side (the hold budgets above), and its outputs promise 40 ps.
+- Memories. The memories' views ask for about 50 ps of hold at FF at every
+  input, and the memories are clocked with the registers around them, so
+  those paths are padded.
+
 Floorplan
 ---------
 

@@ -81,17 +81,18 @@ export TILE_SHIFT_SDC_FILE    = $(PROJECT_DIR)/constraints/dsg_tile.shift.sdc
 # estimated wires. In release 1.0 a third of the tile's hold buffers, added
 # there, were not needed on the extracted layout. The repair after detailed
 # routing, on extracted wires, then pads only the paths under its margin of
-# 9 ps beyond the 8 ps uncertainty. Release 1.0 signed off with 8.1 ps of
+# 11 ps beyond the 8 ps uncertainty. Release 1.0 signed off with 8.1 ps of
 # hold slack, which stays the floor. At the top of release 1.0 the flow's
 # final hold read 0.5 ps from sign-off's.
 export HOLD_SLACK_MARGIN = -5
-export ROUTE_HOLD_MARGIN = 9
+export ROUTE_HOLD_MARGIN = 11
 
-# Setup is repaired to 20 ps beyond the 27 ps uncertainty at every stage
-# after the tree. Release 1.0 signed off with 38.6 ps of setup slack, 7 ps
-# over the flow's own final figure, and that slack stays the floor.
+# Setup is repaired to 20 ps beyond the 27 ps uncertainty after the tree
+# and at global routing, and to 38 ps on extracted wires after detailed
+# routing, where hold repair had taken 12 ps of it. Release 1.0 signed off
+# with 38.6 ps of setup slack, and that slack stays the floor.
 export SETUP_SLACK_MARGIN = 20
-export ROUTE_SETUP_MARGIN = 20
+export ROUTE_SETUP_MARGIN = 38
 
 # route
 # Global routing repairs timing again, in both modes, and so does the

@@ -101,6 +101,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -apply
 # sign-off's.
 export HOLD_SLACK_MARGIN = -5
 
+# Setup is repaired to 30 ps beyond the 27 ps uncertainty after the tree and
+# at global routing, and to 55 ps on extracted wires after detailed
+# routing. Release 1.0 signed off with 70.3 ps of setup slack, 20 ps over
+# the flow's own final figure, and that slack stays the floor.
+export SETUP_SLACK_MARGIN = 30
+
 # global route
 # Global routing repairs timing again, in both modes.
 export FASTROUTE_TCL         = $(TOP_FLOW_DIR)/fastroute.tcl
@@ -113,7 +119,7 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_post.tcl
 # this stage, so the repair gets the margin under a name of its own.
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
 export ROUTE_HOLD_MARGIN     = 7
-export ROUTE_SETUP_MARGIN    = 0
+export ROUTE_SETUP_MARGIN    = 55
 
 # finishing
 # The GDS takes in the routed tile. The SRAMs, the tile's ones included, have

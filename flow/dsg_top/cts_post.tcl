@@ -36,13 +36,15 @@ proc on_free_tree {net port} {
 # Each SRAM is clocked with the logic around it, beside the leaf of the
 # ungated tree whose registers or clock gates lie nearest its clock pin. Its
 # clock gate stands by the leaf's driver and is fed like it, and a buffer of
-# its own behind the gate drives the wire. The gate then moves up the tree
-# until the SRAM sees about the leaf's arrival. Hung on the leaf itself, the
-# wire of up to 100 um to a map SRAM slowed the edges at the leaf's
-# registers past 60 ps.
+# its own behind the gate drives the wire. The gate is fed one buffer
+# further up the tree than the leaf's driver, which makes up for the gate's
+# own delay (about 60 ps at SS against a tree buffer's 40). Moved by the
+# placement estimate of the SRAM's arrival, which read the long clock wire
+# 100 ps slower than extraction did, the map SRAMs were clocked 85 ps ahead
+# of the registers' mean. Hung on the leaf itself, the wire of up to 100 um
+# to a map SRAM slowed the edges at the leaf's registers past 60 ps.
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set index 0
-set gate_entries {}
 foreach entry $::sram_clock_gates {
     lassign $entry name gate_name clock_net
     set pin [[$block findInst $name] findITerm clk]
@@ -79,6 +81,11 @@ foreach entry $::sram_clock_gates {
         }
     }
     set feed [[$driver findITerm A] getNet]
+    foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set feed [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
     set gate [$block findInst $gate_name]
     $gate setLocation {*}[$driver getLocation]
     $gate setPlacementStatus PLACED
@@ -99,13 +106,9 @@ foreach entry $::sram_clock_gates {
     set_dont_touch [get_cells sram_clock_buffer$index]
     puts [format "%s is clocked beside %s through %s and sram_clock_buffer%d, %.1f um from its registers" $name \
         [$best getName] $gate_name $index [ord::dbu_to_microns $best_distance]]
-    lappend gate_entries [list $gate_name $name/clk [$best getName]]
     incr index
 }
 global_connect
-detailed_placement
-source [file join [file dirname [info script]] .. common memory_clock.tcl]
-balance_memory_gates $gate_entries
 
 # tile clock balance
 # The tree builder lines up each tile's latest registers with the top's

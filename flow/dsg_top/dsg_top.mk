@@ -101,7 +101,7 @@ cts-top: $(TOP_RESULTS)/4_cts.odb $(TOP_REPORTS)/4_cts_timing.txt
 $(TOP_DIR)/cts.inputs: $(TOP_RESULTS)/3_place.odb $(TOP_TILE_LATENCY) FORCE
 	@$(call content_stamp,$@,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_TILE_LIB) $(TOP_TILE_LIB_FAST) $(TOP_TILE_LATENCY) \
 		flow/dsg_top/config.mk flow/dsg_top/cts_pre.tcl flow/dsg_top/cts_post.tcl flow/dsg_top/modes.tcl \
-		flow/dsg_top/tile_budgets.tcl constraints/dsg_tile.func.sdc flow/common/scan_reorder.tcl flow/common/memory_clock.tcl)
+		flow/dsg_top/tile_budgets.tcl constraints/dsg_tile.func.sdc flow/common/scan_reorder.tcl)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_DIR)/cts.inputs
 	rm -f $(TOP_RESULTS)/4_*
