@@ -13,9 +13,11 @@ REPORT_SIGNOFF ?= $(REPORT_BUILD)/signoff
 REPORT_TILE_VIEWS ?= $(REPORT_BUILD)/dsg_tile/views
 
 # Hold repair margins of the flows, in ps, against which a buffer counts as
-# demanded by a check
-REPORT_TILE_MARGIN ?= $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/dsg_tile/config.mk)
-REPORT_TOP_MARGIN ?= $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/dsg_top/config.mk)
+# demanded by a check: the margin of the last repair, on extracted wires
+# (ROUTE_HOLD_MARGIN), or where a flow has none, its HOLD_SLACK_MARGIN
+report_margin = $(or $(shell sed -n 's/^export ROUTE_HOLD_MARGIN *= *//p' $(1)),$(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' $(1)))
+REPORT_TILE_MARGIN ?= $(call report_margin,flow/dsg_tile/config.mk)
+REPORT_TOP_MARGIN ?= $(call report_margin,flow/dsg_top/config.mk)
 
 report_libs_dsg_tile = $(call corner_libs,$(1))
 report_libs_dsg_top = $(call corner_libs,$(1)) $(REPORT_TILE_VIEWS)/dsg_tile_$(shell echo $(1) | tr A-Z a-z).lib

@@ -157,9 +157,11 @@ $reader eval {
     set constant_ports {}
     set clocks {}
 
+    # Queries of cells, pins and registers only feed exceptions, which set
+    # no port budget.
     foreach command {set_timing_derate set_load set_driving_cell set_max_delay set_min_delay
             set_false_path set_multicycle_path set_max_transition set_max_capacitance
-            set_max_fanout set_input_transition get_lib_cells} {
+            set_max_fanout set_input_transition get_lib_cells get_cells get_pins all_registers} {
         proc $command {args} {}
     }
     proc unknown {args} {
@@ -545,6 +547,11 @@ set exceeded 0
 set worst {}
 set untimed {}
 set pathless {}
+# In shift mode the constraints cut hold from registers to the functional D
+# pins of scan flops (constraints, shift mode), so a functional port has no
+# hold path there. Its early side is compared in func mode; scan ports are
+# compared in both.
+set shift_cut {}
 foreach tile $tiles {
     dict for {port entry} $budgets {
         if {![dict exists $entry $side]} continue
@@ -557,6 +564,8 @@ foreach tile $tiles {
                 lappend untimed "$tile/$port (timed only from [join $clocks {, }])"
             } elseif {$port in $pathless_ports} {
                 lappend pathless $tile/$port
+            } elseif {$mode eq "shift" && $side eq "early" && ![string match scan_* $port]} {
+                lappend shift_cut $tile/$port
             } else {
                 lappend untimed $tile/$port
             }
@@ -630,6 +639,9 @@ puts "parts table: $parts_csv"
 
 puts "ports over budget ($side side): $exceeded of $compared compared"
 puts "ports without a timed path on their budget's clock: [llength $untimed], and [llength $pathless] listed as having none"
+if {[llength $shift_cut]} {
+    puts "functional ports whose hold the shift mode cuts, compared in func mode: [llength $shift_cut]"
+}
 foreach name $untimed {
     puts "  $name"
 }

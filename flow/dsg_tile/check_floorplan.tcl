@@ -125,20 +125,26 @@ check {[llength $far] == 0} "spoke pins within 20 um of the northeast corner ([l
 
 # scan chains
 # Each chain is followed from its input port through SI pins, and through the
-# buffers and inverters that repair may put on the way.
+# buffers, inverters and hold cells that repair may put on the way.
 set ring_flops {}
 foreach cell [all_registers -clock ring_clk -cells] {
     dict set ring_flops [[sta::sta_to_db_inst $cell] getName] 1
 }
 
+# A scan input anywhere behind the net comes first, and then a scan output:
+# a flop's output can also reach a functional output port through buffers,
+# as soon as or sooner than the next SI or the scan output.
 proc next_in_chain {net} {
     set nets [list $net]
+    set port {}
     for {set depth 0} {$depth < 24 && [llength $nets]} {incr depth} {
         set further {}
         foreach net $nets {
             foreach bterm [$net getBTerms] {
-                if {[$bterm getIoType] eq "OUTPUT"} {
-                    return [list port [$bterm getName]]
+                if {[$bterm getIoType] ne "OUTPUT"} continue
+                if {![llength $port] || ([string match scan_out* [$bterm getName]]
+                        && ![string match scan_out* [lindex $port 1]])} {
+                    set port [list port [$bterm getName]]
                 }
             }
             foreach iterm [$net getITerms] {
@@ -149,14 +155,14 @@ proc next_in_chain {net} {
                 if {$pin eq "SI" || ($pin eq "D" && [string match DLL* $master])} {
                     return [list inst $inst]
                 }
-                if {[regexp {^(BUF|INV)} $master]} {
+                if {[regexp {^(BUF|INV|HB)} $master]} {
                     lappend further [[$inst findITerm Y] getNet]
                 }
             }
         }
         set nets $further
     }
-    return {}
+    return $port
 }
 
 set total 0
