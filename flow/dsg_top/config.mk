@@ -79,6 +79,13 @@ export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/scan_stitch.tcl
 # constraints of both modes again so that the port budgets follow the tree.
 # The flow unsets SDC_FILE by then, so the hooks find the constraints under
 # names of their own.
+# The tiles' clock pins are balanced on the placement estimate of the top's
+# wires. Extraction makes the top's registers later against the tiles' pins
+# than that estimate does: in run H7 each tile's registers came 18.6 to
+# 21.4 ps (mean 20.2) earlier against the top's mean after extraction than
+# at the tree, and 15 to 24 ps early in all. The balance asks for that much
+# more delay on each tile's clock pins.
+export TILE_CLOCK_EXTRACTION_SHIFT = 20
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -101,11 +108,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -apply
 # sign-off's.
 export HOLD_SLACK_MARGIN = -5
 
-# Setup is repaired to 30 ps beyond the 27 ps uncertainty after the tree and
-# at global routing, and to 55 ps on extracted wires after detailed
-# routing. Release 1.0 signed off with 70.3 ps of setup slack, 20 ps over
-# the flow's own final figure, and that slack stays the floor.
-export SETUP_SLACK_MARGIN = 30
+# Setup is repaired to 55 ps beyond the 27 ps uncertainty after the tree and
+# at global routing, and to 80 ps on extracted wires after detailed
+# routing. Release 1.0 signed off with 70.3 ps of setup slack, and that
+# slack stays the floor. The repair on extracted wires reads about 3 ps
+# under sign-off (63.0 against 59.9 ps), and with margins of 30 and 55 ps
+# it left the port paths of the descriptor and map links at 56 to 63 ps in
+# cells of the slowest threshold voltage. Hold repair may spend setup slack
+# only down to these margins.
+export SETUP_SLACK_MARGIN = 55
 
 # global route
 # Global routing repairs timing again, in both modes.
@@ -119,7 +130,7 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_post.tcl
 # this stage, so the repair gets the margin under a name of its own.
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
 export ROUTE_HOLD_MARGIN     = 7
-export ROUTE_SETUP_MARGIN    = 55
+export ROUTE_SETUP_MARGIN    = 80
 
 # finishing
 # The GDS takes in the routed tile. The SRAMs, the tile's ones included, have

@@ -33,16 +33,24 @@ proc on_free_tree {net port} {
 }
 
 # SRAM clocks
-# Each SRAM is clocked with the logic around it, beside the leaf of the
+# Each SRAM is clocked with the logic around it, from the leaf of the
 # ungated tree whose registers or clock gates lie nearest its clock pin. Its
-# clock gate stands by the leaf's driver and is fed like it, and a buffer of
-# its own behind the gate drives the wire. The gate is fed one buffer
-# further up the tree than the leaf's driver, which makes up for the gate's
-# own delay (about 60 ps at SS against a tree buffer's 40). Moved by the
-# placement estimate of the SRAM's arrival, which read the long clock wire
-# 100 ps slower than extraction did, the map SRAMs were clocked 85 ps ahead
-# of the registers' mean. Hung on the leaf itself, the wire of up to 100 um
-# to a map SRAM slowed the edges at the leaf's registers past 60 ps.
+# clock gate is fed one buffer further up the tree than the leaf's driver,
+# which makes up for the gate's own delay (about 60 ps at SS against a tree
+# buffer's 40), and a buffer of its own behind the gate drives the SRAM's
+# pin. Moved by the placement estimate of the SRAM's arrival, which read the
+# long clock wire 100 ps slower than extraction did, the map SRAMs were
+# clocked 85 ps ahead of the registers' mean. Hung on the leaf itself, the
+# wire of up to 100 um to a map SRAM slowed the edges at the leaf's
+# registers past 60 ps.
+# That wire's delay does not scale with the corner as the tree's cells do:
+# with the gate and the buffer both at the leaf's driver, driving all of it,
+# a map SRAM was clocked 34 ps before the registers' mean at SS and 75 ps
+# after it at FF. Its inputs from map_ready (minimum delay 0) then took
+# 70 ps of hold buffers at FF, which cost 100 ps at SS on the same paths and
+# left the top 63 ps of setup slack. The gate therefore stands halfway
+# along the wire and the buffer next to the SRAM's pin, which splits the
+# wire in three short pieces.
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set index 0
 foreach entry $::sram_clock_gates {
@@ -86,8 +94,9 @@ foreach entry $::sram_clock_gates {
             set feed [[[$iterm getInst] findITerm A] getNet]
         }
     }
+    lassign [$driver getLocation] driver_x driver_y
     set gate [$block findInst $gate_name]
-    $gate setLocation {*}[$driver getLocation]
+    $gate setLocation [expr {($driver_x + $pin_x) / 2}] [expr {($driver_y + $pin_y) / 2}]
     $gate setPlacementStatus PLACED
     [$gate findITerm CLK] connect $feed
     set gated [[$gate findITerm GCLK] getNet]
@@ -95,7 +104,8 @@ foreach entry $::sram_clock_gates {
     $gate setDoNotTouch 1
 
     set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer$index]
-    $buffer setLocation {*}[$driver getLocation]
+    $buffer setLocation [expr {round($driver_x + 0.9 * ($pin_x - $driver_x))}] \
+        [expr {round($driver_y + 0.9 * ($pin_y - $driver_y))}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $gated
     set sram_clock [odb::dbNet_create $block sram_clock$index]
@@ -119,7 +129,10 @@ global_connect
 # clock pins at the same time, so the ring clock's root gets the delay that
 # brings each tile's ring_clk pin level with its clk pin again, and the top's
 # own ring registers move with it. Arrivals are the late ones at SS, the
-# slowest scene, on both sides of each comparison.
+# slowest scene, on both sides of each comparison. Extraction moves the
+# top's registers later against the tiles' pins than the placement estimate
+# here has them, so the tiles' clk pins get TILE_CLOCK_EXTRACTION_SHIFT
+# (ps) more delay; ring_clk pins follow their clk pins as before.
 proc read_tile_latency {file} {
     set latency {}
     set channel [open $file]
@@ -232,9 +245,9 @@ lassign [dict get $tile_latency ring_clk] tile_ring
 # a second pass mends what the first left.
 foreach pass {1 2} {
     foreach tile $tiles {
-        set offset [expr {$top_clk - [pin_arrival $tile/clk max] - $tile_clk}]
+        set offset [expr {$top_clk - [pin_arrival $tile/clk max] - $tile_clk + $::env(TILE_CLOCK_EXTRACTION_SHIFT)}]
         set ring_offset [expr {$top_ring - [pin_arrival $tile/ring_clk max] - $tile_ring}]
-        puts [format "%s at SS, pass %d: registers %.1f ps before the top's on clk, %.1f ps on ring_clk" \
+        puts [format "%s at SS, pass %d: registers %.1f ps before the top's on clk with the extraction shift, %.1f ps on ring_clk" \
             $tile $pass $offset $ring_offset]
         if {$offset > 0} {
             delay_clock [list $tile/clk] $tile/clk $offset ${tile}_clk
