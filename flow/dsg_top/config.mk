@@ -80,12 +80,15 @@ export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/scan_stitch.tcl
 # The flow unsets SDC_FILE by then, so the hooks find the constraints under
 # names of their own.
 # The tiles' clock pins are balanced on the placement estimate of the top's
-# wires. Extraction makes the top's registers later against the tiles' pins
-# than that estimate does: in run H7 each tile's registers came 18.6 to
-# 21.4 ps (mean 20.2) earlier against the top's mean after extraction than
-# at the tree, and 15 to 24 ps early in all. The balance asks for that much
-# more delay on each tile's clock pins.
-export TILE_CLOCK_EXTRACTION_SHIFT = 20
+# wires, and extraction makes the top's registers later against the tiles'
+# pins than that estimate does: by 12 to 15 ps in run H10. Asked for 20 ps
+# more, the tiles' registers landed 1.5 to 8.4 ps after the top's mean
+# (H10), and bcast_data then missed its hold budget by up to 6.8 ps, since
+# the tile's hold budgets were derived with the tiles 5 to 11 ps early
+# (plan, Clocks and constraints). The balance asks for 4 ps more, which
+# keeps the tiles about as early as in release 1.0, and with it the
+# budgets' margins.
+export TILE_CLOCK_EXTRACTION_SHIFT = 4
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -103,9 +106,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -apply
 # estimated wires. In release 1.0 a third of the top's hold buffers, added
 # there, were not needed on the extracted layout. The last repair runs on
 # the routed top's extracted wires and pads only the paths under its margin
-# of 7 ps beyond the 8 ps uncertainty. Release 1.0 signed off with 5.9 ps of
-# hold slack, which stays the floor; its flow's final hold was 0.5 ps from
-# sign-off's.
+# of 10 ps beyond the 8 ps uncertainty. Release 1.0 signed off with 5.9 ps
+# of hold slack, which stays the floor. Sign-off read the top's hold 1.1 ps
+# under this repair's final figure in run H7 and 3.2 ps under it in run H9
+# (4.3 against 7.5 ps, on chain links between gated crossbar branches), so
+# the margin is the floor and that difference, rounded up.
 export HOLD_SLACK_MARGIN = -5
 
 # Setup is repaired to 55 ps beyond the 27 ps uncertainty after the tree and
@@ -129,7 +134,7 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_post.tcl
 # layer passes in as ROUTE_REPAIR_TCL. The flow clears HOLD_SLACK_MARGIN at
 # this stage, so the repair gets the margin under a name of its own.
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
-export ROUTE_HOLD_MARGIN     = 7
+export ROUTE_HOLD_MARGIN     = 10
 export ROUTE_SETUP_MARGIN    = 80
 
 # finishing
