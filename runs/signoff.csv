@@ -2,32 +2,32 @@ name,figure,value
 dsg_tile,bench_rate_2to1_pct,88.2
 dsg_tile,bench_rate_worst_direction_pct,54.1
 dsg_tile,bench_sustained_rate_pct,81.3
-dsg_tile,cell_area_um2,4061.65
+dsg_tile,cell_area_um2,3965.26
 dsg_tile,core_area_um2,9159.59
 dsg_tile,die_area_um2,9371.35
-dsg_tile,excepted_endpoints,276
-dsg_tile,exceptions,6
-dsg_tile,hold_slack_ns,0.008073
+dsg_tile,excepted_endpoints,5583
+dsg_tile,exceptions,7
+dsg_tile,hold_slack_ns,0.009116
 dsg_tile,max_delays_ns,0.8889
 dsg_tile,period_ns,0.8889
-dsg_tile,power_mw,34.5779
-dsg_tile,setup_slack_ns,0.038553
-dsg_tile,synth_cells,20913
-dsg_tile,timed_endpoints,22626
-dsg_tile,wire_length_um,177209
+dsg_tile,power_mw,23.9146
+dsg_tile,setup_slack_ns,0.041313
+dsg_tile,synth_cells,20971
+dsg_tile,timed_endpoints,22638
+dsg_tile,wire_length_um,140700
 dsg_top,bench_rate_2to1_pct,88.2
 dsg_top,bench_rate_worst_direction_pct,54.1
 dsg_top,bench_sustained_rate_pct,81.3
-dsg_top,cell_area_um2,2584.04
+dsg_top,cell_area_um2,2388.15
 dsg_top,core_area_um2,63458.6
 dsg_top,die_area_um2,64551.6
-dsg_top,excepted_endpoints,168
-dsg_top,exceptions,10
-dsg_top,hold_slack_ns,0.005938
+dsg_top,excepted_endpoints,4164
+dsg_top,exceptions,11
+dsg_top,hold_slack_ns,0.007371
 dsg_top,max_delays_ns,10.8889
 dsg_top,period_ns,0.8889
-dsg_top,power_mw,166.179
-dsg_top,setup_slack_ns,0.070291
-dsg_top,synth_cells,10011
-dsg_top,timed_endpoints,18734
-dsg_top,wire_length_um,201991
+dsg_top,power_mw,114.929
+dsg_top,setup_slack_ns,0.076025
+dsg_top,synth_cells,10216
+dsg_top,timed_endpoints,18740
+dsg_top,wire_length_um,187018
