@@ -381,7 +381,8 @@ the descriptor SRAM. A memory then sees no edge in a cycle without an
 access, so its read data holds until the next access. As at every other
 gate, ``scan_en`` is the test enable, so in shift each memory is clocked on
 every tester cycle with whatever enables the shifting flops give, and its
-contents are not kept.
+contents are not kept. With the gates the memories' own figure fell to
+33.8 mW and the block's to 114.9 mW (runs H7 and H11).
 
 Top port budgets, counted from the mean clock arrival at the port registers:
 
@@ -408,7 +409,14 @@ Tile port budgets. Each tile port meets a register in the top, and its
 budget is what the top's side of the path takes, counted from the mean clock
 arrival at the tile's registers. After the top's tree is built, buffers on
 each tile's ``clk`` pin bring that mean to the mean of the top's own
-registers at SS, and a delay at the root of the ring clock brings each
+registers at SS. The tree sees the top's wires as the placement estimate
+gives them, and extraction makes the top's registers later against the
+tiles' pins, by 12 to 21 ps (runs H7 and H10). Asked for 20 ps more, the
+tiles landed 1.5 to 8.4 ps after the top's mean and ``bcast_data`` missed
+its hold budget below, which was derived with the tiles early (run H10).
+The balance therefore asks for 4 ps more, and the tiles land 7 to 20 ps
+before the top's mean (run H11; release 1.0: 5 to 11 ps). A delay at the
+root of the ring clock then brings each
 tile's ``ring_clk`` pin level with its ``clk`` pin, as the tile's own shift
 constraints see them. Three terms remain on the top's side at SS: the top
 register's clock against the tile's mean, which is 5% of OCV on the 465 ps
@@ -587,18 +595,23 @@ starts on the ring clock tree, so its ``scan_in`` counts from ``ring_clk``.
 in both modes.
 
 Hold repair. Every hold check carries the specification's 8 ps of
-uncertainty, and the flows add a repair margin on top: 9 ps in the tile and
-7 ps at the top. Release 1.0 signed off with 8.1 ps and 5.9 ps of hold
-slack, and those figures are the floor of every later release, so the
-margins stay just above them. The margin applies only in the last repair,
-which runs after detailed routing on extracted wires. The repairs after the
-tree and at global routing pad only paths that miss by more than 5 ps on
-estimated wires, because in release 1.0 a third of the hold buffers that
-they added were not needed on the extracted layout (run A1). Each repair
-may use the kit's HB hold cells, which give about 2.5 times a small
-buffer's delay for 1.4 times its area.
+uncertainty. The repairs after the tree and at global routing run on
+estimated wires and pad only paths that miss by more than 5 ps, because in
+release 1.0 a third of the hold buffers that they added were not needed on
+the extracted layout (run A1). The last repair runs after detailed routing
+on extracted wires and pads every path under its margin: 11 ps in the tile
+and 10 ps at the top, on top of the 8 ps. Those margins are not for
+extraction, which that repair already sees, but for the difference between
+its figure and sign-off's and for the floor that release 1.0 set (8.1 ps
+in the tile, 5.9 ps at the top). With a margin of 9 ps the tile signed off
+at 7.8 ps, below its floor (run H4), and 11 ps gave 9.1 ps (run H7); at the
+top, 7 ps gave 6.1 ps (run H7) and then 4.3 ps (run H9), and 10 ps gave
+7.1 and 7.4 ps (runs H10 and H11). Each repair may use the kit's HB hold
+cells, which give about 2.5 times a small buffer's delay for 1.4 times its
+area.
 
-We looked at each class of hold buffer that release 1.0 carried:
+We looked at each class of hold buffer that release 1.0 carried (run A1;
+the figures after the change are from runs H7 and H11):
 
 - Shift mode. One tester clock drives ``clk`` and ``ring_clk``, so hold
   between the two trees is real on every path that shifts: each link from
@@ -610,7 +623,9 @@ We looked at each class of hold buffer that release 1.0 carried:
   case analysis turns off, and one more with no condition, which the timer
   keeps. The shift constraints therefore cut hold from every register to
   every scan flop's ``D`` pin, and keep setup there as the bound. This is
-  the proof that the exception needs. Ports keep their hold checks.
+  the proof that the exception needs. Ports keep their hold checks. The
+  ring_clk to clk buffers on the ring core port's ``D`` pins (277 in the
+  tile, 413 at the top) are gone.
 - Functional mode. ``SI`` is not sampled while ``scan_en`` is 0, and the
   timer keeps its unconditioned check too. These are the same paths, with
   the same clocks and uncertainty, as in shift mode, so they ask for no
@@ -619,14 +634,32 @@ We looked at each class of hold buffer that release 1.0 carried:
   again once the tree stands, leaf by leaf, so that only 331 of the tile's
   5,416 links and 299 of the top's 4,063 pass between two leaves (4,410 and
   2,927 before). The chains keep their flops, lengths, inversions and lockup
-  latches, and a synchronizer's second stage stays behind its first.
-- Port minimum delays. The top's ``desc_*`` and ``map_*`` inputs have the
-  specification's minimum delay of 0, which the descriptor input registers
-  pad. The tile's inputs already take their minimum delays from the top's
-  side (the hold budgets above), and its outputs promise 40 ps.
+  latches, and a synchronizer's second stage stays behind its first. Chain
+  links took 657 buffers in the tile and 1,329 at the top; 56 and 141
+  remain, on links between leaves or between gated crossbar branches, which
+  the top's routed hold margin of 10 ps pads.
+- Port minimum delays. The top's ``desc_*``, ``map_ready`` and
+  ``ring_in_*`` inputs keep the specification's minimum delay of 0, which
+  their input registers pad (66 buffers on the descriptor input
+  registers, 19 on the ring's, 5 on the map's). The tile's inputs already take their minimum delays from the
+  top's side (the hold budgets above), and pad ``bcast_data`` and
+  ``bank_data`` (124 buffers); its outputs promise 40 ps (31 buffers). The
+  top's 168 buffers behind the tiles' outputs, which no check demanded, are
+  gone with the repair before routing that added them.
 - Memories. The memories' views ask for about 50 ps of hold at FF at every
   input, and the memories are clocked with the registers around them, so
-  those paths are padded.
+  those paths are padded. A map SRAM sits some 100 um from the nearest
+  leaf, and a wire that long has a delay that does not scale from SS to FF
+  as the tree's cells do. Driven from the leaf's driver, it clocked a map
+  SRAM 34 ps before the registers' mean at SS and 75 ps after it at FF, so
+  its inputs from ``map_ready`` needed padding that cost setup at SS. The
+  SRAM's gate now stands halfway along the wire and its buffer at the pin
+  (run H8).
+- Clock trees. The tile's tree has 276 ps of insertion delay at SS and
+  draws 1.86 mW at TT (release 1.0: 275 ps, 1.90 mW); the top's own tree
+  has 477 ps and 1.73 mW (538 ps, 1.73 mW), the tiles' balancing buffers
+  included (runs H7 and H11). The tiles' balance is set from extraction as
+  Tile port budgets above says.
 
 Floorplan
 ---------

@@ -200,6 +200,56 @@ is the standard-cell area in um2. Each run has a record below the table.
      - not read
      - 0
      - 2,584
+   * - H7
+     - dsg_tile
+     - 0bb002c
+     - sign-off with --record, SIGNOFF PASS; 364 hold buffers
+     - +41.3
+     - 0.0
+     - +9.1 (FF)
+     - not read
+     - 0
+     - 3,965
+   * - H7
+     - dsg_top
+     - 0bb002c
+     - sign-off with --record, SIGNOFF PASS; setup under the 1.0 floor; 668 hold buffers
+     - +63.0
+     - 0.0
+     - +6.1 (FF)
+     - not read
+     - 0
+     - 2,378
+   * - H9
+     - dsg_top
+     - d0638c0
+     - sign-off with --record, SIGNOFF PASS; hold under the 1.0 floor; 433 hold buffers
+     - +86.0
+     - 0.0
+     - +4.3 (FF)
+     - not read
+     - 0
+     - 2,377
+   * - H10
+     - dsg_top
+     - d0638c0, routed hold margin 10 ps
+     - sign-off with --record, SIGNOFF PASS; flat timing 4 ports over (early side)
+     - +88.9
+     - 0.0
+     - +7.1 (FF)
+     - not read
+     - 0
+     - 2,379
+   * - H11
+     - dsg_top
+     - c8a0b59
+     - sign-off with --record, SIGNOFF PASS; own checks pass; 469 hold buffers
+     - +76.0
+     - 0.0
+     - +7.4 (FF)
+     - not read
+     - 0
+     - 2,388
 
 Records
 -------
@@ -218,3 +268,4 @@ Records
    r1_layout
    release_1_0
    a1_release_1_0_breakdown
+   h1_hold_power
