@@ -54,9 +54,9 @@ its source. A commit marked ``-modified`` had local changes.
      - the routed database
 
 The timing models carry the block's 5% derates and the 10% SRAM derate, so a
-chip that derates the block again counts them twice. Power (166.2 mW at TT on
-the sustained workload, run REL1) and the IR-drop figures also rest on
-the SRAMs' typical views and are estimates.
+chip that derates the block again counts them twice. Power (114.9 mW at TT on
+the sustained workload, run REL2; 166.2 mW in release 1.0) and the IR-drop
+figures also rest on the SRAMs' typical views and are estimates.
 
 Floorplan and pins
 ------------------
@@ -171,8 +171,10 @@ is built, a chain of buffers on each tile's ``clk`` pin brings the middle of
 the tile's registers to the mean of the top's registers at SS, and a delay at
 the root of the top's ``ring_clk`` tree brings each tile's ``ring_clk`` pin
 level with its ``clk`` pin, which is how the tile's own shift constraints
-see its two clocks. The insertion delays of release 1.0 (run REL1, the
-middle between early and late arrival, in ps):
+see its two clocks. After extraction the tiles' registers stand 7 to 20 ps
+before the top's mean at SS. The insertion delays of release 1.1 (run
+REL2, the middle between early and late arrival, in ps; release 1.0's in
+brackets):
 
 .. list-table::
    :header-rows: 1
@@ -182,21 +184,21 @@ middle between early and late arrival, in ps):
      - TT
      - FF
    * - ``dsg_top``, ``clk`` (the chip's port to the top's registers)
-     - 520.5
-     - 367.8
-     - 280.8
+     - 437.0 (520.5)
+     - 311.7 (367.8)
+     - 240.2 (280.8)
    * - ``dsg_top``, ``ring_clk``
-     - 379.5
-     - 270.2
-     - 207.2
+     - 361.8 (379.5)
+     - 256.4 (270.2)
+     - 195.8 (207.2)
    * - ``dsg_tile``, ``clk`` (tile pin to the tile's registers)
-     - 265.0
-     - 191.1
-     - 148.9
+     - 263.7 (265.0)
+     - 190.7 (191.1)
+     - 149.2 (148.9)
    * - ``dsg_tile``, ``ring_clk``
-     - 121.5
-     - 90.9
-     - 73.0
+     - 167.3 (121.5)
+     - 120.0 (90.9)
+     - 92.8 (73.0)
 
 After extraction the tiles' registers sit 4.7 to 10.9 ps before the top's
 mean at SS, and the tile budgets carry that.
@@ -364,7 +366,18 @@ which ``make scan-shift`` traces from the routed netlists:
      - not inverted
 
 That is 25,727 scan flops, and the longest chain takes 1,354 shift cycles
-(13.5 us).
+(13.5 us). Since release 1.1 the order of the flops along each chain is set
+after the clock tree, leaf by leaf, so it differs from release 1.0's; the
+lengths, inversions and lockup latches above are unchanged. A pattern set
+must map its bits from the released netlist's chains, not from an earlier
+release's.
+
+Every memory is clocked through a clock gate of its own, opened only in the
+cycles that access it, and ``scan_en`` opens those gates as it opens every
+other. In shift the memories therefore see every tester edge with whatever
+enables and addresses the shifting flops give, and their contents are not
+kept across a scan load; a memory's read data holds between accesses in
+functional mode.
 
 Ring master
 -----------

@@ -250,6 +250,26 @@ is the standard-cell area in um2. Each run has a record below the table.
      - not read
      - 0
      - 2,388
+   * - REL2
+     - dsg_tile
+     - 66104be
+     - release 1.1: SIGNOFF PASS with --release
+     - +41.3
+     - 0.0
+     - +9.1 (FF)
+     - not read
+     - 0
+     - 3,965
+   * - REL2
+     - dsg_top
+     - 66104be
+     - release 1.1: SIGNOFF PASS with --release, own checks pass, hand-off built
+     - +76.0
+     - 0.0
+     - +7.4 (FF)
+     - not read
+     - 0
+     - 2,388
 
 Records
 -------
@@ -269,3 +289,4 @@ Records
    release_1_0
    a1_release_1_0_breakdown
    h1_hold_power
+   release_1_1
