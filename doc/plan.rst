@@ -372,7 +372,7 @@ no clock groups or blanket false paths are used.
 Memory clocks. Every memory clock pin has a clock gate in the memory's
 wrapper, opened by the access that the memory samples at that edge: the read
 and write enables for the two clocks of a bank register file, and the chip
-enable for each single-port SRAM. We gate them because the kit's memory
+enable for each single-port SRAM. They are gated because the kit's memory
 views charge 1.345 pJ at every clock edge whatever the enables. In release
 1.0 that was 84.5 mW of the block's 166.2 mW at TT on the sustained workload
 (run A1), while the enables are high in only 28 to 30% of cycles at the
@@ -610,7 +610,7 @@ top, 7 ps gave 6.1 ps (run H7) and then 4.3 ps (run H9), and 10 ps gave
 cells, which give about 2.5 times a small buffer's delay for 1.4 times its
 area.
 
-We looked at each class of hold buffer that release 1.0 carried (run A1;
+Each class of hold buffer that release 1.0 carried, with its cause (run A1;
 the figures after the change are from runs H7 and H11):
 
 - Shift mode. One tester clock drives ``clk`` and ``ring_clk``, so hold
@@ -629,7 +629,7 @@ the figures after the change are from runs H7 and H11):
 - Functional mode. ``SI`` is not sampled while ``scan_en`` is 0, and the
   timer keeps its unconditioned check too. These are the same paths, with
   the same clocks and uncertainty, as in shift mode, so they ask for no
-  buffer that shift does not, and we leave them.
+  buffer that shift does not, and they are left.
 - Chain links. The chains are stitched by placement and then put in order
   again once the tree stands, leaf by leaf, so that only 331 of the tile's
   5,416 links and 299 of the top's 4,063 pass between two leaves (4,410 and
