@@ -43,6 +43,7 @@ HANDOFF_SOURCES = \
 	dsg_top.func.sdc=$(TOP_SDC) \
 	dsg_top.shift.sdc=$(TOP_SHIFT_SDC) \
 	dsg_top.pins.csv=$(TOP_RESULTS)/6_final.odb \
+	dsg_top.spares.csv=$(TOP_RESULTS)/6_final.odb \
 	dsg_tile.odb=$(TILE_RESULTS)/6_final.odb \
 	dsg_tile.def=$(TILE_RESULTS)/6_final.def \
 	dsg_tile.gds=$(TILE_RESULTS)/6_final.gds \
@@ -55,7 +56,8 @@ HANDOFF_SOURCES = \
 	dsg_tile_ff.spef=$(HANDOFF_TILE_PARASITICS)/FF.spef \
 	dsg_tile.func.sdc=$(TILE_SDC) \
 	dsg_tile.shift.sdc=$(TILE_SHIFT_SDC) \
-	dsg_tile.pins.csv=$(TILE_RESULTS)/6_final.odb
+	dsg_tile.pins.csv=$(TILE_RESULTS)/6_final.odb \
+	dsg_tile.spares.csv=$(TILE_RESULTS)/6_final.odb
 
 .PHONY: handoff
 handoff: final-top views-tile
@@ -92,8 +94,8 @@ handoff: final-top views-tile
 	$(call handoff_abstract,$(TOP_FLOW),dsg_top)
 
 # Timing views
-	grep -v set_driving_cell $(TILE_SDC) > $(HANDOFF_WORK)/dsg_tile.views.sdc
-	grep -v set_driving_cell $(TOP_SDC) > $(HANDOFF_WORK)/dsg_top.views.sdc
+	grep -v -e set_driving_cell -e scan_si $(TILE_SDC) > $(HANDOFF_WORK)/dsg_tile.views.sdc
+	grep -v -e set_driving_cell -e scan_si $(TOP_SDC) > $(HANDOFF_WORK)/dsg_top.views.sdc
 	$(call handoff_view,$(TILE_FLOW),dsg_tile,ss)
 	$(call handoff_view,$(TILE_FLOW),dsg_tile,tt)
 	$(call handoff_view,$(TILE_FLOW),dsg_tile,ff)
@@ -109,8 +111,19 @@ handoff: final-top views-tile
 		$(call layout_script,flow/handoff/pin_order.tcl) > $(HANDOFF_WORK)/logs/dsg_top_pins.log || \
 		{ tail -5 $(HANDOFF_WORK)/logs/dsg_top_pins.log; exit 1; }
 
+# Spare cells
+	for level in dsg_tile dsg_top; do \
+		results=$$(test $$level = dsg_tile && echo $(TILE_RESULTS) || echo $(TOP_RESULTS)); \
+		ODB_FILE=$$results/6_final.odb SPARE_FILE=$(HANDOFF)/$$level.spares.csv \
+			$(call layout_script,flow/handoff/spares.tcl) > $(HANDOFF_WORK)/logs/$${level}_spares.log || \
+			{ tail -5 $(HANDOFF_WORK)/logs/$${level}_spares.log; exit 1; }; \
+	done
+
 # Manifest
 	{ echo "Hand-off of dsg_top and its tile dsg_tile, built $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
+	  echo; \
+	  echo "dsg_tile.odb and dsg_top.odb are the routed databases from which a later metal-only change"; \
+	  echo "starts (flow/eco/). Their spare cells are listed in dsg_tile.spares.csv and dsg_top.spares.csv."; \
 	  echo; \
 	  printf '%-20s %11s  %-22s %s\n' file bytes commit "built from"; \
 	  for entry in $(HANDOFF_SOURCES); do \

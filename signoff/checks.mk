@@ -146,3 +146,25 @@ $(FOUR_STATE_LOG): $(wildcard rtl/*.v) $(MACRO_MODELS) $(wildcard sim/cells/*.v)
 	@grep -q "^FOUR STATE PASS" $@.run || { tail -50 $@.run; exit 1; }
 	@mv $@.run $@
 	@tail -3 $@
+
+# The floorplan checks' own test: each check is run on a routed level damaged
+# in memory by a script in flow/damage/, and must fail there with the named
+# check. A damaged run that passes, or fails elsewhere, fails this target.
+.PHONY: check-damage
+DAMAGE_DIR := $(BUILD)/checks/damage
+
+check-damage: $(TILE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(DAMAGE_DIR)
+	@for case in tile:spares_in_corner top:spares_in_corner tile:chain_cut_behind_hold_cell top:chain_cut_behind_hold_cell; do \
+		level=$${case%%:*}; damage=$${case#*:}; \
+		case $$damage in spares_*) expect="FAIL every register within";; *) expect="FAIL chain";; esac; \
+		if [ $$level = tile ]; then flow="$(TILE_FLOW)"; script=flow/dsg_tile/check_floorplan.tcl; \
+		else flow="$(TOP_FLOW)"; script=flow/dsg_top/check_floorplan.tcl; fi; \
+		log=$(DAMAGE_DIR)/$$level-$$damage.log; \
+		if $$flow run RUN_SCRIPT=$(CURDIR)/$$script RUN_LOG_NAME_STEM=check_damage_$$damage CHECK_STAGE=6_final \
+			CHECK_DAMAGE=$(CURDIR)/flow/damage/$$damage.tcl > $$log 2>&1; then \
+			echo "DAMAGE NOT SEEN $$level $$damage: the checks passed ($$log)"; exit 1; fi; \
+		if ! grep -q "^$$expect" $$log; then \
+			echo "DAMAGE NOT SEEN $$level $$damage: no line '$$expect' ($$log)"; exit 1; fi; \
+		echo "damage seen $$level $$damage:"; grep "^FAIL" $$log | sed 's/^/    /'; \
+	done

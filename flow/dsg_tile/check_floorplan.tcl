@@ -4,6 +4,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "3_3_place_gp"}]
 load_design $stage.odb 2_floorplan.sdc
 
+# A deliberately damaged copy, for the checks' own test: the script named in
+# CHECK_DAMAGE changes the design in memory only, and the checks must fail.
+if {[info exists ::env(CHECK_DAMAGE)] && $::env(CHECK_DAMAGE) ne ""} {
+    puts "damaged by $::env(CHECK_DAMAGE)"
+    source $::env(CHECK_DAMAGE)
+}
+
 set block [ord::get_db_block]
 set failures 0
 
@@ -204,14 +211,20 @@ foreach index {0 1 2 3} {
     check {$order_ok && ![string match *sync_stage1* $previous]} "chain $index keeps each synchronizer's stages together"
 }
 
-# Every flop is on a chain.
+# Every flop is on a chain, the spares aside, which are on no clock tree.
 set flops_in_design 0
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     if {[string match SDF* [[$inst getMaster] getName]] || [string match DFF* [[$inst getMaster] getName]]} {
         incr flops_in_design
     }
 }
 check {$total == $flops_in_design} "every flop is on a chain ($total of $flops_in_design)"
+
+# spare cells (plan, section Spare cells): on the placed and routed stages
+source [file join [file dirname [info script]] .. common spares.tcl]
+source [file join [file dirname [info script]] .. common spare_check.tcl]
+spare_checks 24 25
 
 puts "$failures checks failed"
 if {$failures} {

@@ -63,7 +63,7 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(TILE_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(TILE_FLOW_DIR)/global_place_post.tcl
 
 # cts
 # The tree's skew is held to 30 ps, the spread that sign-off allows the

@@ -3,6 +3,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "3_place"}]
 load_design $stage.odb $stage.sdc
+
+# A deliberately damaged copy, for the checks' own test: the script named in
+# CHECK_DAMAGE changes the design in memory only, and the checks must fail.
+if {[info exists ::env(CHECK_DAMAGE)] && $::env(CHECK_DAMAGE) ne ""} {
+    puts "damaged by $::env(CHECK_DAMAGE)"
+    source $::env(CHECK_DAMAGE)
+}
 puts "stage $stage"
 
 set block [ord::get_db_block]
@@ -228,6 +235,11 @@ foreach index {0 1 2 3} {
     check {$crossings <= $limit} "chain $index changes clock tree $crossings times"
     check {$order_ok && ![string match *sync_stage1* $previous]} "chain $index keeps each synchronizer's stages together"
 }
+
+# spare cells (plan, section Spare cells): on the placed and routed stages
+source [file join [file dirname [info script]] .. common spares.tcl]
+source [file join [file dirname [info script]] .. common spare_check.tcl]
+spare_checks 24 45
 
 puts "$failures checks failed"
 if {$failures} {
