@@ -1,9 +1,15 @@
 # Memory clock gates on the register tree
-# A memory's clock gate is hung beside a leaf of the register tree, fed like
-# the leaf's own buffer. The gate takes about three times a tree buffer's
-# delay, so each gate then moves up the buffers above that feed until the
-# memory's clock arrival is nearest to the mean arrival of the leaf's
-# registers. Entries are {gate instance, memory clock pin, leaf net}.
+# A memory's clock gate stands beside the memory's pin and is fed by a
+# buffer of its own from a net of the register tree. The gate takes about
+# three times a tree buffer's delay, so the feed buffer taps the tree some
+# levels above the leaf nearest to the pin: at the net, among those from
+# that leaf's parent up to the root, that brings the memory's clock arrival
+# nearest to the mean arrival of the leaf's registers, and then in the size
+# and threshold that come nearest. The tapped net sees only the buffer's
+# input beside its driver, so the registers below it keep the tree's
+# balance; hung there directly, the gate's wire made the registers below
+# that net 20 to 27 ps late. Entries are {gate instance, memory clock pin,
+# leaf net}.
 
 proc memory_arrival {pin} {
     get_property [get_pins $pin] arrival_max_rise
@@ -11,10 +17,10 @@ proc memory_arrival {pin} {
 
 proc balance_memory_gates {entries} {
     set block [ord::get_db_block]
+    set db [ord::get_db]
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
 
-    set moves {}
     foreach entry $entries {
         lassign $entry gate_name memory_pin leaf_name
         set sum 0.0
@@ -23,14 +29,26 @@ proc balance_memory_gates {entries} {
             set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
             incr count
         }
-        set excess [expr {[memory_arrival $memory_pin] - $sum / $count}]
+        set target [expr {$sum / $count}]
 
+        # The feed buffer: the tapped net sees one buffer input beside its
+        # driver, and the buffer drives the wire to the gate.
         set gate [$block findInst $gate_name]
-        set feed [[$gate findITerm CLK] getNet]
-        set base [memory_arrival $gate_name/CLK]
-        set best $feed
-        set best_error [expr {abs($excess)}]
-        set net $feed
+        $gate setDoNotTouch 0
+        set clock [$gate findITerm CLK]
+        set start [$clock getNet]
+        set feed [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] ${gate_name}_feed]
+        set feed_net [odb::dbNet_create $block ${gate_name}_feed_clk]
+        $feed_net setSigType CLOCK
+        $clock disconnect
+        $clock connect $feed_net
+        [$feed findITerm Y] connect $feed_net
+        [$feed findITerm A] connect $start
+        $feed setPlacementStatus PLACED
+
+        # Candidate nets from the leaf's parent up the tree, through buffers
+        set candidates {}
+        set net $start
         while {1} {
             set driver ""
             foreach iterm [$net getITerms] {
@@ -41,25 +59,47 @@ proc balance_memory_gates {entries} {
             if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
                 break
             }
+            lappend candidates $net $driver
             set net [[$driver findITerm A] getNet]
-            set error [expr {abs($excess - ($base - [memory_arrival [$driver getName]/A]))}]
+        }
+
+        set best ""
+        set best_error inf
+        foreach {net driver} $candidates {
+            [$feed findITerm A] disconnect
+            [$feed findITerm A] connect $net
+            $feed setLocation {*}[$driver getLocation]
+            estimate_parasitics -placement
+            set error [expr {abs([memory_arrival $memory_pin] - $target)}]
             if {$error < $best_error} {
-                set best $net
+                set best [list $net $driver]
                 set best_error $error
             }
         }
-        lappend moves $gate $best
-        puts [format "%s: %.1f ps after its leaf's registers from %s, fed from %s" \
-            $memory_pin $excess [$feed getName] [$best getName]]
-    }
+        lassign $best net driver
+        [$feed findITerm A] disconnect
+        [$feed findITerm A] connect $net
+        $feed setLocation {*}[$driver getLocation]
+        estimate_parasitics -placement
 
-    foreach {gate net} $moves {
-        set clock [$gate findITerm CLK]
-        if {[$clock getNet] ne $net} {
-            $gate setDoNotTouch 0
-            $clock disconnect
-            $clock connect $net
-            $gate setDoNotTouch 1
+        # the feed buffer's size and threshold for the last few picoseconds
+        set best_master [[$feed getMaster] getName]
+        foreach size {BUFx2 BUFx3 BUFx4 BUFx6f} {
+            foreach flavour {R L SL} {
+                set master ${size}_ASAP7_75t_$flavour
+                $feed swapMaster [$db findMaster $master]
+                set error [expr {abs([memory_arrival $memory_pin] - $target)}]
+                if {$error < $best_error} {
+                    set best_master $master
+                    set best_error $error
+                }
+            }
         }
+        $feed swapMaster [$db findMaster $best_master]
+        $feed setDoNotTouch 1
+        $gate setDoNotTouch 1
+        estimate_parasitics -placement
+        puts [format "%s: %.1f ps from its leaf's registers, fed by %s from %s" \
+            $memory_pin [expr {[memory_arrival $memory_pin] - $target}] $best_master [$net getName]]
     }
 }

@@ -39,10 +39,10 @@ foreach inst [$block getInsts] {
 }
 puts "Core clock leaves: [dict size $leaves]"
 
-# Each memory clock gate is fed like the leaf buffer nearest to its memory
-# pin, and stands just outside the memory's row halo, beside the pin, as an
-# ICGx4 for the pin's 25 fF. It is then moved up the tree until the memory
-# sees about the arrival of the registers around it.
+# Each memory clock gate stands just outside the memory's row halo, beside
+# its pin, as an ICGx4 for the pin's 25 fF. A buffer of its own then feeds
+# it from the net of the register tree that gives the memory about the
+# arrival of the registers around it.
 set dbu [$block getDbUnitsPerMicron]
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 set gate_entries {}
