@@ -65,7 +65,8 @@ $(TILE_RESULTS)/2_floorplan.odb: $(TILE_DIR)/floorplan.inputs
 
 # Global placement, timing driven, with the chains stitched at its end
 $(TILE_DIR)/place_gp.inputs: $(TILE_RESULTS)/2_floorplan.odb FORCE
-	@$(call content_stamp,$@,$(TILE_RESULTS)/2_floorplan.odb flow/dsg_tile/scan_stitch.tcl)
+	@$(call content_stamp,$@,$(TILE_RESULTS)/2_floorplan.odb flow/dsg_tile/scan_stitch.tcl \
+		flow/dsg_tile/global_place_post.tcl flow/common/spares.tcl)
 
 $(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_DIR)/place_gp.inputs
 	rm -f $(TILE_RESULTS)/3_*
@@ -132,7 +133,7 @@ $(TILE_DIR)/views.inputs: $(TILE_RESULTS)/6_final.gds FORCE
 
 $(TILE_VIEWS)/dsg_tile.sdc: $(TILE_DIR)/views.inputs
 	mkdir -p $(TILE_VIEWS)
-	grep -v set_driving_cell $(TILE_SDC) > $@
+	grep -v -e set_driving_cell -e scan_si $(TILE_SDC) > $@
 
 view_corner_ss := slow
 view_corner_tt := typical
@@ -208,6 +209,8 @@ own-checks:
 	bash tb/run_assertions.sh
 	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_tile/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final CHECK_STAGE=6_final
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_top/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final CHECK_STAGE=6_final
+	$(MAKE) --no-print-directory check-damage
+	$(MAKE) --no-print-directory eco-trial
 
 # Pictures of the placed and the routed tile
 picture-tile: $(TILE_DIR)/dsg_tile_placed.png $(TILE_DIR)/dsg_tile_routed.png
@@ -242,3 +245,6 @@ include flow/reports.mk
 
 # Hand-off views for chip integration
 include flow/handoff.mk
+
+# Metal-only changes on the spare cells, and their trial
+include flow/eco.mk

@@ -27,6 +27,18 @@ set_timing_derate -late -cell_check 1.10 [get_lib_cells {*/fakeram7_256x32 */fak
 # follows its own enable.
 set_case_analysis 0 [get_ports scan_en]
 
+# Scan data pins
+# While scan_en is 0 a scan flop loads D, so nothing that reaches its SI pin
+# is sampled in this mode, and both checks there are false. The cut takes
+# only paths within one clock tree, so the lockup latch's crossing keeps its
+# bound. The shift mode times every SI path. The tile's timing views are
+# written without these lines (scan_si), since the top times the tile's scan
+# inputs through them in both modes.
+foreach scan_si_clock {clk ring_clk} {
+    set scan_si_flops [get_cells -quiet -filter "ref_name =~ SDFH*" [all_registers -clock $scan_si_clock]] ;# scan_si
+    set_false_path -from [get_clocks $scan_si_clock] -to [get_pins -of_objects $scan_si_flops -filter "lib_pin_name == SI"] ;# scan_si
+} ;# scan_si
+
 # Port groups
 set long_inputs [get_ports {rst_n bcast_valid bcast_data[*] drain_start}]
 set long_outputs [get_ports {bcast_ready drain_valid drain_data[*]}]

@@ -24,6 +24,16 @@ set_timing_derate -cell_check -late 1.10 $srams
 # Scan shift has its own mode, so scan_en is held low here.
 set_case_analysis 0 [get_ports scan_en]
 
+# Scan data pins
+# While scan_en is 0 a scan flop loads D, so nothing that reaches its SI pin
+# is sampled in this mode, and both checks there are false. The cut takes
+# only paths within one clock tree, so the lockup latch's crossing keeps its
+# bound. The shift mode times every SI path.
+foreach scan_si_clock {clk ring_clk} {
+    set scan_si_flops [get_cells -quiet -filter "ref_name =~ SDFH*" [all_registers -clock $scan_si_clock]] ;# scan_si
+    set_false_path -from [get_clocks $scan_si_clock] -to [get_pins -of_objects $scan_si_flops -filter "lib_pin_name == SI"] ;# scan_si
+} ;# scan_si
+
 # board drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

@@ -379,6 +379,20 @@ enables and addresses the shifting flops give, and their contents are not
 kept across a scan load; a memory's read data holds between accesses in
 functional mode.
 
+Capture is clocked one tree at a time. With ``scan_en`` low, a capture pulse
+reaches either ``clk`` or ``ring_clk``, never both, so the chip's test clock
+control must be able to hold one clock port low while it pulses the other,
+although one tester clock drives both in shift. The first capture pulse
+comes at least one tester period (10 ns) after the last shift edge. A
+pattern that captures on both trees pulses ``clk`` first and ``ring_clk``
+at least 10 ns later, and the next shift starts at least 10 ns after the
+last capture pulse. A path between the two trees is then launched by one
+pulse and captured by a later pulse of the other tree, so it needs only
+its setup time, which the functional constraints bound. A procedure that
+pulses both trees at one edge is not supported: the paths between the ring
+core port and the core, and the top ring node's holding registers, are not
+held for it.
+
 Ring master
 -----------
 

@@ -384,6 +384,33 @@ every tester cycle with whatever enables the shifting flops give, and its
 contents are not kept. With the gates the memories' own figure fell to
 33.8 mW and the block's to 114.9 mW (runs H7 and H11).
 
+Capture. Shift pulses both trees from one tester clock, and capture pulses
+one tree at a time (integration notes, section Scan): ``clk`` first, then
+``ring_clk``, each pulse at least one tester period (10 ns) after the one
+before and after the last shift edge, with ``scan_en`` low. The paths that
+this makes real, and where each is held:
+
+- Inside one tree, a path is launched by the last shift edge or a capture
+  pulse and captured by the next pulse of that tree, 10 ns or more later.
+  With ``scan_en`` low every clock gate and scan flop is as in functional
+  mode, so the functional constraints hold these paths: setup at 888.9 ps
+  (``clk``) and 4 ns (``ring_clk``), both under 10 ns, and hold, which does
+  not depend on the period.
+- Between the trees, a path is launched by one pulse and captured by a
+  later pulse of the other tree, at least 10 ns apart. The other tree does
+  not pulse within 10 ns of the launch, so no capture edge can take the new
+  data early, and hold does not apply. Setup is held by the functional
+  constraints, which bound every crossing to 888.9 ps of data delay, and
+  the trees' insertion delays differ by under 0.5 ns.
+- The last shift edge reaches both trees at once, but while ``scan_en`` is
+  1 no ``D`` pin samples (the proof under Hold repair), so a path from
+  that edge is captured only by a later capture pulse, as above.
+
+No constraint is added for capture. A single pulse on both trees would need
+hold on every path between them, which neither mode checks: the functional
+constraints cut the crossings, and the shift constraints cut the ``D``
+pins. Release 1.0 held those paths in shift with some 690 buffers.
+
 Top port budgets, counted from the mean clock arrival at the port registers:
 
 .. list-table::
@@ -626,10 +653,18 @@ the figures after the change are from runs H7 and H11):
   the proof that the exception needs. Ports keep their hold checks. The
   ring_clk to clk buffers on the ring core port's ``D`` pins (277 in the
   tile, 413 at the top) are gone.
-- Functional mode. ``SI`` is not sampled while ``scan_en`` is 0, and the
-  timer keeps its unconditioned check too. These are the same paths, with
-  the same clocks and uncertainty, as in shift mode, so they ask for no
-  buffer that shift does not, and they are left.
+- Functional mode. The same next state, ``SE ? SI : D``, shows that while
+  ``scan_en`` is 0 nothing that reaches ``SI`` is sampled, and the timer
+  keeps an unconditioned check there as well. The functional constraints
+  therefore cut setup and hold at every scan flop's ``SI`` pin, for paths
+  within one clock tree, so the crossing at each lockup latch keeps its
+  bound. This is the second proof. Shift mode times every ``SI`` path.
+  Before the cut, a tile scan input's path to its first flop was timed at
+  speed against its functional budget of 600 ps, and it held both the
+  tile's worst setup slack (41.3 ps in release 1.1) and, since repair could
+  not pad it without losing that setup, its worst hold slack (4.7 ps in a
+  trial layout). The tile's timing views are written without the cut,
+  because the top times the tile's scan inputs through them in both modes.
 - Chain links. The chains are stitched by placement and then put in order
   again once the tree stands, leaf by leaf, so that only 331 of the tile's
   5,416 links and 299 of the top's 4,063 pass between two leaves (4,410 and
@@ -755,3 +790,77 @@ square that holds both, 941 rows of 0.27 um:
      - 36 x 36 um at the northeast corner
 
 The die area of 64,552 um2 is the outline goal from the RTL freeze on.
+
+Spare cells
+-----------
+
+Each level carries spare cells, so that a late change of function costs
+metal masks only and the base layers stay as frozen. The changes expected
+are small and local: a sticky status bit read over the ring (a flop, its
+set and clear gates and a read multiplexer), a changed compare (an
+exclusive-or for each bit and a short tree of two-input gates) or a changed
+reset value (a gate on each bit of a field). Such a change takes a few
+registers and some tens of gates in one region of a level.
+
+A cluster holds the cells that those changes use, inputs tied low by its
+own tie cell and outputs unloaded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a cluster
+   * - flop
+     - SDFHx1 (the scan flop of the rest of the design)
+     - 2
+   * - nand, nor
+     - NAND2x1, NOR2x1
+     - 2 each
+   * - and, or
+     - AND2x2, OR2x2
+     - 1 each
+   * - aoi, oai
+     - AOI21x1, OAI21x1
+     - 1 each
+   * - mux
+     - AO22x1 with an inverter for the select (the kit has no MUX2 cell)
+     - 1
+   * - xor, xnor
+     - XOR2x1, XNOR2x1
+     - 1 each
+   * - inv, buf
+     - INVx1, BUFx2
+     - 2, 1
+   * - tie
+     - TIELOx1
+     - 1
+
+A cluster is 17 cells and 2.17 um2. Both levels carry 24 clusters, 408
+cells and 52.1 um2: 1.3% of the tile's cell area and 2.2% of the top's. A
+change in one region can draw on the two or three clusters nearest to it,
+which give 4 to 6 flops and 28 to 42 gates.
+
+The clusters are placed by query after global placement. The first stands
+at the middle of the registers of each region that a change is likely to
+touch, and each further one at the register that is farthest from every
+cluster so far, so that the rest spread over the level's logic. The regions
+are the bank, the sequencer, both facet pipelines, the merge and the ring
+core port in the tile, and the crossbar, the descriptor input, the map
+output and the ring node at the top. Detailed placement then legalises the
+clusters with everything else, inside the outlines. The reach is the
+distance along x plus y from any register of the level to the nearest spare
+of each kind, and it must stay within 25 um in the tile and 45 um at the
+top. The floorplan checks measure it on the routed layouts, with the mix of
+every cluster, the tied inputs, the unloaded outputs and the supply pins.
+
+Spare flops are on no clock tree and in no scan chain. A flop on the tree
+would cost little clock power, but it would be a sink that the tree has to
+balance, and a chain through it would change the tester's chain lengths.
+A change that uses one connects its clock pin to the nearest leaf net of
+the tree in metal, which adds one sink of under 1 fF to that leaf. Its
+register is then outside the chains unless the change also rewires a link.
+
+Sign-off takes the spares without any entry: the structure and equivalence
+checks passed with them, since their outputs drive no net, and the locked
+limits do not name them.

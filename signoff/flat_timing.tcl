@@ -103,13 +103,19 @@ if {[llength $unannotated]} {
     lappend failures "[llength $unannotated] unannotated nets"
 }
 
+# Spare flops have their clock pins tied low until a change uses them.
 set unclocked 0
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
     if {![llength [get_property $pin clocks]]} {
-        incr unclocked
+        if {[string match spare_* [get_name [get_property $pin instance]]]} {
+            incr spare_flops
+        } else {
+            incr unclocked
+        }
     }
 }
-puts "registers without a clock: $unclocked"
+puts "registers without a clock: $unclocked, and $spare_flops spare flops"
 if {$unclocked} {
     lappend failures "$unclocked registers without a clock"
 }
@@ -552,6 +558,9 @@ set pathless {}
 # hold path there. Its early side is compared in func mode; scan ports are
 # compared in both.
 set shift_cut {}
+# In func mode the constraints cut both checks at the SI pins within each
+# clock tree, so a scan input has no path there. It is compared in shift.
+set func_cut {}
 foreach tile $tiles {
     dict for {port entry} $budgets {
         if {![dict exists $entry $side]} continue
@@ -566,6 +575,8 @@ foreach tile $tiles {
                 lappend pathless $tile/$port
             } elseif {$mode eq "shift" && $side eq "early" && ![string match scan_* $port]} {
                 lappend shift_cut $tile/$port
+            } elseif {$mode eq "func" && [string match scan_in* $port]} {
+                lappend func_cut $tile/$port
             } else {
                 lappend untimed $tile/$port
             }
@@ -639,6 +650,9 @@ puts "parts table: $parts_csv"
 
 puts "ports over budget ($side side): $exceeded of $compared compared"
 puts "ports without a timed path on their budget's clock: [llength $untimed], and [llength $pathless] listed as having none"
+if {[llength $func_cut]} {
+    puts "scan inputs whose paths the func mode cuts, compared in shift mode: [llength $func_cut]"
+}
 if {[llength $shift_cut]} {
     puts "functional ports whose hold the shift mode cuts, compared in func mode: [llength $shift_cut]"
 }
