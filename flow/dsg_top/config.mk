@@ -71,7 +71,7 @@ export MAX_ROUTING_LAYER     = M7
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.70
-export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/global_place_post.tcl
 
 # clock tree
 # The tree is balanced against the tiles' insertion delay, which their timing
@@ -81,14 +81,11 @@ export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/scan_stitch.tcl
 # names of their own.
 # The tiles' clock pins are balanced on the placement estimate of the top's
 # wires, and extraction makes the top's registers later against the tiles'
-# pins than that estimate does: by 12 to 15 ps in run H10. Asked for 20 ps
-# more, the tiles' registers landed 1.5 to 8.4 ps after the top's mean
-# (H10), and bcast_data then missed its hold budget by up to 6.8 ps, since
-# the tile's hold budgets were derived with the tiles 5 to 11 ps early
-# (plan, Clocks and constraints). The balance asks for 4 ps more, which
-# keeps the tiles about as early as in release 1.0, and with it the
-# budgets' margins.
-export TILE_CLOCK_EXTRACTION_SHIFT = 4
+# pins than that estimate does, by 12 to 21 ps. The balance asks for 20 ps
+# more, and after routing the trim sets each tile's delay buffers again on
+# extracted wires (tile_trim.tcl), which moves a tile by up to 10 ps either
+# way.
+export TILE_CLOCK_EXTRACTION_SHIFT = 20
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

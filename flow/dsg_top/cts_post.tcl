@@ -133,43 +133,16 @@ global_connect
 # top's registers later against the tiles' pins than the placement estimate
 # here has them, so the tiles' clk pins get TILE_CLOCK_EXTRACTION_SHIFT
 # (ps) more delay; ring_clk pins follow their clk pins as before.
-proc read_tile_latency {file} {
-    set latency {}
-    set channel [open $file]
-    while {[gets $channel line] >= 0} {
-        if {[string match #* $line]} continue
-        lassign $line clock late middle early
-        dict set latency $clock [list $late $early]
-    }
-    close $channel
-    return $latency
-}
-
-proc top_mean_arrival {clock side} {
-    set sum 0.0
-    set count 0
-    foreach pin [all_registers -edge_triggered -clock_pins -rise_clock $clock] {
-        set cell [get_property $pin instance]
-        if {[get_property $cell is_macro] || [get_property $cell is_clock_gate]} continue
-        set sum [expr {$sum + [get_property $pin arrival_${side}_rise]}]
-        incr count
-    }
-    return [expr {$sum / $count}]
-}
-
-proc pin_arrival {pin side} {
-    get_property [get_pins $pin] arrival_${side}_rise
-}
+source [file join [file dirname [info script]] clock_arrival.tcl]
 
 # A chain of buffers in front of the loads, all of one kind, whose length and
 # kind bring the arrival at the watched pin closest to the delay asked for.
-# A buffer is 15 to 30 ps at SS, so the kinds and thresholds give the finer
-# steps.
+# A buffer is 15 to 30 ps at SS, so the kinds give the finer steps. They
+# are all LVT, so that the trim after routing can make each buffer faster or
+# slower by its threshold alone.
 set ::delay_masters {}
 foreach size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx12f} {
-    foreach flavour {R L SL} {
-        lappend ::delay_masters ${size}_ASAP7_75t_$flavour
-    }
+    lappend ::delay_masters ${size}_ASAP7_75t_L
 }
 
 proc set_masters {buffers master} {

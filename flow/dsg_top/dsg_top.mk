@@ -67,7 +67,8 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_DIR)/floorplan.inputs
 
 # Global placement, timing driven, with the chains stitched at its end
 $(TOP_DIR)/place_gp.inputs: $(TOP_RESULTS)/2_floorplan.odb FORCE
-	@$(call content_stamp,$@,$(TOP_RESULTS)/2_floorplan.odb flow/dsg_top/scan_stitch.tcl)
+	@$(call content_stamp,$@,$(TOP_RESULTS)/2_floorplan.odb flow/dsg_top/scan_stitch.tcl \
+		flow/dsg_top/global_place_post.tcl flow/common/spares.tcl)
 
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_DIR)/place_gp.inputs
 	rm -f $(TOP_RESULTS)/3_*
@@ -101,7 +102,7 @@ cts-top: $(TOP_RESULTS)/4_cts.odb $(TOP_REPORTS)/4_cts_timing.txt
 $(TOP_DIR)/cts.inputs: $(TOP_RESULTS)/3_place.odb $(TOP_TILE_LATENCY) FORCE
 	@$(call content_stamp,$@,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_TILE_LIB) $(TOP_TILE_LIB_FAST) $(TOP_TILE_LATENCY) \
 		flow/dsg_top/config.mk flow/dsg_top/cts_pre.tcl flow/dsg_top/cts_post.tcl flow/dsg_top/modes.tcl \
-		flow/dsg_top/tile_budgets.tcl constraints/dsg_tile.func.sdc flow/common/scan_reorder.tcl)
+		flow/dsg_top/tile_budgets.tcl constraints/dsg_tile.func.sdc flow/common/scan_reorder.tcl flow/dsg_top/clock_arrival.tcl)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_DIR)/cts.inputs
 	rm -f $(TOP_RESULTS)/4_*
@@ -113,7 +114,8 @@ route-top: $(TOP_RESULTS)/5_route.odb $(TOP_REPORTS)/5_route_timing.txt
 $(TOP_DIR)/route.inputs: $(TOP_RESULTS)/4_cts.odb FORCE
 	@$(call content_stamp,$@,$(TOP_RESULTS)/4_cts.odb $(TOP_SDC) $(TOP_SHIFT_SDC) flow/dsg_top/config.mk flow/dsg_top/modes.tcl flow/dsg_top/tile_budgets.tcl \
 		constraints/dsg_tile.func.sdc flow/dsg_top/grt_post.tcl flow/dsg_top/crossing_congestion.tcl \
-		flow/dsg_top/route_repair.tcl $(TOP_ROUTE_REPAIR_TCL))
+		flow/dsg_top/route_repair.tcl flow/dsg_top/tile_trim.tcl flow/dsg_top/clock_arrival.tcl $(TOP_TILE_LATENCY) \
+		$(TOP_ROUTE_REPAIR_TCL))
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_DIR)/route.inputs
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/route.guide
