@@ -1,0 +1,39 @@
+# Spare-cell ECO trials on the routed tile
+# Trial A maps a sticky flag onto spare cells and must pass the frozen check
+# of a metal-only change. Trial B is the same change with one cell moved, and
+# must fail that check on the moved cell alone.
+
+.PHONY: eco-trial
+
+ECO_TRIAL_DIR := $(BUILD)/eco-trial
+ECO_TRIAL_CONFIG := flow/eco/dsg_tile.eco_trial.toml
+eco_trial_changes_A := flow/eco/trials/sticky_done.eco
+eco_trial_changes_B := flow/eco/trials/sticky_done_moved.eco
+
+# ECO on a copy of the routed tile, then the frozen check: $(call eco_trial,TRIAL)
+define eco_trial
+rm -rf $(ECO_TRIAL_DIR)/$(1) && mkdir -p $(ECO_TRIAL_DIR)/$(1)
+cp $(TILE_RESULTS)/6_final.odb $(ECO_TRIAL_DIR)/$(1)/start.odb
+$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=eco WORK_HOME=$(ECO_TRIAL_DIR)/$(1)/flow \
+	ECO_START=$(ECO_TRIAL_DIR)/$(1)/start.odb ECO_CHANGES=$(CURDIR)/$(eco_trial_changes_$(1)) ECO_OUT=$(ECO_TRIAL_DIR)/$(1) \
+	> $(ECO_TRIAL_DIR)/$(1)/eco.log 2>&1 || { tail -20 $(ECO_TRIAL_DIR)/$(1)/eco.log; exit 1; }
+grep "^eco:" $(ECO_TRIAL_DIR)/$(1)/eco.log
+signoff run $(ECO_TRIAL_CONFIG) -D trial=$(1) -D trial_dir=$(ECO_TRIAL_DIR)/$(1) -j $(LAYOUT_THREADS) --only frozen --out $(ECO_TRIAL_DIR)/$(1)/signoff \
+	> $(ECO_TRIAL_DIR)/$(1)/frozen.log 2>&1; echo $$? > $(ECO_TRIAL_DIR)/$(1)/frozen.status
+grep -v "^signoff " $(ECO_TRIAL_DIR)/$(1)/frozen.log
+python3 -c "import json, sys; print('figures:', json.load(open(sys.argv[1]))['figures'])" $(ECO_TRIAL_DIR)/$(1)/signoff/report.json
+endef
+
+# The frozen check of B must name the cell of its move line and pass every
+# other item.
+eco-trial: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.def
+	$(call eco_trial,A)
+	$(call eco_trial,B)
+	@moved=$$(sed -n 's/^eco: \(.*\) moved by .*/\1/p' $(ECO_TRIAL_DIR)/B/eco.log); \
+	if [ -z "$$moved" ]; then echo "ECO TRIAL FAIL: $(eco_trial_changes_B) moves no cell"; exit 1; fi; \
+	if [ "$$(cat $(ECO_TRIAL_DIR)/A/frozen.status)" != 0 ] || ! grep -q "^PASS  frozen" $(ECO_TRIAL_DIR)/A/frozen.log; then \
+		echo "ECO TRIAL FAIL: trial A does not pass the frozen check"; exit 1; fi; \
+	if [ "$$(cat $(ECO_TRIAL_DIR)/B/frozen.status)" != 1 ] || ! grep -q "^FAIL  frozen  *3 of 4 items passed" $(ECO_TRIAL_DIR)/B/frozen.log \
+		|| ! grep -qF "fail base_layers: 2 changes: $$moved (" $(ECO_TRIAL_DIR)/B/frozen.log; then \
+		echo "ECO TRIAL FAIL: trial B does not fail the frozen check on $$moved alone"; exit 1; fi; \
+	echo "ECO TRIAL PASS: A passes the frozen check, B fails it on the moved cell $$moved"
