@@ -65,7 +65,7 @@ $(TILE_RESULTS)/2_floorplan.odb: $(TILE_DIR)/floorplan.inputs
 
 # Global placement, timing driven, with the chains stitched at its end
 $(TILE_DIR)/place_gp.inputs: $(TILE_RESULTS)/2_floorplan.odb FORCE
-	@$(call content_stamp,$@,$(TILE_RESULTS)/2_floorplan.odb flow/dsg_tile/scan_stitch.tcl \
+	@$(call content_stamp,$@,$(TILE_RESULTS)/2_floorplan.odb $(TILE_SDC) flow/dsg_tile/scan_stitch.tcl \
 		flow/dsg_tile/global_place_post.tcl flow/common/spares.tcl)
 
 $(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_DIR)/place_gp.inputs
@@ -87,7 +87,7 @@ $(TILE_REPORTS)/place_timing.txt: $(TILE_RESULTS)/3_place.odb flow/dsg_tile/repo
 cts-tile: $(TILE_RESULTS)/4_cts.def $(TILE_REPORTS)/4_cts_timing.txt
 
 $(TILE_DIR)/cts.inputs: $(TILE_RESULTS)/3_place.odb FORCE
-	@$(call content_stamp,$@,$(TILE_RESULTS)/3_place.odb $(TILE_SHIFT_SDC) flow/dsg_tile/config.mk flow/dsg_tile/cts.tcl \
+	@$(call content_stamp,$@,$(TILE_RESULTS)/3_place.odb $(TILE_SDC) $(TILE_SHIFT_SDC) flow/dsg_tile/config.mk flow/dsg_tile/cts.tcl \
 		flow/dsg_tile/cts_repair.tcl flow/dsg_tile/modes.tcl flow/common/scan_reorder.tcl flow/common/memory_clock.tcl)
 
 $(TILE_RESULTS)/4_cts.odb: $(TILE_DIR)/cts.inputs
@@ -98,7 +98,7 @@ $(TILE_RESULTS)/4_cts.odb: $(TILE_DIR)/cts.inputs
 route-tile: $(TILE_RESULTS)/5_route.def $(TILE_REPORTS)/5_route_timing.txt
 
 $(TILE_DIR)/route.inputs: $(TILE_RESULTS)/4_cts.odb FORCE
-	@$(call content_stamp,$@,$(TILE_RESULTS)/4_cts.odb $(TILE_SHIFT_SDC) flow/dsg_tile/config.mk flow/dsg_tile/modes.tcl \
+	@$(call content_stamp,$@,$(TILE_RESULTS)/4_cts.odb $(TILE_SDC) $(TILE_SHIFT_SDC) flow/dsg_tile/config.mk flow/dsg_tile/modes.tcl \
 		flow/dsg_tile/route_check.tcl flow/dsg_tile/route_repair.tcl $(LAYOUT_ROUTE_REPAIR_TCL))
 
 $(TILE_RESULTS)/5_route.odb: $(TILE_DIR)/route.inputs

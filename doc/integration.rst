@@ -393,6 +393,20 @@ pulses both trees at one edge is not supported: the paths between the ring
 core port and the core, and the top ring node's holding registers, are not
 held for it.
 
+Spare cells
+-----------
+
+Each level carries 24 clusters of spare cells for changes made in metal
+alone: in each, two scan flops (SDFHx1), two NAND2, two NOR2, an AND2, an
+OR2, an AOI21, an OAI21, an AO22 (used as a multiplexer), an XOR2, an
+XNOR2, two inverters and a buffer, all tied low by the cluster's TIELOx1
+with their outputs open. Spare flops are on no clock tree and in no scan
+chain. The hand-off lists every spare with its place
+(``dsg_tile.spares.csv``, ``dsg_top.spares.csv``), and the routed databases
+``dsg_tile.odb`` and ``dsg_top.odb`` are the start of any later metal-only
+change. A change that uses spares in the tile changes all four placements
+of it, since they share one layout.
+
 Ring master
 -----------
 

@@ -861,6 +861,19 @@ A change that uses one connects its clock pin to the nearest leaf net of
 the tree in metal, which adds one sink of under 1 fF to that leaf. Its
 register is then outside the chains unless the change also rewires a link.
 
+A change of function goes through the ECO stage, ``flow/eco/eco.tcl``, on
+a copy of the released routed database. Its change list names each added
+cell by kind and its pins by net. The stage maps each cell onto the free
+spare of its kind with the least distance to the nets it joins, reconnects
+it, puts a spare flop's clock on the nearest ungated leaf, and routes only
+the nets whose pins changed. No cell is added or moved. The change then has
+a sign-off configuration of its own with the same limits and a ``[frozen]``
+table that keeps the base layers, pins, pin order and outline of the
+released layout. ``make eco-trial`` runs the stage on a sticky copy of
+``tile_done`` (a flop and three gates), which must pass that frozen check,
+and on the same change with one cell moved, which must fail it. The trial is
+not a change of the design.
+
 Sign-off takes the spares without any entry: the structure and equivalence
 checks passed with them, since their outputs drive no net, and the locked
 limits do not name them.
