@@ -67,7 +67,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_DIR)/floorplan.inputs
 
 # Global placement, timing driven, with the chains stitched at its end
 $(TOP_DIR)/place_gp.inputs: $(TOP_RESULTS)/2_floorplan.odb FORCE
-	@$(call content_stamp,$@,$(TOP_RESULTS)/2_floorplan.odb flow/dsg_top/scan_stitch.tcl \
+	@$(call content_stamp,$@,$(TOP_RESULTS)/2_floorplan.odb $(TOP_SDC) flow/dsg_top/scan_stitch.tcl \
 		flow/dsg_top/global_place_post.tcl flow/common/spares.tcl)
 
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_DIR)/place_gp.inputs
