@@ -28,16 +28,32 @@ set_timing_derate -late -cell_check 1.10 [get_lib_cells {*/fakeram7_256x32 */fak
 set_case_analysis 0 [get_ports scan_en]
 
 # Scan data pins
-# While scan_en is 0 a scan flop loads D, so nothing that reaches its SI pin
-# is sampled in this mode, and both checks there are false. The cut takes
-# only paths within one clock tree, so the lockup latch's crossing keeps its
-# bound. The shift mode times every SI path. The tile's timing views are
-# written without these lines (scan_si), since the top times the tile's scan
-# inputs through them in both modes.
-foreach scan_si_clock {clk ring_clk} {
-    set scan_si_flops [get_cells -quiet -filter "ref_name =~ SDFH*" [all_registers -clock $scan_si_clock]] ;# scan_si
-    set_false_path -from [get_clocks $scan_si_clock] -to [get_pins -of_objects $scan_si_flops -filter "lib_pin_name == SI"] ;# scan_si
+# The SI pin behind each lockup latch is left out of the cut below, since
+# that path crosses from ring_clk to clk and keeps its bound.
+set scan_si_crossing {} ;# scan_si
+set scan_si_nets [get_nets -quiet -of_objects [get_pins -quiet -hierarchical scan_lockup*/Q]] ;# scan_si
+for {set scan_si_depth 0} {$scan_si_depth < 16 && [llength $scan_si_nets]} {incr scan_si_depth} { ;# scan_si
+    set scan_si_next {} ;# scan_si
+    foreach scan_si_pin [get_pins -quiet -of_objects $scan_si_nets -filter "direction == input"] { ;# scan_si
+        set scan_si_cell [get_cells -of_objects $scan_si_pin] ;# scan_si
+        if {[get_property $scan_si_pin lib_pin_name] eq "SI"} { ;# scan_si
+            dict set scan_si_crossing [get_full_name $scan_si_pin] 1 ;# scan_si
+        } elseif {[regexp {^(BUF|HB|INV)} [get_property $scan_si_cell ref_name]]} { ;# scan_si
+            lappend scan_si_next {*}[get_nets -of_objects [get_pins -of_objects $scan_si_cell -filter "direction == output"]] ;# scan_si
+        } ;# scan_si
+    } ;# scan_si
+    set scan_si_nets $scan_si_next ;# scan_si
 } ;# scan_si
+set scan_si_pins {} ;# scan_si
+foreach scan_si_pin [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SI"] { ;# scan_si
+    if {![dict exists $scan_si_crossing [get_full_name $scan_si_pin]]} { lappend scan_si_pins $scan_si_pin } ;# scan_si
+} ;# scan_si
+# While scan_en is 0 a scan flop loads D, so nothing that reaches its SI pin
+# is sampled in this mode, and both checks there are false. The shift mode
+# times every SI path. The tile's timing views are written without the lines
+# marked scan_si, since the top times the tile's scan inputs through them in
+# both modes.
+if {[llength $scan_si_pins]} { set_false_path -to $scan_si_pins } ;# scan_si
 
 # Port groups
 set long_inputs [get_ports {rst_n bcast_valid bcast_data[*] drain_start}]
