@@ -85,7 +85,8 @@ set_input_delay {*}$core_reference -max 410 [get_ports rst_n]
 set_input_delay {*}$core_reference -max 380 [get_ports drain_start]
 set_input_delay {*}$core_reference -max 470 [get_ports bcast_valid]
 set_input_delay {*}$core_reference -max 550 [get_ports {bcast_data[*]}]
-set_input_delay {*}$core_reference -min 15 $long_inputs
+set_input_delay {*}$core_reference -min 15 [get_ports {rst_n bcast_valid drain_start}]
+set_input_delay {*}$core_reference -min 10 [get_ports {bcast_data[*]}]
 set_output_delay {*}$core_reference -max 360 [get_ports bcast_ready]
 set_output_delay {*}$core_reference -max 230 [get_ports drain_valid]
 set_output_delay {*}$core_reference -max 370 [get_ports {drain_data[*]}]
@@ -98,7 +99,8 @@ set_input_delay {*}$core_reference -max 360 [get_ports {contrib_credit[*]}]
 set_input_delay {*}$core_reference -max 340 [get_ports bank_valid]
 set_input_delay {*}$core_reference -max 390 [get_ports {bank_data[*]}]
 set_input_delay {*}$core_reference -max 160 [get_ports {tile_id[*]}]
-set_input_delay {*}$core_reference -min 5 $spoke_inputs
+set_input_delay {*}$core_reference -min 5 [get_ports {tile_id[*] contrib_credit[*] bank_valid}]
+set_input_delay {*}$core_reference -min -5 [get_ports {bank_data[*]}]
 set_output_delay {*}$core_reference -max 440 [get_ports {contrib_data[*]}]
 set_output_delay {*}$core_reference -max 260 [get_ports contrib_valid]
 set_output_delay {*}$core_reference -max 180 [get_ports tile_done]
@@ -109,10 +111,10 @@ set_output_delay {*}$core_reference -min -40 $spoke_outputs
 # clock tree.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
 set_input_delay {*}$core_reference -max 600 $core_scan_inputs
-set_input_delay {*}$core_reference -min -5 $core_scan_inputs
+set_input_delay {*}$core_reference -min -10 $core_scan_inputs
 set_input_delay {*}$ring_reference -max 600 [get_ports {scan_in[3]}]
-set_input_delay {*}$ring_reference -min -5 [get_ports {scan_in[3]}]
-set_output_delay {*}$core_reference -max 570 $scan_outputs
+set_input_delay {*}$ring_reference -min -10 [get_ports {scan_in[3]}]
+set_output_delay {*}$core_reference -max 590 $scan_outputs
 set_output_delay {*}$core_reference -min -40 $scan_outputs
 
 # Ring. Neighbouring nodes are up to 250 um apart, which needs about 300 ps

@@ -94,7 +94,7 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "bcast_*"
-input_ns = [0.015, 0.47]
+input_ns = [0.010, 0.47]
 output_ns = [-0.04, 0.36]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
@@ -115,7 +115,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "bank_*"
-input_ns = [0.005, 0.34]
+input_ns = [-0.005, 0.34]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
@@ -145,8 +145,8 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [-0.005, 0.57]
-output_ns = [-0.04, 0.57]
+input_ns = [-0.010, 0.59]
+output_ns = [-0.04, 0.59]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -155,7 +155,7 @@ load_ff = 10
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [-0.005, 2.5]
+input_ns = [-0.010, 2.5]
 output_ns = [-0.04, 2.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10

@@ -163,11 +163,11 @@ $reader eval {
     set constant_ports {}
     set clocks {}
 
-    # Queries of cells, pins and registers only feed exceptions, which set
+    # Queries of cells, pins, nets and registers only feed exceptions, which set
     # no port budget.
     foreach command {set_timing_derate set_load set_driving_cell set_max_delay set_min_delay
             set_false_path set_multicycle_path set_max_transition set_max_capacitance
-            set_max_fanout set_input_transition get_lib_cells get_cells get_pins all_registers} {
+            set_max_fanout set_input_transition get_lib_cells get_cells get_pins get_nets all_registers} {
         proc $command {args} {}
     }
     proc unknown {args} {

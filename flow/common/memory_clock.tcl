@@ -8,14 +8,20 @@
 # and threshold that come nearest. The tapped net sees only the buffer's
 # input beside its driver, so the registers below it keep the tree's
 # balance; hung there directly, the gate's wire made the registers below
-# that net 20 to 27 ps late. Entries are {gate instance, memory clock pin,
-# leaf net}.
+# that net 20 to 27 ps late. Arrivals are the early ones at FF, where the
+# memories' 50 ps of hold binds: the feed's wire does not scale from SS to
+# FF as the cells do, and balanced at SS it clocked a bank register file
+# late enough at FF for repair to pad its inputs with over 100 buffers.
+# Each memory is clocked LEAD ps before the leaf's registers, which takes
+# that much hold padding off every input for as much setup slack there (at
+# least 125 ps at SS on a trial tile, run S2). Entries are {gate instance,
+# memory clock pin, leaf net}.
 
 proc memory_arrival {pin} {
-    get_property [get_pins $pin] arrival_max_rise
+    get_property [get_pins $pin] arrival_min_rise
 }
 
-proc balance_memory_gates {entries} {
+proc balance_memory_gates {entries lead} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set_propagated_clock [all_clocks]
@@ -26,10 +32,10 @@ proc balance_memory_gates {entries} {
         set sum 0.0
         set count 0
         foreach pin [get_pins -of_objects [get_nets $leaf_name] -filter "direction == input"] {
-            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+            set sum [expr {$sum + [get_property $pin arrival_min_rise]}]
             incr count
         }
-        set target [expr {$sum / $count}]
+        set target [expr {$sum / $count - $lead}]
 
         # The feed buffer: the tapped net sees one buffer input beside its
         # driver, and the buffer drives the wire to the gate.
@@ -99,7 +105,7 @@ proc balance_memory_gates {entries} {
         $feed setDoNotTouch 1
         $gate setDoNotTouch 1
         estimate_parasitics -placement
-        puts [format "%s: %.1f ps from its leaf's registers, fed by %s from %s" \
-            $memory_pin [expr {[memory_arrival $memory_pin] - $target}] $best_master [$net getName]]
+        puts [format "%s: %.1f ps from its leaf's registers at FF, fed by %s from %s" \
+            $memory_pin [expr {[memory_arrival $memory_pin] - $target - $lead}] $best_master [$net getName]]
     }
 }

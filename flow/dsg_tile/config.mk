@@ -88,11 +88,13 @@ export HOLD_SLACK_MARGIN = -5
 export ROUTE_HOLD_MARGIN = 11
 
 # Setup is repaired to 20 ps beyond the 27 ps uncertainty after the tree
-# and at global routing, and to 38 ps on extracted wires after detailed
-# routing, where hold repair had taken 12 ps of it. Release 1.0 signed off
-# with 38.6 ps of setup slack, and that slack stays the floor.
+# and at global routing, and to 50 ps on extracted wires after detailed
+# routing, where hold repair takes some of it. Once the functional mode cut
+# the scan inputs' paths, the tile's worst setup path is its own, and inside
+# the block flat timing reads it 2 ps worse than the tile alone; release 1.1
+# set 48.2 ps as the flat floor.
 export SETUP_SLACK_MARGIN = 20
-export ROUTE_SETUP_MARGIN = 38
+export ROUTE_SETUP_MARGIN = 50
 
 # route
 # Global routing repairs timing again, in both modes, and so does the

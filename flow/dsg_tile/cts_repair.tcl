@@ -41,8 +41,8 @@ puts "Core clock leaves: [dict size $leaves]"
 
 # Each memory clock gate stands just outside the memory's row halo, beside
 # its pin, as an ICGx4 for the pin's 25 fF. A buffer of its own then feeds
-# it from the net of the register tree that gives the memory about the
-# arrival of the registers around it.
+# it from the net of the register tree that clocks the memory 20 ps before
+# the registers around it at FF.
 set dbu [$block getDbUnitsPerMicron]
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 set gate_entries {}
@@ -86,7 +86,7 @@ foreach entry $::memory_gates {
 global_connect
 detailed_placement
 source [file join [file dirname [info script]] .. common memory_clock.tcl]
-balance_memory_gates $gate_entries
+balance_memory_gates $gate_entries 20
 
 # Scan chains in the tree's order
 source [file join [file dirname [info script]] .. common scan_reorder.tcl]

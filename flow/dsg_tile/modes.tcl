@@ -15,6 +15,12 @@ set ::clock_tree_built 1
 read_sdc -mode func $::env(TILE_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Each mode holds scan_en still, so no repair would see the slew on its
+# buffer tree, which sign-off checks (0.325 ns against 0.32 on one run). It
+# is left free in the functional mode, where it has no budget and times
+# nothing.
+unset_case_analysis [get_ports scan_en]
+
 read_sdc -mode shift $::env(TILE_SHIFT_SDC_FILE)
 define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
