@@ -438,11 +438,15 @@ arrival at the tile's registers. After the top's tree is built, buffers on
 each tile's ``clk`` pin bring that mean to the mean of the top's own
 registers at SS. The tree sees the top's wires as the placement estimate
 gives them, and extraction makes the top's registers later against the
-tiles' pins, by 12 to 21 ps (runs H7 and H10). Asked for 20 ps more, the
-tiles landed 1.5 to 8.4 ps after the top's mean and ``bcast_data`` missed
-its hold budget below, which was derived with the tiles early (run H10).
-The balance therefore asks for 4 ps more, and the tiles land 7 to 20 ps
-before the top's mean (run H11; release 1.0: 5 to 11 ps). A delay at the
+tiles' pins, by 12 to 21 ps. The tree therefore asks for 20 ps more, and
+after detailed routing each tile's delay buffers get new thresholds, on
+extracted wires, that bring its registers nearest to the top's mean (the
+trim). The buffers are LVT from the tree, so each can be made faster (SLVT)
+or slower (RVT) without a change of footprint or wire; with two or three
+buffers a tile the trim reaches about 10 ps either way. The tiles then land
+within 2 ps of the top's mean at SS and 10 to 12 ps after it at FF (run S4),
+since the top's tree has more wire, which does not speed up at FF as the
+cells do. In release 1.1 they stood 7 to 20 ps before it at SS. A delay at the
 root of the ring clock then brings each
 tile's ``ring_clk`` pin level with its ``clk`` pin, as the tile's own shift
 constraints see them. Three terms remain on the top's side at SS: the top
@@ -620,6 +624,64 @@ quarter period each way, far above what it takes. Chain 3 of each tile
 starts on the ring clock tree, so its ``scan_in`` counts from ``ring_clk``.
 ``make flat-timing`` holds the four tiles to these budgets, on both sides,
 in both modes.
+
+Release 1.2 re-derived the budgets with the tiles balanced, from flat
+timing of run S4 at FF (early) and SS (late), both modes. An input's hold
+budget is its earliest arrival less 10 ps, rounded down to 5 ps, where that
+is lower than the budget before; a budget that the rule would raise stays,
+since its margin is larger. A late budget whose margin fell below 30 ps
+gets 40 ps above the worst top part, rounded up. All figures in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Side
+     - Worst in S4
+     - Budget before
+     - Margin before
+     - Budget now
+   * - ``bcast_data``
+     - early
+     - 22.8
+     - 15
+     - 7.8
+     - 10
+   * - ``bank_data``
+     - early
+     - 9.9
+     - 5
+     - 4.9
+     - -5
+   * - ``scan_in`` (shift)
+     - early
+     - 4.8
+     - -5
+     - 9.8
+     - -10
+   * - ``contrib_credit``
+     - early
+     - 15.2
+     - 5
+     - 10.2
+     - 5
+   * - ``bcast_valid``
+     - early
+     - 27.5
+     - 15
+     - 12.5
+     - 15
+   * - ``scan_out`` (func)
+     - late
+     - 540.5
+     - 570
+     - 29.5
+     - 590
+
+Every other input's earliest arrival stood 20 ps or more above its budget,
+and every other late margin was 53 ps or more. The tile pads the lower hold
+budgets itself, once for all four placements, where the top would pad each
+tile's copy of the path.
 
 Hold repair. Every hold check carries the specification's 8 ps of
 uncertainty. The repairs after the tree and at global routing run on
@@ -850,7 +912,7 @@ core port in the tile, and the crossbar, the descriptor input, the map
 output and the ring node at the top. Detailed placement then legalises the
 clusters with everything else, inside the outlines. The reach is the
 distance along x plus y from any register of the level to the nearest spare
-of each kind, and it must stay within 25 um in the tile and 45 um at the
+of each kind, and it must stay within 25 um in the tile and 35 um at the
 top. The floorplan checks measure it on the routed layouts, with the mix of
 every cluster, the tied inputs, the unloaded outputs and the supply pins.
 

@@ -24,8 +24,8 @@ grep -v "^signoff " $(ECO_TRIAL_DIR)/$(1)/frozen.log
 python3 -c "import json, sys; print('figures:', json.load(open(sys.argv[1]))['figures'])" $(ECO_TRIAL_DIR)/$(1)/signoff/report.json
 endef
 
-# The frozen check of B must name the cell of its move line and pass every
-# other item.
+# The frozen check of B must fail on base_layers, naming the moved cell (and
+# the fill cell that made room for it), and pass every other item.
 eco-trial: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.def
 	$(call eco_trial,A)
 	$(call eco_trial,B)
@@ -34,6 +34,6 @@ eco-trial: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.def
 	if [ "$$(cat $(ECO_TRIAL_DIR)/A/frozen.status)" != 0 ] || ! grep -q "^PASS  frozen" $(ECO_TRIAL_DIR)/A/frozen.log; then \
 		echo "ECO TRIAL FAIL: trial A does not pass the frozen check"; exit 1; fi; \
 	if [ "$$(cat $(ECO_TRIAL_DIR)/B/frozen.status)" != 1 ] || ! grep -q "^FAIL  frozen  *3 of 4 items passed" $(ECO_TRIAL_DIR)/B/frozen.log \
-		|| ! grep -qF "fail base_layers: 2 changes: $$moved (" $(ECO_TRIAL_DIR)/B/frozen.log; then \
+		|| ! grep "fail base_layers:" $(ECO_TRIAL_DIR)/B/frozen.log | grep -qF " $$moved ("; then \
 		echo "ECO TRIAL FAIL: trial B does not fail the frozen check on $$moved alone"; exit 1; fi; \
 	echo "ECO TRIAL PASS: A passes the frozen check, B fails it on the moved cell $$moved"

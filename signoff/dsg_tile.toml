@@ -93,10 +93,18 @@ input_ns = [0.015, 0.41]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
-name = "bcast_*"
-input_ns = [0.010, 0.47]
-output_ns = [-0.04, 0.36]
+name = "bcast_valid"
+input_ns = [0.015, 0.47]
 driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "bcast_data"
+input_ns = [0.010, 0.47]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "bcast_ready"
+output_ns = [-0.04, 0.36]
 load_ff = 10
 
 [[timing.port]]
@@ -114,7 +122,12 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = "bank_*"
+name = "bank_valid"
+input_ns = [0.005, 0.34]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "bank_data"
 input_ns = [-0.005, 0.34]
 driver = "BUFx4_ASAP7_75t_R"
 

@@ -239,7 +239,7 @@ foreach index {0 1 2 3} {
 # spare cells (plan, section Spare cells): on the placed and routed stages
 source [file join [file dirname [info script]] .. common spares.tcl]
 source [file join [file dirname [info script]] .. common spare_check.tcl]
-spare_checks 24 45
+spare_checks 24 35
 
 puts "$failures checks failed"
 if {$failures} {

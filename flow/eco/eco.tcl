@@ -5,6 +5,7 @@
 #   cell LABEL KIND PIN=NET ...   an added cell, taken from a free spare of KIND
 #   move INST DX                  a placed cell shifted along its row by DX um
 #   move @free DX                 the same for the first cell by name with room
+#                                 (fill cells under its new place are removed)
 #
 # KIND is a spare kind of flow/common/spares.tcl. NET is a net of the
 # database, INST/PIN for the net on a pin of a placed cell, or a new name,
@@ -399,6 +400,15 @@ foreach move $moves {
     }
     set name [$inst getName]
     $inst setLocation [expr {$x + $shift}] $y
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+        if {[[$other getMaster] getType] ne "CORE_SPACER"} continue
+        set filler [$other getBBox]
+        if {[$filler xMin] < [$box xMax] && [$filler xMax] > [$box xMin]
+                && [$filler yMin] < [$box yMax] && [$filler yMax] > [$box yMin]} {
+            odb::dbInst_destroy $other
+        }
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
