@@ -51,6 +51,12 @@ proc on_free_tree {net port} {
 # left the top 63 ps of setup slack. The gate therefore stands halfway
 # along the wire and the buffer next to the SRAM's pin, which splits the
 # wire in three short pieces.
+# The descriptor SRAM's gate is fed one buffer further up still, which
+# clocks it earlier than its registers: its inputs had 326 ps of setup slack
+# at SS and took 236 hold buffers at FF against the view's 50 ps of hold
+# (run S4). The map SRAMs' ce_in holds the top's worst setup path, so they
+# stay level with their registers.
+set ::sram_feed_levels {u_queue.u_desc_sram.u_mem 2}
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set index 0
 foreach entry $::sram_clock_gates {
@@ -89,9 +95,13 @@ foreach entry $::sram_clock_gates {
         }
     }
     set feed [[$driver findITerm A] getNet]
-    foreach iterm [$feed getITerms] {
-        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            set feed [[[$iterm getInst] findITerm A] getNet]
+    set levels [expr {[dict exists $::sram_feed_levels $name] ? [dict get $::sram_feed_levels $name] : 1}]
+    for {set level 0} {$level < $levels} {incr level} {
+        foreach iterm [$feed getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set feed [[[$iterm getInst] findITerm A] getNet]
+                break
+            }
         }
     }
     lassign [$driver getLocation] driver_x driver_y
