@@ -290,7 +290,13 @@ repeaters and the capture written out per bus (plan, section Clocks and
 constraints). The top's repair holds the top's part of every tile input to
 its budget less 60 ps, and ``make flat-timing`` checks all four tiles on both
 sides. Hold budgets take the earliest arrival at FF less 10 ps, and outputs
-promise 40 ps of hold outside. All figures are in ps.
+promise 40 ps of hold outside. Release 1.2 derived the hold budgets again
+with the tiles balanced, which lowered those of ``bcast_data``, ``bank_data``
+and ``scan_in`` and raised the functional budget of ``scan_out``. In the
+functional mode the scan flops' ``SI`` pins are not timed, since ``SI`` does
+not sample while ``scan_en`` is low, so a tile's scan inputs have no timed
+path there; the tile's timing views keep those paths for the top. All
+figures are in ps.
 
 .. list-table::
    :header-rows: 1
@@ -305,13 +311,13 @@ promise 40 ps of hold outside. All figures are in ps.
      - 380 / 15
      - 230 / -40; 370 / -40
    * - ``bcast_valid``; ``bcast_data``; ``bcast_ready``
-     - 470 / 15; 550 / 15
+     - 470 / 15; 550 / 10
      - 360 / -40
    * - ``contrib_credit``; ``contrib_valid``; ``contrib_data``
      - 360 / 5
      - 260 / -40; 440 / -40
    * - ``bank_valid``; ``bank_data``
-     - 340 / 5; 390 / 5
+     - 340 / 5; 390 / -5
      -
    * - ``tile_id``; ``tile_done``
      - 160 / 5 (tied, no path)
@@ -320,10 +326,10 @@ promise 40 ps of hold outside. All figures are in ps.
      - 1,000 / 30
      - 1,000 / -20
    * - ``scan_*``, func (chain 3's input on ``ring_clk``)
-     - 600 / -5
-     - 570 / -40
+     - 600 / -10 (no timed path, see below)
+     - 590 / -40
    * - ``scan_*``, shift
-     - 2,500 / -5
+     - 2,500 / -10
      - 2,500 / -40
    * - the other ports in shift
      - as in func

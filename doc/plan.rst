@@ -751,7 +751,17 @@ the figures after the change are from runs H7 and H11):
   SRAM 34 ps before the registers' mean at SS and 75 ps after it at FF, so
   its inputs from ``map_ready`` needed padding that cost setup at SS. The
   SRAM's gate now stands halfway along the wire and its buffer at the pin
-  (run H8).
+  (run H8). In the tile each memory's gate stands beside its pin and is fed
+  by a buffer of its own from the tree, at the net that clocks the memory
+  20 ps before the registers around it at FF. Hung directly on a net of the
+  tree, as in release 1.1, the gate's wire loaded that net and made the
+  registers below it up to 27 ps late, which raised the tile's clock skew
+  from 19 to 34 ps and its port skew from 6 to 27 ps. The 20 ps lead is
+  paid from the memories' input setup slack (125 ps or more at SS) and
+  takes that much padding off every input (run S5). At the top the
+  descriptor SRAM's gate is fed one tree level higher than the map SRAMs'
+  for the same reason (326 ps of setup slack, run S4); the map SRAMs' chip
+  enables hold the top's worst setup path and stay level.
 - Clock trees. The tile's tree has 276 ps of insertion delay at SS and
   draws 1.86 mW at TT (release 1.0: 275 ps, 1.90 mW); the top's own tree
   has 477 ps and 1.73 mW (538 ps, 1.73 mW), the tiles' balancing buffers

@@ -6,9 +6,9 @@
 # that leaf's parent up to the root, that brings the memory's clock arrival
 # nearest to the mean arrival of the leaf's registers, and then in the size
 # and threshold that come nearest. The tapped net sees only the buffer's
-# input beside its driver, so the registers below it keep the tree's
-# balance; hung there directly, the gate's wire made the registers below
-# that net 20 to 27 ps late. Arrivals are the early ones at FF, where the
+# input and half the wire, so the registers below it keep the tree's
+# balance; hung there directly, the gate's whole wire made the registers
+# below that net 20 to 27 ps late. Arrivals are the early ones at FF, where the
 # memories' 50 ps of hold binds: the feed's wire does not scale from SS to
 # FF as the cells do, and balanced at SS it clocked a bank register file
 # late enough at FF for repair to pad its inputs with over 100 buffers.
@@ -19,6 +19,13 @@
 
 proc memory_arrival {pin} {
     get_property [get_pins $pin] arrival_min_rise
+}
+
+# Midpoint between two instances' origins
+proc halfway {from to} {
+    lassign [$from getLocation] from_x from_y
+    lassign [$to getLocation] to_x to_y
+    list [expr {($from_x + $to_x) / 2}] [expr {($from_y + $to_y) / 2}]
 }
 
 proc balance_memory_gates {entries lead} {
@@ -37,8 +44,10 @@ proc balance_memory_gates {entries lead} {
         }
         set target [expr {$sum / $count - $lead}]
 
-        # The feed buffer: the tapped net sees one buffer input beside its
-        # driver, and the buffer drives the wire to the gate.
+        # The feed buffer stands halfway between the tapped net's driver and
+        # the gate, which splits the wire in two. Beside the driver, two feeds
+        # joined a leaf buffer at the end of a row by a register file, and
+        # the tile's drop on VSS rose from 0.38% to 0.62% there (run REC1).
         set gate [$block findInst $gate_name]
         $gate setDoNotTouch 0
         set clock [$gate findITerm CLK]
@@ -74,7 +83,7 @@ proc balance_memory_gates {entries lead} {
         foreach {net driver} $candidates {
             [$feed findITerm A] disconnect
             [$feed findITerm A] connect $net
-            $feed setLocation {*}[$driver getLocation]
+            $feed setLocation {*}[halfway $driver $gate]
             estimate_parasitics -placement
             set error [expr {abs([memory_arrival $memory_pin] - $target)}]
             if {$error < $best_error} {
@@ -85,7 +94,7 @@ proc balance_memory_gates {entries lead} {
         lassign $best net driver
         [$feed findITerm A] disconnect
         [$feed findITerm A] connect $net
-        $feed setLocation {*}[$driver getLocation]
+        $feed setLocation {*}[halfway $driver $gate]
         estimate_parasitics -placement
 
         # the feed buffer's size and threshold for the last few picoseconds
