@@ -114,8 +114,11 @@ set_input_delay {*}$core_reference -max 600 $core_scan_inputs
 set_input_delay {*}$core_reference -min -10 $core_scan_inputs
 set_input_delay {*}$ring_reference -max 600 [get_ports {scan_in[3]}]
 set_input_delay {*}$ring_reference -min -10 [get_ports {scan_in[3]}]
-set_output_delay {*}$core_reference -max 590 $scan_outputs
+set_output_delay {*}$core_reference -max 570 $scan_outputs
 set_output_delay {*}$core_reference -min -40 $scan_outputs
+# The tester strobes scan_out only while it shifts, where the shift mode
+# times it, so the functional checks on the scan outputs are false.
+set_false_path -to [get_ports {scan_out[*]}] ;# scan_si
 
 # Ring. Neighbouring nodes are up to 250 um apart, which needs about 300 ps
 # each way. We give each side a quarter of the 4 ns period.

@@ -100,6 +100,9 @@ set_input_delay {*}$ring -max 400 $ring_chains
 set_input_delay {*}$ring -min 0 $ring_chains
 set_output_delay {*}$core -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# The tester strobes scan_out only while it shifts, where the shift mode
+# times it, so the functional checks on the scan outputs are false.
+set_false_path -to [get_ports {scan_out[*]}] ;# scan_si
 
 # ring to core
 # Each ring_clk to clk path ends at the first stage of a two-flop synchronizer,

@@ -261,7 +261,7 @@ outputs load 10 fF.
    * - ``scan_in``, ``scan_out`` (held still)
      - func
      - ``clk``, and ``ring_clk`` for chains 3, 7, 11, 15 and 19
-     - 400 / 0
+     - 400 / 0, not timed inside the block
      - 488.9
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - shift
@@ -292,10 +292,11 @@ its budget less 60 ps, and ``make flat-timing`` checks all four tiles on both
 sides. Hold budgets take the earliest arrival at FF less 10 ps, and outputs
 promise 40 ps of hold outside. Release 1.2 derived the hold budgets again
 with the tiles balanced, which lowered those of ``bcast_data``, ``bank_data``
-and ``scan_in`` and raised the functional budget of ``scan_out``. In the
-functional mode the scan flops' ``SI`` pins are not timed, since ``SI`` does
-not sample while ``scan_en`` is low, so a tile's scan inputs have no timed
-path there; the tile's timing views keep those paths for the top. All
+and ``scan_in``. In the functional mode the scan flops' ``SI`` pins and the
+scan outputs are not timed, since ``SI`` does not sample while ``scan_en``
+is low and the tester strobes ``scan_out`` only in shift, so a tile's scan
+ports have no timed path there; the tile's timing views keep those paths
+for the top. All
 figures are in ps.
 
 .. list-table::
@@ -327,7 +328,7 @@ figures are in ps.
      - 1,000 / -20
    * - ``scan_*``, func (chain 3's input on ``ring_clk``)
      - 600 / -10 (no timed path, see below)
-     - 590 / -40
+     - 570 / -40 (no timed path)
    * - ``scan_*``, shift
      - 2,500 / -10
      - 2,500 / -40

@@ -629,8 +629,7 @@ Release 1.2 re-derived the budgets with the tiles balanced, from flat
 timing of run S4 at FF (early) and SS (late), both modes. An input's hold
 budget is its earliest arrival less 10 ps, rounded down to 5 ps, where that
 is lower than the budget before; a budget that the rule would raise stays,
-since its margin is larger. A late budget whose margin fell below 30 ps
-gets 40 ps above the worst top part, rounded up. All figures in ps:
+since its margin is larger. All figures in ps:
 
 .. list-table::
    :header-rows: 1
@@ -671,15 +670,11 @@ gets 40 ps above the worst top part, rounded up. All figures in ps:
      - 15
      - 12.5
      - 15
-   * - ``scan_out`` (func)
-     - late
-     - 540.5
-     - 570
-     - 29.5
-     - 590
 
-Every other input's earliest arrival stood 20 ps or more above its budget,
-and every other late margin was 53 ps or more. The tile pads the lower hold
+Every other input's earliest arrival stood 20 ps or more above its budget.
+The least late margin was 29.5 ps, on the functional path to ``scan_out``
+of tile 3, which is no longer timed (the third proof under Hold repair);
+every other late margin was 53 ps or more. The tile pads the lower hold
 budgets itself, once for all four placements, where the top would pad each
 tile's copy of the path.
 
@@ -727,6 +722,14 @@ the figures after the change are from runs H7 and H11):
   not pad it without losing that setup, its worst hold slack (4.7 ps in a
   trial layout). The tile's timing views are written without the cut,
   because the top times the tile's scan inputs through them in both modes.
+- Scan outputs. The tester strobes ``scan_out`` only while it shifts, and
+  after a capture pulse it reads the first bit before the first shift edge,
+  one tester period after that pulse, which the shift mode times. So the
+  functional checks on ``scan_out`` are false, and the functional
+  constraints cut them (the third proof). Timed at speed against their
+  budget of 570 ps, a tile's scan outputs had left 29.5 ps of flat margin,
+  and in one tile run repair could not pad ``scan_out[3]``'s hold to its
+  margin without losing that setup (6.9 ps, run REC2).
 - Chain links. The chains are stitched by placement and then put in order
   again once the tree stands, leaf by leaf, so that only 331 of the tile's
   5,416 links and 299 of the top's 4,063 pass between two leaves (4,410 and

@@ -158,8 +158,8 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [-0.010, 0.59]
-output_ns = [-0.04, 0.59]
+input_ns = [-0.010, 0.57]
+output_ns = [-0.04, 0.57]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

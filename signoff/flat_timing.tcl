@@ -558,8 +558,8 @@ set pathless {}
 # hold path there. Its early side is compared in func mode; scan ports are
 # compared in both.
 set shift_cut {}
-# In func mode the constraints cut both checks at the SI pins within each
-# clock tree, so a scan input has no path there. It is compared in shift.
+# In func mode the constraints cut both checks at the SI pins and at the scan
+# outputs, so a scan port has no path there. It is compared in shift.
 set func_cut {}
 foreach tile $tiles {
     dict for {port entry} $budgets {
@@ -575,7 +575,7 @@ foreach tile $tiles {
                 lappend pathless $tile/$port
             } elseif {$mode eq "shift" && $side eq "early" && ![string match scan_* $port]} {
                 lappend shift_cut $tile/$port
-            } elseif {$mode eq "func" && [string match scan_in* $port]} {
+            } elseif {$mode eq "func" && [string match scan_* $port]} {
                 lappend func_cut $tile/$port
             } else {
                 lappend untimed $tile/$port
@@ -651,7 +651,7 @@ puts "parts table: $parts_csv"
 puts "ports over budget ($side side): $exceeded of $compared compared"
 puts "ports without a timed path on their budget's clock: [llength $untimed], and [llength $pathless] listed as having none"
 if {[llength $func_cut]} {
-    puts "scan inputs whose paths the func mode cuts, compared in shift mode: [llength $func_cut]"
+    puts "scan ports whose paths the func mode cuts, compared in shift mode: [llength $func_cut]"
 }
 if {[llength $shift_cut]} {
     puts "functional ports whose hold the shift mode cuts, compared in func mode: [llength $shift_cut]"
