@@ -88,7 +88,8 @@ cts-tile: $(TILE_RESULTS)/4_cts.def $(TILE_REPORTS)/4_cts_timing.txt
 
 $(TILE_DIR)/cts.inputs: $(TILE_RESULTS)/3_place.odb FORCE
 	@$(call content_stamp,$@,$(TILE_RESULTS)/3_place.odb $(TILE_SDC) $(TILE_SHIFT_SDC) flow/dsg_tile/config.mk flow/dsg_tile/cts.tcl \
-		flow/dsg_tile/cts_repair.tcl flow/dsg_tile/modes.tcl flow/common/scan_reorder.tcl flow/common/memory_clock.tcl)
+		flow/dsg_tile/cts_repair.tcl flow/dsg_tile/modes.tcl flow/common/scan_reorder.tcl flow/common/memory_clock.tcl \
+		flow/common/spares.tcl)
 
 $(TILE_RESULTS)/4_cts.odb: $(TILE_DIR)/cts.inputs
 	rm -f $(TILE_RESULTS)/4_*

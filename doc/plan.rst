@@ -916,7 +916,13 @@ cells and 52.1 um2: 1.3% of the tile's cell area and 2.2% of the top's. A
 change in one region can draw on the two or three clusters nearest to it,
 which give 4 to 6 flops and 28 to 42 gates.
 
-The clusters are placed by query after global placement. The first stands
+The clusters are placed by query, in the tile once its clock tree is
+built and at the top after global placement. With the tile's clusters
+placed after global placement, the tree builder made 555 buffers and 406
+leaves where it had made 340 and 291, and the insertion delay rose from 276
+to 320 ps (runs S1 and REC3); placed after the tree, the clusters leave it
+at 329 buffers (run S6). The cause was not traced further: the clusters
+stand among the registers, where the leaf buffers go. The first stands
 at the middle of the registers of each region that a change is likely to
 touch, and each further one at the register that is farthest from every
 cluster so far, so that the rest spread over the level's logic. The regions

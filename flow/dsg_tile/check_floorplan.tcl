@@ -221,10 +221,14 @@ foreach inst [$block getInsts] {
 }
 check {$total == $flops_in_design} "every flop is on a chain ($total of $flops_in_design)"
 
-# spare cells (plan, section Spare cells): on the placed and routed stages
-source [file join [file dirname [info script]] .. common spares.tcl]
-source [file join [file dirname [info script]] .. common spare_check.tcl]
-spare_checks 24 25
+# spare cells (plan, section Spare cells), which come with the clock tree
+if {$stage ni {3_3_place_gp 3_place}} {
+    source [file join [file dirname [info script]] .. common spares.tcl]
+    source [file join [file dirname [info script]] .. common spare_check.tcl]
+    spare_checks 24 25
+} else {
+    puts "spare cells are placed with the clock tree, after $stage"
+}
 
 puts "$failures checks failed"
 if {$failures} {

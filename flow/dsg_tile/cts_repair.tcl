@@ -83,6 +83,18 @@ foreach entry $::memory_gates {
     $gate setDoNotTouch 1
     lappend gate_entries [list $gate_name $memory_name/$pin_name [$best getName]]
 }
+
+# Spare clusters, once the tree stands. Placed after global placement, they
+# came with a tree of 555 buffers in place of 340 (plan, section Spare cells).
+source [file join [file dirname [info script]] .. common spares.tcl]
+place_spares {
+    bank u_bank.*
+    sequencer u_seq.*
+    pipeline_0 u_pipe0.*
+    pipeline_1 u_pipe1.*
+    merge u_merge.*
+    ring_core_port u_ring.u_core_port.*
+} 24
 global_connect
 detailed_placement
 source [file join [file dirname [info script]] .. common memory_clock.tcl]

@@ -61,7 +61,8 @@ proc output_net {block inst pin} {
 
 # The net that a chain's first flop reads, behind the port's buffer. The
 # flow buffers only the inputs that had loads, so the top's own scan inputs
-# get their buffer here.
+# get their buffer here. It is kept from repair, which took one out once the
+# functional mode stopped timing the path.
 proc input_net {block port} {
     set bterm [$block findBTerm $port]
     set net [$bterm getNet]
@@ -76,6 +77,7 @@ proc input_net {block port} {
     set box [$bterm getBBox]
     $buffer setLocation [$box xMin] [$box yMax]
     $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     [$buffer findITerm A] connect $net
     return [output_net $block $buffer Y]
 }
