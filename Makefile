@@ -230,11 +230,12 @@ $(TILE_DIR)/dsg_tile_routed.png: $(TILE_RESULTS)/6_final.def flow/common/picture
 # Top level
 -include flow/dsg_top/dsg_top.mk
 
-# Small pictures of the routed levels for the README (committed)
+# Small pictures of the routed levels for the README (committed); the tile's
+# shows its cells without wires, the spare cells highlighted
 .PHONY: doc-images
 doc-images: $(TILE_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TILE_LEFS)" DEF_FILE=$(TILE_RESULTS)/6_final.def \
-		IMAGE_FILE=doc/images/dsg_tile.png IMAGE_WIDTH=360 openroad -exit flow/common/picture.tcl
+		IMAGE_FILE=doc/images/dsg_tile.png IMAGE_WIDTH=360 HIGHLIGHT_CELLS='spare_*' openroad -exit flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TOP_LEFS)" DEF_FILE=$(TOP_RESULTS)/6_final.def \
 		IMAGE_FILE=doc/images/dsg_top.png IMAGE_WIDTH=400 openroad -exit flow/dsg_top/picture.tcl
 

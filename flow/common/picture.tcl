@@ -10,6 +10,10 @@ set view {
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Instances/Physical/*" visible false
+    if {[info exists ::env(HIGHLIGHT_CELLS)]} {
+        gui::set_display_controls "Nets/*" visible false
+        select -type Inst -name $::env(HIGHLIGHT_CELLS) -highlight 0
+    }
     save_image -width $::image_width $::env(IMAGE_FILE)
 }
 gui::show $view false

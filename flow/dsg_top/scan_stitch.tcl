@@ -77,9 +77,10 @@ proc input_net {block port} {
     set box [$bterm getBBox]
     $buffer setLocation [$box xMin] [$box yMax]
     $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
     [$buffer findITerm A] connect $net
-    return [output_net $block $buffer Y]
+    set output [output_net $block $buffer Y]
+    $buffer setDoNotTouch 1
+    return $output
 }
 
 # The RTL ties the top's own scan outputs low. The chain's last net takes the
