@@ -43,13 +43,20 @@ proc next_stages {net end_port} {
     return $found
 }
 
-# Scan flops of the whole design
+# Scan flops of the whole design, the spare flops aside, which are on no
+# clock tree and in no chain until a change uses them
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} {
-        incr scan_flops
+        if {[string match *spare_* [$inst getName]]} {
+            incr spare_flops
+        } else {
+            incr scan_flops
+        }
     }
 }
+puts "spare flops: $spare_flops"
 
 # Chains
 # A flop's QN inverts, and so does every inverter on the way. A lockup
