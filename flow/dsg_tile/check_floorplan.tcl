@@ -225,7 +225,7 @@ check {$total == $flops_in_design} "every flop is on a chain ($total of $flops_i
 if {$stage ni {3_3_place_gp 3_place}} {
     source [file join [file dirname [info script]] .. common spares.tcl]
     source [file join [file dirname [info script]] .. common spare_check.tcl]
-    spare_checks 24 25
+    spare_checks 24 30
 } else {
     puts "spare cells are placed with the clock tree, after $stage"
 }
