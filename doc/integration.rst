@@ -171,9 +171,11 @@ is built, a chain of buffers on each tile's ``clk`` pin brings the middle of
 the tile's registers to the mean of the top's registers at SS, and a delay at
 the root of the top's ``ring_clk`` tree brings each tile's ``ring_clk`` pin
 level with its ``clk`` pin, which is how the tile's own shift constraints
-see its two clocks. After extraction the tiles' registers stand 7 to 20 ps
-before the top's mean at SS. The insertion delays of release 1.1 (run
-REL2, the middle between early and late arrival, in ps; release 1.0's in
+see its two clocks. After routing, each tile's delay buffers get the
+thresholds that bring its registers nearest the top's mean on extracted
+wires, and the tiles' registers stand -2.6 to +0.2 ps from the top's mean
+at SS and -0.4 to +2.5 ps at FF. The insertion delays of release 1.2 (run
+REL3, the middle between early and late arrival, in ps; release 1.1's in
 brackets):
 
 .. list-table::
@@ -184,24 +186,23 @@ brackets):
      - TT
      - FF
    * - ``dsg_top``, ``clk`` (the chip's port to the top's registers)
-     - 437.0 (520.5)
-     - 311.7 (367.8)
-     - 240.2 (280.8)
+     - 410.4 (437.0)
+     - 300.7 (311.7)
+     - 236.9 (240.2)
    * - ``dsg_top``, ``ring_clk``
-     - 361.8 (379.5)
-     - 256.4 (270.2)
-     - 195.8 (207.2)
+     - 344.4 (361.8)
+     - 247.6 (256.4)
+     - 191.8 (195.8)
    * - ``dsg_tile``, ``clk`` (tile pin to the tile's registers)
-     - 263.7 (265.0)
-     - 190.7 (191.1)
-     - 149.2 (148.9)
+     - 255.1 (263.7)
+     - 184.7 (190.7)
+     - 144.4 (149.2)
    * - ``dsg_tile``, ``ring_clk``
-     - 167.3 (121.5)
-     - 120.0 (90.9)
-     - 92.8 (73.0)
+     - 153.8 (167.3)
+     - 110.6 (120.0)
+     - 85.9 (92.8)
 
-After extraction the tiles' registers sit 4.7 to 10.9 ps before the top's
-mean at SS, and the tile budgets carry that.
+The tile budgets were derived again with the tiles balanced so.
 
 Resets
 ------

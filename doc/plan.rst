@@ -444,9 +444,10 @@ extracted wires, that bring its registers nearest to the top's mean (the
 trim). The buffers are LVT from the tree, so each can be made faster (SLVT)
 or slower (RVT) without a change of footprint or wire; with two or three
 buffers a tile the trim reaches about 10 ps either way. The tiles then land
-within 2 ps of the top's mean at SS and 10 to 12 ps after it at FF (run S4),
-since the top's tree has more wire, which does not speed up at FF as the
-cells do. In release 1.1 they stood 7 to 20 ps before it at SS. A delay at the
+within 3 ps of the top's mean at SS (runs S4 and REC4). At FF they stood 10
+to 12 ps after it in run S4 and within 3 ps in REC4, where the tile's own
+tree was shorter (267 ps against 320 ps at SS). In release 1.1 they stood 7
+to 20 ps before the top's mean at SS. A delay at the
 root of the ring clock then brings each
 tile's ``ring_clk`` pin level with its ``clk`` pin, as the tile's own shift
 constraints see them. Three terms remain on the top's side at SS: the top
@@ -765,11 +766,12 @@ the figures after the change are from runs H7 and H11):
   descriptor SRAM's gate is fed one tree level higher than the map SRAMs'
   for the same reason (326 ps of setup slack, run S4); the map SRAMs' chip
   enables hold the top's worst setup path and stay level.
-- Clock trees. The tile's tree has 276 ps of insertion delay at SS and
-  draws 1.86 mW at TT (release 1.0: 275 ps, 1.90 mW); the top's own tree
-  has 477 ps and 1.73 mW (538 ps, 1.73 mW), the tiles' balancing buffers
-  included (runs H7 and H11). The tiles' balance is set from extraction as
-  Tile port budgets above says.
+- Clock trees. The tile's tree has 267 ps of insertion delay at SS, with
+  19.7 ps of skew and 9.7 ps at the port registers (release 1.1: 276 ps,
+  34 ps and 27 ps; release 1.0: 275 ps, 19 ps and 6 ps); the top's own tree
+  has 450 ps (release 1.1: 477 ps), the tiles' balancing buffers included
+  (run REC4). The tiles' balance is set from extraction as Tile port
+  budgets above says.
 
 Floorplan
 ---------

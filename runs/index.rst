@@ -270,6 +270,116 @@ is the standard-cell area in um2. Each run has a record below the table.
      - not read
      - 0
      - 2,388
+   * - S1
+     - dsg_tile
+     - trial on f027152
+     - sign-off, spares: SIGNOFF PASS
+     - +48.6
+     - 0.0
+     - +4.1 (FF)
+     - not read
+     - 0
+     - 4,043
+   * - S2
+     - dsg_tile
+     - trial on f027152
+     - sign-off, memory clock feeds: record check only failed
+     - +54.9
+     - 0.0
+     - +4.7 (FF)
+     - not read
+     - 0
+     - 4,072
+   * - S4
+     - dsg_tile
+     - trial on 41a7b2a
+     - sign-off: slew on scan_en failed
+     - +47.2
+     - 0.0
+     - +9.4 (FF)
+     - not read
+     - 0
+     - 4,040
+   * - S4
+     - dsg_top
+     - trial on 41a7b2a
+     - routed, tile trim, flat timing passed
+     - +45.1 (flat)
+     - 0.0
+     - +8.0 (flat, FF)
+     - not read
+     - 0
+     - not read
+   * - S5
+     - dsg_tile
+     - trial on 5c8a06d
+     - sign-off: record check only failed
+     - +43.8
+     - 0.0
+     - +10.4 (FF)
+     - not read
+     - 0
+     - 4,047
+   * - S6
+     - dsg_tile
+     - trial on 8184cc2
+     - routed, spares after the tree
+     - +51.2 (flow)
+     - 0.0
+     - +11.1 (flow)
+     - not read
+     - 0
+     - not read
+   * - REC3
+     - dsg_tile
+     - 8184cc2
+     - sign-off with --record: PASS, drop 0.53%
+     - +58.6
+     - 0.0
+     - +9.9 (FF)
+     - not read
+     - 0
+     - 4,054
+   * - REC4
+     - dsg_tile
+     - 77f4fff
+     - sign-off with --record: SIGNOFF PASS
+     - +56.6
+     - 0.0
+     - +10.5 (FF)
+     - not read
+     - 0
+     - 4,049
+   * - REC4
+     - dsg_top
+     - 46d21c4
+     - sign-off with --record: SIGNOFF PASS, own checks pass
+     - +80.6
+     - 0.0
+     - +4.0 (FF)
+     - not read
+     - 0
+     - 2,418
+   * - REL3
+     - dsg_tile
+     - 4f74093
+     - release 1.2: SIGNOFF PASS with --release
+     - +56.6
+     - 0.0
+     - +10.5 (FF)
+     - not read
+     - 0
+     - 4,049
+   * - REL3
+     - dsg_top
+     - 4f74093
+     - release 1.2: SIGNOFF PASS with --release, own checks pass, hand-off built
+     - +80.6
+     - 0.0
+     - +4.0 (FF)
+     - not read
+     - 0
+     - 2,418
 
 Records
 -------
@@ -290,3 +400,5 @@ Records
    a1_release_1_0_breakdown
    h1_hold_power
    release_1_1
+   s1_spares_balance
+   release_1_2

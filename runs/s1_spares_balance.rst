@@ -1,5 +1,5 @@
-Runs S1 to S5: spare cells, tile clock skew, balance and budgets
-=================================================================
+Runs S1 to S6 and REC1 to REC4: spare cells, tile clock skew, balance and budgets
+=================================================================================
 
 These runs took release 1.1 (commit f027152) to the layouts of release 1.2.
 They ran in separate checkouts with their own build folders, on a machine
@@ -154,3 +154,93 @@ cells was thus seen to fail on a bad input. ``make eco-trial`` on the S4
 tile: trial A passed the frozen check (4 of 4 items, 0 cells moved, 8 nets
 rerouted) and trial B failed it on base_layers alone, naming the moved cell
 and the fill cell under its new place.
+
+REC1 to REC4: record runs
+-------------------------
+
+Each record run was ``make signoff SIGNOFF_FLAGS=--record`` on a commit in
+a checkout of its own. REC1 to REC3 were stopped once a check showed the
+next fix; REC4 wrote ``runs/signoff.csv``.
+
+- REC1 (tile only): SIGNOFF PASS, setup +56.7 ps, hold +10.2 ps, clock skew
+  15.1 ps, port skew 5.1 ps, 254 hold buffers, but the static drop on VSS
+  rose from 0.38% to 0.62%, at two memory clock feed buffers that stood
+  beside a leaf buffer at a row end by a register file. The feeds now stand
+  halfway to their gates.
+- REC2 (tile only): ``scan_out[3]`` missed its routed hold margin (6.9 ps
+  in the flow), since padding it would have cost the setup that its
+  functional budget leaves. The functional constraints now cut the scan
+  outputs too (plan, Hold repair).
+- REC3: tile SIGNOFF PASS (setup +58.6 ps, hold +9.9 ps, skew 17.0 ps, port
+  skew 6.5 ps, 279 hold buffers) with the tree at 555 buffers and 320 ps,
+  and a drop of 0.53% at one of its buffers. The top failed sign-off's port
+  buffer check: repair had taken out the buffer of ``scan_in[3]``, whose
+  path the functional mode no longer times. S6, the same tile with the
+  spares placed after the tree, built a tree of 329 buffers.
+- REC4, with the tile's spares after the tree and the top's scan port
+  buffers kept from repair: SIGNOFF PASS at both levels (below).
+
+REC4 against release 1.1 (REL2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile REC4
+     - Tile 1.1
+     - Top REC4
+     - Top 1.1
+   * - setup / hold (ps)
+     - +56.6 / +10.5
+     - +41.3 / +9.1
+     - +80.6 / +4.0
+     - +76.0 / +7.4
+   * - clock latency / skew / port skew (ps)
+     - 267 / 19.7 / 9.7
+     - 276 / 34.4 / 27.3
+     - 450 / 47.3 / 29.4
+     - 477 / 33 / 20
+   * - hold buffers
+     - 252
+     - 364
+     - 546
+     - 469
+   * - cell area (um2), power (mW)
+     - 4,048.6, 24.06
+     - 3,965.3, 23.91
+     - 2,417.8, 115.37 (block)
+     - 2,388.2, 114.93
+   * - static drop VDD / VSS
+     - 0.38% / 0.39%
+     - 0.42% / 0.38%
+     - 1.07% / 0.95%
+     - 1.06% / 0.95%
+
+Hold buffers of REC4 by class (``make hold-report``): tile 103 on input
+ports (``bcast_data`` 64, ``bank_data`` 34), 80 on chain links, 60 on
+memory inputs (12 demanded by no check), 9 on outputs; top 222 on memory
+inputs (descriptor SRAM write data 191), 174 on chain links (crossbar
+queues 149), 144 on input ports (``desc_*`` 130), 5 register to register.
+Against run S4 the descriptor SRAM's earlier clock took 45 buffers off its
+inputs; the top's chain links and descriptor inputs took 6 and 12 more.
+
+Flat timing of REC4: setup +56.4 ps (func SS), hold +4.3 ps (func FF) and
++4.1 ps (shift FF); every tile port within its budget, least margin 95.3 ps
+late (``tile_done`` of tile 2) and 15.7 ps early (``ring_in_rst_n`` of
+tile 0). The tiles' registers stood -2.6 to +0.2 ps from the top's mean at
+SS and -0.4 to +2.5 ps at FF.
+
+Open after REC4, each after one attempt:
+
+- The top's hold slack (+4.0 ps, shift FF, crossbar queue chain links; the
+  flow's last repair read +10.1 ps) and flat hold (+4.1 ps) are under
+  release 1.1's +7.4 ps. The cause of the larger gap between the flow and
+  sign-off was not traced.
+- The top's 546 hold buffers exceed the target of 520.
+- The top's drop on VDD is 1.07% against 1.06%, at a tile's pins.
+- The tile's port skew (9.7 ps, ``u_bank.busy_flag`` early) is above
+  release 1.0's 6 ps; REC3, with the spares placed before the tree, had
+  6.5 ps.
+- The tile's cell area rose by 83 um2, 31 um2 more than the spares, and the
+  block's power by 0.44 mW; the routed setup margin of 50 ps took the tile's
+  SLVT share from 7.3% to 14.0%.
