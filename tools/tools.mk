@@ -27,15 +27,15 @@ ss_libs = $(foreach vt,$(1),$(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(v
 	$(foreach macro,$(2),$(ASAP7_LIB_DIR)/$(macro).lib)
 
 # Equivalence of a netlist with the RTL, with scan held off and the scan
-# outputs left out of both: $(call equivalence,TOP,NETLIST,WORK_DIR,VT_LIST,MACROS,STAGES_DIR[,RTL_DIR])
+# outputs left out of both: $(call equivalence,TOP,NETLIST,WORK_DIR,VT_LIST,MACROS,STAGES_DIR)
 # eqcheck refuses a path through a symbolic link and inputs in its own
 # folder, so WORK_DIR must be a real path and the inputs go one folder below.
 define equivalence
 rm -rf $(3) && mkdir -p $(3)/in
 cp $(2) $(3)/in/net.v
 cp -r $(6) $(3)/in/stages
-gatesyn ref --top $(1) $(addprefix --lib ,$(call ss_libs,$(4),$(5))) -y $(or $(7),rtl) +libext+.v --remove-port scan_out \
-	-o $(3)/in/ref.v --findings $(3)/in/ref.found $(or $(7),rtl)/$(1).v > $(3)/ref.log 2>&1
+gatesyn ref --top $(1) $(addprefix --lib ,$(call ss_libs,$(4),$(5))) -y rtl +libext+.v --remove-port scan_out \
+	-o $(3)/in/ref.v --findings $(3)/in/ref.found rtl/$(1).v > $(3)/ref.log 2>&1
 ( echo "input_paths:"; \
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
