@@ -32,6 +32,10 @@ TOP_SCRATCH = 0x003
 
 SEED_RESET = (0x00000001, 0x00000002)
 
+# STATUS bits 2:0 (busy, tile_done, bank clear or drain) depend on timing
+STATUS_TIMED_BITS = 0x7
+STATUS_SATURATED = 0x8
+
 
 def signed(value, bits):
     value &= (1 << bits) - 1
@@ -108,6 +112,7 @@ class Tile:
         self.reset_core()
 
     def reset_core(self):
+        self.saturated = False
         self.grid = 0
         self.delay_bin = 0
         self.doppler_bin = 0
@@ -148,9 +153,15 @@ class Tile:
             self.slope[0][address - SLOPE0_BASE] = data
         elif SLOPE1_BASE <= address < SLOPE1_BASE + 256 and self.pipes == 2:
             self.slope[1][address - SLOPE1_BASE] = data
+        elif address == TILE_STATUS:
+            self.flag_cycle(cleared=bool(data & STATUS_SATURATED))
+
+    def flag_cycle(self, clamped=False, cleared=False):
+        """One core cycle of the saturation flag: a clamp in the cycle of a clear wins."""
+        self.saturated = clamped or (self.saturated and not cleared)
 
     def read(self, address):
-        """Value read back; None where it depends on timing (STATUS)."""
+        """Value read back. Of STATUS only bit 3 is known; bits 2:0 read 0 here."""
         if address == GRID:
             return self.grid
         if address == DELAY_BIN:
@@ -165,7 +176,7 @@ class Tile:
             pipe = address - SEED0
             return self.seed[pipe] if pipe < self.pipes else 0
         if address == TILE_STATUS:
-            return None
+            return STATUS_SATURATED if self.saturated else 0
         if WEIGHT_BASE <= address < WEIGHT_BASE + 64:
             return self.weight[address - WEIGHT_BASE]
         if SLOPE0_BASE <= address < SLOPE0_BASE + 256:
@@ -266,14 +277,29 @@ class Engine:
             else:
                 self.tiles[target - 1].write(address, data)
 
+    @staticmethod
+    def timed_bits(node, address):
+        """Bits of a register whose value depends on timing, which a check must mask."""
+        if 1 <= node <= 4 and address == TILE_STATUS:
+            return STATUS_TIMED_BITS
+        return 0
+
     def read(self, node, address):
         if node == NODE_TOP:
             return {TOP_ID_ADDR: TOP_ID, TOP_STATUS: None,
                     TOP_MAPS: self.maps & 0xFFFF, TOP_SCRATCH: self.scratch}.get(address, 0)
         return self.tiles[node - 1].read(address)
 
+    def add(self, bin_index, power):
+        """One add of a bank; a sum above 2^32 - 1 clamps and sets the owning tile's flag."""
+        total = self.bins[bin_index] + power
+        if total > BIN_MAX:
+            self.tiles[owning_bank(bin_index)].flag_cycle(clamped=True)
+        self.bins[bin_index] = min(BIN_MAX, total)
+
     def descriptor(self, descriptor, apart=()):
-        """Evaluate one descriptor; the tiles listed in apart add nothing to the bins."""
+        """Evaluate one descriptor; the tiles listed in apart add nothing to the bins
+        and so set no saturation flag."""
         if isinstance(descriptor, (list, tuple)):
             descriptor = Descriptor.from_beats(descriptor)
         outcome = Outcome()
@@ -289,8 +315,7 @@ class Engine:
                 if tile.index in apart:
                     outcome.apart.append(result)
                     continue
-                bin_index, power = result
-                self.bins[bin_index] = min(BIN_MAX, self.bins[bin_index] + power)
+                self.add(*result)
         if descriptor.period_end:
             outcome.map = self.bins
             self.bins = [0] * BINS
@@ -365,6 +390,7 @@ def main():
                 if value:
                     print(f"  bin {index:4d} (delay {index >> 4:3d}, Doppler {index & 15:2d}) {value}")
         print(f"facets {engine.facets}, survivors {engine.survivors}")
+        print("saturated flags of tiles 0 to 3: " + " ".join(str(int(tile.saturated)) for tile in engine.tiles))
 
 
 if __name__ == "__main__":

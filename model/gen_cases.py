@@ -129,6 +129,7 @@ class Program:
     def read(self, node, address, expect=None, mask=model.MASK32):
         if expect is None:
             expect = self.engine.read(node, address)
+            mask &= ~self.engine.timed_bits(node, address)
         if expect is None:
             expect, mask = 0, 0
         self.words.append(command(OP_RING_READ, ring_fields(node, address)))
@@ -1184,6 +1185,217 @@ def build_workload():
     return program
 
 
+def hot_descriptor(bin_index, gain, period_end=False):
+    """Every facet in one bin: delay and Doppler constant, half a bin inside it."""
+    return Descriptor(dl0=(bin_index >> 4) * 256 + 128, dp0=(bin_index & 15) * 256 + 128, g0=gain,
+                      period_end=period_end)
+
+
+def bank_bin(bank, half, delay):
+    """The bin of a delay row that a bank holds in the given half of a macro row."""
+    for doppler in range(16):
+        bin_index = 16 * delay + doppler
+        if model.owning_bank(bin_index) == bank and (bin_index >> 3) & 1 == half:
+            return bin_index
+    raise ValueError(f"no bin of bank {bank} in half {half} at delay {delay}")
+
+
+def status_reads(program):
+    for node in range(1, 5):
+        program.read(node, model.TILE_STATUS)
+
+
+def build_saturated():
+    """STATUS bit 3 of every tile, read with bits 2:0 masked, around clamps, clears and resets.
+
+    Each STATUS read is two frames, and the value is read in the core when
+    the first of them is taken. A read that is queued during a reset is sent
+    on the first ring_clk edge after the release (both edges at once for the
+    ring reset). A node refuses it while it still sees its core reset, and
+    the bench resends it, so the first read that each node takes after a
+    reset is the one checked.
+    """
+    rng = random.Random(1111)
+    program = Program("saturated", watchdog=200000)
+
+    def flags():
+        return [int(tile.saturated) for tile in program.engine.tiles]
+
+    def settled_reads():
+        # The last adds trail the tiles' busy flags by the crossbar and the
+        # bank pipeline.
+        program.wait_idle()
+        program.wait_clk(64)
+        status_reads(program)
+        program.ring_sync()
+
+    def hot(bin_index, gain, cols=1, rows=1, period_end=False):
+        program.configure({model.GRID: grid(cols, rows)})
+        program.descriptor(hot_descriptor(bin_index, gain, period_end))
+
+    # Traffic that meets a write of STATUS must clamp no bin, since the model
+    # cannot tell whether such a clamp comes before the write or after it.
+    def traffic(descriptors):
+        trial = copy.deepcopy(program.engine)
+        for tile in trial.tiles:
+            tile.saturated = False
+        for descriptor in descriptors:
+            trial.descriptor(descriptor)
+        assert not any(tile.saturated for tile in trial.tiles)
+        for descriptor in descriptors:
+            program.descriptor(descriptor)
+
+    program.note("flag clear after power-up reset")
+    status_reads(program)
+    program.ring_sync()
+
+    # Every weight is 255, so a facet's power does not depend on the slope
+    # that it draws. A bin takes 515 facets of gain 32767 to clamp.
+    weights = {model.WEIGHT_BASE + index: 255 for index in range(64)}
+    program.configure({model.FLOOR: 0, **weights})
+    program.load_slopes(sea_slopes(rng))
+    off_map_end = Descriptor(dl0=-256, period_end=True)
+
+    # 514 facets of power 32767 * 255 and one of 771 * 255 make exactly
+    # 2^32 - 1. Then a zero power, a power in the other half of the row, and
+    # one of 255 that clamps.
+    first = bank_bin(2, 0, delay=33)
+    partner = model.drain_bin(2, (first >> 2) ^ 2)
+    program.note("a bin at exactly 2^32 - 1 is no clamp")
+    hot(first, 32767, cols=64, rows=8)
+    hot(first, 32767, cols=2)
+    hot(first, 771)
+    hot(first, 0)
+    hot(partner, 1000)
+    assert program.engine.bins[first] == model.BIN_MAX and flags() == [0, 0, 0, 0]
+    settled_reads()
+
+    program.note("set at the first clamp")
+    hot(first, 1)
+    assert flags() == [0, 0, 1, 0]
+    settled_reads()
+
+    program.note("writes that leave the flag")
+    for data in (0x00000000, 0xFFFFFFF7):
+        program.write(3, model.TILE_STATUS, data)
+    program.write(3, 0x807, 0xFFFFFFFF)
+    program.write(3, model.FLOOR, 0x8)
+    program.write(3, model.FLOOR, 0)
+    for node in (1, 2, 4):
+        program.write(node, model.TILE_STATUS, 0x8)
+    program.ring_sync()
+    status_reads(program)
+    program.ring_sync()
+
+    program.note("held over a period end and its drain")
+    program.descriptor(off_map_end)
+    program.map_sync()
+    status_reads(program)
+    program.ring_sync()
+
+    program.note("a write of 1 in bit 3 clears")
+    program.write(3, model.TILE_STATUS, 0x8)
+    program.ring_sync()
+    assert flags() == [0, 0, 0, 0]
+    status_reads(program)
+    program.ring_sync()
+
+    second = bank_bin(1, 1, delay=50)
+    program.note("clamp in the high half of a row")
+    hot(second, 32767, cols=24, rows=24)
+    assert flags() == [0, 1, 0, 0]
+    settled_reads()
+    program.write(2, model.TILE_STATUS, 0x8)
+    program.ring_sync()
+    status_reads(program)
+    program.ring_sync()
+
+    program.note("a zero add to a full bin and its drain leave the flag clear")
+    hot(second, 0)
+    program.descriptor(off_map_end)
+    program.map_sync()
+    assert flags() == [0, 0, 0, 0]
+    status_reads(program)
+    program.ring_sync()
+
+    third = bank_bin(0, 0, delay=70)
+    program.note("ring reset alone in mid-traffic")
+    hot(third, 32767, cols=24, rows=24)
+    settled_reads()
+    program.configure({model.GRID: grid(64, 64)})
+    traffic([glistening("columns", 10 + 15 * index, 1, 3000, cols=64, rows=64) for index in range(3)])
+    assert flags() == [1, 0, 0, 0]
+    program.desc_sync()
+    program.wait_clk(300)
+    program.reset_begin(core=False, ring=True)
+    status_reads(program)
+    program.reset_end(core=False, ring=True)
+    program.ring_sync()
+    program.descriptor(off_map_end)
+    program.map_sync()
+    status_reads(program)
+    program.ring_sync()
+
+    program.note("all-tiles write of 0 leaves every flag")
+    for bank, delay in ((1, 20), (2, 90), (3, 110)):
+        hot(bank_bin(bank, bank & 1, delay), 32767, cols=24, rows=24)
+    assert flags() == [1, 1, 1, 1]
+    settled_reads()
+    program.write(model.NODE_ALL_TILES, model.TILE_STATUS, 0)
+    program.ring_sync()
+    status_reads(program)
+    program.ring_sync()
+
+    program.note("all-tiles clear while the tiles are busy")
+    program.configure({model.GRID: grid(64, 64)})
+    traffic([glistening("rows", 20 + 30 * index, 1, 3000, cols=64, rows=64) for index in range(2)])
+    program.desc_sync()
+    program.wait_clk(100)
+    program.write(model.NODE_ALL_TILES, model.TILE_STATUS, 0x8, while_busy=True)
+    program.ring_sync()
+    assert flags() == [0, 0, 0, 0]
+    status_reads(program)
+    program.ring_sync()
+    program.descriptor(off_map_end)
+    program.map_sync()
+    status_reads(program)
+    program.ring_sync()
+
+    # 4,096 facets into one bin keep its bank clamping on every cycle for
+    # about 3,500 cycles, and the reset comes within the first 2,000.
+    fourth = bank_bin(3, 0, delay=100)
+    program.note("core reset while a bank clamps")
+    program.descriptor(hot_descriptor(fourth, 32767))
+    program.desc_sync()
+    program.wait_clk(1500)
+    assert flags() == [0, 0, 0, 1]
+    status_reads(program)
+    program.ring_sync()
+    program.reset_begin(core=True, ring=False, delay_ps=rng.randrange(880))
+    status_reads(program)
+    program.reset_end(core=True, ring=False)
+    program.ring_sync()
+
+    program.note("both resets")
+    program.configure(weights)
+    hot(bank_bin(1, 0, delay=40), 32767, cols=24, rows=24)
+    settled_reads()
+    program.reset_begin(core=True, ring=True)
+    status_reads(program)
+    program.reset_end(core=True, ring=True)
+    program.ring_sync()
+
+    program.note("clamp and map after the resets")
+    program.configure(weights)
+    hot(bank_bin(2, 1, delay=60), 32767, cols=24, rows=24, period_end=True)
+    program.map_sync()
+    assert flags() == [0, 0, 1, 0]
+    status_reads(program)
+    program.ring_sync()
+    program.end()
+    return program
+
+
 BUILDERS = {
     "smoke": build_smoke,
     "random": build_random,
@@ -1195,6 +1407,7 @@ BUILDERS = {
     "backpressure": build_backpressure,
     "workload": build_workload,
     "direction": build_direction,
+    "saturated": build_saturated,
 }
 
 

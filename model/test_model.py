@@ -181,6 +181,144 @@ class Saturation(unittest.TestCase):
         self.assertEqual(bins[5], 0xFFFFFFFF)
 
 
+def bank_bin(bank, half, delay=20):
+    """The first bin of a delay row that the bank holds in the given half of a macro row."""
+    for doppler in range(16):
+        bin_index = 16 * delay + doppler
+        if model.owning_bank(bin_index) == bank and (bin_index >> 3) & 1 == half:
+            return bin_index
+    raise ValueError("no such bin")
+
+
+def hot_engine(pipes=2):
+    """Every facet at weight 255 whatever its slopes, and every facet of a descriptor in one bin."""
+    engine = model.Engine(pipes)
+    engine.write(7, model.FLOOR, 0)
+    engine.write(7, model.SLOPE_SHIFT, 31)
+    engine.write(7, model.WEIGHT_BASE, 255)
+    return engine
+
+
+def hot(engine, bin_index, gain, cols=1, rows=1, period_end=False):
+    engine.write(7, model.GRID, ((rows - 1) << 8) | (cols - 1))
+    return engine.descriptor(model.Descriptor(dl0=(bin_index >> 4) * 256 + 128, dp0=(bin_index & 15) * 256 + 128,
+                                              g0=gain, period_end=period_end))
+
+
+def flags(engine):
+    return [engine.read(node, model.TILE_STATUS) >> 3 for node in range(1, 5)]
+
+
+class SaturationFlag(unittest.TestCase):
+
+    def test_clear_after_reset(self):
+        engine = model.Engine()
+        self.assertEqual([engine.read(node, model.TILE_STATUS) for node in range(1, 5)], [0] * 4)
+        self.assertEqual(engine.timed_bits(1, model.TILE_STATUS), 0x7)
+        self.assertEqual(engine.timed_bits(0, model.TOP_STATUS), 0)
+
+    def test_exact_limit_is_no_clamp(self):
+        # 514 facets of 32767 * 255 and one of 771 * 255 make exactly 2^32 - 1
+        for pipes in (1, 2):
+            engine = hot_engine(pipes)
+            target = bank_bin(2, 0)
+            hot(engine, target, 32767, cols=64, rows=8)
+            hot(engine, target, 32767, cols=2)
+            hot(engine, target, 771)
+            self.assertEqual(engine.bins[target], model.BIN_MAX)
+            hot(engine, target, 0)
+            self.assertEqual(flags(engine), [0, 0, 0, 0])
+            hot(engine, target, 1)
+            self.assertEqual(engine.bins[target], model.BIN_MAX)
+            self.assertEqual(flags(engine), [0, 0, 1, 0])
+
+    def test_either_half_sets_owning_tile(self):
+        for bank in range(4):
+            for half in (0, 1):
+                engine = hot_engine()
+                hot(engine, bank_bin(bank, half), 32767, cols=24, rows=24)
+                expected = [0] * 4
+                expected[bank] = 1
+                self.assertEqual(flags(engine), expected, (bank, half))
+
+    def test_other_half_at_limit_is_no_clamp(self):
+        engine = hot_engine()
+        target = bank_bin(1, 0)
+        partner = model.drain_bin(1, (target >> 2) ^ 2)
+        self.assertEqual(model.owning_bank(partner), 1)
+        engine.bins[target] = model.BIN_MAX
+        hot(engine, partner, 1000)
+        self.assertEqual(flags(engine), [0, 0, 0, 0])
+
+    def test_write_one_to_clear(self):
+        engine = hot_engine()
+        hot(engine, bank_bin(0, 0), 32767, cols=24, rows=24)
+        hot(engine, bank_bin(3, 1), 32767, cols=24, rows=24)
+        engine.write(1, model.TILE_STATUS, 0)
+        engine.write(1, model.TILE_STATUS, 0xFFFFFFF7)
+        engine.write(1, 0x403, 0xFFFFFFFF)
+        engine.write(1, model.SLOPE_SHIFT, 31)
+        engine.write(4, model.TILE_STATUS, 0x8)
+        self.assertEqual(flags(engine), [1, 0, 0, 0])
+        engine.write(1, model.TILE_STATUS, 0x8)
+        self.assertEqual(flags(engine), [0, 0, 0, 0])
+
+    def test_all_tiles_clear(self):
+        engine = hot_engine()
+        for bank in range(4):
+            hot(engine, bank_bin(bank, bank & 1), 32767, cols=24, rows=24)
+        self.assertEqual(flags(engine), [1, 1, 1, 1])
+        engine.write(7, model.TILE_STATUS, 0x7)
+        self.assertEqual(flags(engine), [1, 1, 1, 1])
+        engine.write(7, model.TILE_STATUS, 0x8)
+        self.assertEqual(flags(engine), [0, 0, 0, 0])
+
+    def test_clamp_wins_over_clear_in_one_cycle(self):
+        tile = model.Tile(0)
+        tile.flag_cycle(clamped=True, cleared=True)
+        self.assertTrue(tile.saturated)
+        tile.flag_cycle(cleared=True)
+        self.assertFalse(tile.saturated)
+        tile.flag_cycle()
+        self.assertFalse(tile.saturated)
+
+    def test_held_over_period_end_and_drain(self):
+        engine = hot_engine()
+        target = bank_bin(2, 1)
+        hot(engine, target, 32767, cols=24, rows=24)
+        bins = hot(engine, bank_bin(0, 0), 100, period_end=True).map
+        self.assertEqual(bins[target], model.BIN_MAX)
+        self.assertEqual(engine.bins[target], 0)
+        self.assertEqual(flags(engine), [0, 0, 1, 0])
+
+    def test_resets(self):
+        engine = hot_engine()
+        hot(engine, bank_bin(1, 1), 32767, cols=24, rows=24)
+        engine.reset_ring()
+        self.assertEqual(flags(engine), [0, 1, 0, 0])
+        engine.reset_core()
+        self.assertEqual(flags(engine), [0, 0, 0, 0])
+
+    def test_high_bits_read_zero(self):
+        engine = hot_engine()
+        for bank in range(4):
+            hot(engine, bank_bin(bank, 0), 32767, cols=24, rows=24)
+        engine.write(7, model.TILE_STATUS, 0xFFFFFFF7)
+        self.assertEqual([engine.read(node, model.TILE_STATUS) for node in range(1, 5)], [0x8] * 4)
+
+    def test_script_resets(self):
+        target = bank_bin(3, 0)
+        descriptor = model.Descriptor(dl0=(target >> 4) * 256 + 128, dp0=(target & 15) * 256 + 128, g0=32767)
+        end = model.Descriptor(dl0=-256, period_end=True)
+        beats = " ".join(f"{beat:x}" for beat in descriptor.beats())
+        end_beats = " ".join(f"{beat:x}" for beat in end.beats())
+        lines = ["write 7 0x003 0", "write 7 0x004 31", "write 7 0x100 255", "write 7 0x000 0x1717",
+                 f"desc {beats}", "reset ring", f"desc {end_beats}",
+                 "reset core", "write 7 0x100 255", f"desc {end_beats}"]
+        seen = [[int(tile.saturated) for tile in engine.tiles] for _, _, engine in model.run_script(lines)]
+        self.assertEqual(seen, [[0, 0, 0, 1], [0, 0, 0, 0]])
+
+
 class Registers(unittest.TestCase):
 
     def test_widths(self):

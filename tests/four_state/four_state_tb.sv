@@ -146,10 +146,13 @@ module four_state_tb;
     end
 
     // Ring master
-    // Every write goes to all tiles. A write comes back six cycles after it
-    // was sent, and one that a tile refused is sent again.
+    // Every write goes to all tiles, and every read to one tile. A frame comes
+    // back six cycles after it was sent, and one that was refused is sent
+    // again.
     reg [55:0] frames [$];
     integer    pending = 0;
+    integer    reads_taken = 0;
+    reg [31:0] read_data;
 
     task ring_write(input [11:0] address, input [31:0] data);
         begin
@@ -190,7 +193,15 @@ module four_state_tb;
             returning = {returning[47:0], ring_out_data};
             returned_bytes = returned_bytes + 1;
             if (returned_bytes == 7) begin
-                if (returning[4:1] != 4'b1111) begin
+                if (returning[55]) begin
+                    if (returning[returning[54:52]] !== 1'b1) begin
+                        frames.push_back({returning[55:40], 40'd0});
+                        refused = refused + 1;
+                    end else begin
+                        read_data = {returning[15:8], returning[23:16], returning[31:24], returning[39:32]};
+                        reads_taken = reads_taken + 1;
+                    end
+                end else if (returning[4:1] != 4'b1111) begin
                     frames.push_back({returning[55:8], 8'h00});
                     refused = refused + 1;
                 end else begin
@@ -238,6 +249,31 @@ module four_state_tb;
         end
     end
 
+    // Tile STATUS
+    // A register is read by two frames to its node: the first starts the
+    // read, and the second brings its data back. Bit 3, the saturation flag,
+    // must be known and clear after reset, and bits 31:4 read 0.
+    integer status_reads = 0;
+
+    task read_tile_status(input integer tile);
+        integer taken;
+        begin
+            taken = reads_taken;
+            frames.push_back({1'b1, tile[2:0] + 3'd1, 12'h007, 40'd0});
+            wait (reads_taken == taken + 1);
+            frames.push_back({1'b1, tile[2:0] + 3'd1, 12'h007, 40'd0});
+            wait (reads_taken == taken + 2);
+            status_reads = status_reads + 1;
+            if (read_data[3] !== 1'b0 || read_data[31:4] !== 28'd0 || ^read_data[2:0] === 1'bx) begin
+                unknowns = unknowns + 1;
+                $display("UNKNOWN at %0.3f ns: u_tile%0d STATUS reads %b, expected bits 31:3 at 0", $realtime,
+                         tile, read_data);
+            end
+        end
+    endtask
+
+    integer tile_index;
+
     // Stimulus
     // Slope tables are not reset, so they are loaded before any descriptor.
     integer entry;
@@ -255,6 +291,9 @@ module four_state_tb;
     initial begin
         wait (core_released && ring_released);
         repeat (4) @(posedge ring_clk);
+        for (tile_index = 0; tile_index < 4; tile_index = tile_index + 1) begin
+            read_tile_status(tile_index);
+        end
 
         // Grid of 8 x 8 facets, floor, slope shift, weights and slopes
         ring_write(12'h000, 32'h0000_0707);
@@ -280,14 +319,18 @@ module four_state_tb;
                    {15'd0, 1'b1, -16'sd8, 16'sd0, 16'sd500});
         wait (map_done);
         repeat (200) @(posedge clk);
+        for (tile_index = 0; tile_index < 4; tile_index = tile_index + 1) begin
+            read_tile_status(tile_index);
+        end
         finish_run(0);
     end
 
     task finish_run(input integer timed_out);
         begin
-            $display("four-state run: %0d clk and %0d ring_clk cycles checked, %0d ring writes refused and sent again",
+            $display("four-state run: %0d clk and %0d ring_clk cycles checked, %0d ring frames refused and sent again",
                      core_checks, ring_checks, refused);
-            $display("four-state run: %0d contributions, %0d map beats", contributions, map_beats);
+            $display("four-state run: %0d contributions, %0d map beats, %0d tile STATUS reads",
+                     contributions, map_beats, status_reads);
             if (timed_out != 0 || unknowns != 0) begin
                 $display("unknown control outputs: %0d", unknowns);
                 $error("FOUR STATE FAIL");
