@@ -3,6 +3,12 @@
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(HANDOFF)-work
 
+# The tile handed off is the changed one of release 1.3; the top is release
+# 1.2's layout with the changed tile in its GDS.
+HANDOFF_TILE_RESULTS := $(TILE_ECO_RESULTS)
+HANDOFF_TILE_FLOW = $(TILE_ECO_FLOW)
+ECO_BASE := release 1.2, commit 4f74093
+
 # The parasitics are the sign-off runs' own extraction, so make signoff must
 # have run on these layouts first. They are never taken from the flow.
 HANDOFF_TILE_PARASITICS ?= $(BUILD)/signoff/dsg_tile/parasitics
@@ -16,7 +22,7 @@ HANDOFF_TOP_PARASITICS ?= $(BUILD)/signoff/dsg_top/parasitics
 handoff_corner_ss := slow
 handoff_corner_tt := typical
 handoff_corner_ff := fast
-HANDOFF_TOP_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(TILE_VIEWS)/dsg_tile_tt.lib
+HANDOFF_TOP_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(TILE_ECO_VIEWS)/dsg_tile_tt.lib
 
 # $(call handoff_view,FLOW,LEVEL,CORNER)
 handoff_view = $(1) run RUN_SCRIPT=$(CURDIR)/flow/dsg_tile/views.tcl RUN_LOG_NAME_STEM=$(2)_$(3) \
@@ -44,23 +50,25 @@ HANDOFF_SOURCES = \
 	dsg_top.shift.sdc=$(TOP_SHIFT_SDC) \
 	dsg_top.pins.csv=$(TOP_RESULTS)/6_final.odb \
 	dsg_top.spares.csv=$(TOP_RESULTS)/6_final.odb \
-	dsg_tile.odb=$(TILE_RESULTS)/6_final.odb \
-	dsg_tile.def=$(TILE_RESULTS)/6_final.def \
-	dsg_tile.gds=$(TILE_RESULTS)/6_final.gds \
-	dsg_tile.v=$(TILE_RESULTS)/6_final.v \
-	dsg_tile.lef=$(TILE_RESULTS)/6_final.odb \
-	$(foreach corner,ss tt ff,dsg_tile_$(corner).lib=$(TILE_RESULTS)/6_final.odb) \
-	$(foreach corner,ss tt ff,dsg_tile_$(corner).latency=$(TILE_RESULTS)/6_final.odb) \
+	dsg_tile.odb=$(HANDOFF_TILE_RESULTS)/6_final.odb \
+	dsg_tile.def=$(HANDOFF_TILE_RESULTS)/6_final.def \
+	dsg_tile.gds=$(HANDOFF_TILE_RESULTS)/6_final.gds \
+	dsg_tile.v=$(HANDOFF_TILE_RESULTS)/6_final.v \
+	dsg_tile.lef=$(HANDOFF_TILE_RESULTS)/6_final.odb \
+	$(foreach corner,ss tt ff,dsg_tile_$(corner).lib=$(HANDOFF_TILE_RESULTS)/6_final.odb) \
+	$(foreach corner,ss tt ff,dsg_tile_$(corner).latency=$(HANDOFF_TILE_RESULTS)/6_final.odb) \
 	dsg_tile_ss.spef=$(HANDOFF_TILE_PARASITICS)/SS.spef \
 	dsg_tile_tt.spef=$(HANDOFF_TILE_PARASITICS)/TT.spef \
 	dsg_tile_ff.spef=$(HANDOFF_TILE_PARASITICS)/FF.spef \
 	dsg_tile.func.sdc=$(TILE_SDC) \
 	dsg_tile.shift.sdc=$(TILE_SHIFT_SDC) \
-	dsg_tile.pins.csv=$(TILE_RESULTS)/6_final.odb \
-	dsg_tile.spares.csv=$(TILE_RESULTS)/6_final.odb
+	dsg_tile.pins.csv=$(HANDOFF_TILE_RESULTS)/6_final.odb \
+	dsg_tile.spares.csv=$(HANDOFF_TILE_RESULTS)/6_final.odb \
+	dsg_tile.eco=$(ECO_CHANGES) \
+	dsg_tile.spares_used.txt=$(TILE_ECO_DIR)/spares_used.txt
 
 .PHONY: handoff
-handoff: final-top views-tile
+handoff: final-top views-eco
 	$(if $(strip $(HANDOFF)),,$(error HANDOFF names no folder))
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)/logs
@@ -72,7 +80,7 @@ handoff: final-top views-tile
 # Sign-off parasitics, each newer than the layout it was extracted from
 	for corner in SS TT FF; do \
 		name=$$(echo $$corner | tr A-Z a-z); \
-		test $(HANDOFF_TILE_PARASITICS)/$$corner.spef -nt $(TILE_RESULTS)/6_final.def || \
+		test $(HANDOFF_TILE_PARASITICS)/$$corner.spef -nt $(HANDOFF_TILE_RESULTS)/6_final.def || \
 			{ echo "no $$corner parasitics of the routed tile in $(HANDOFF_TILE_PARASITICS): run make signoff"; exit 1; }; \
 		test $(HANDOFF_TOP_PARASITICS)/$$corner.spef -nt $(TOP_RESULTS)/6_final.def || \
 			{ echo "no $$corner parasitics of the routed top in $(HANDOFF_TOP_PARASITICS): run make signoff"; exit 1; }; \
@@ -82,7 +90,7 @@ handoff: final-top views-tile
 
 # Routed databases, GDS and netlists
 	for suffix in odb def gds v; do \
-		cp $(TILE_RESULTS)/6_final.$$suffix $(HANDOFF)/dsg_tile.$$suffix || exit 1; \
+		cp $(HANDOFF_TILE_RESULTS)/6_final.$$suffix $(HANDOFF)/dsg_tile.$$suffix || exit 1; \
 		cp $(TOP_RESULTS)/6_final.$$suffix $(HANDOFF)/dsg_top.$$suffix || exit 1; \
 	done
 
@@ -90,21 +98,21 @@ handoff: final-top views-tile
 	cp $(TILE_SDC) $(TILE_SHIFT_SDC) $(TOP_SDC) $(TOP_SHIFT_SDC) $(HANDOFF)/
 
 # Abstracts
-	$(call handoff_abstract,$(TILE_FLOW),dsg_tile)
+	$(call handoff_abstract,$(HANDOFF_TILE_FLOW),dsg_tile)
 	$(call handoff_abstract,$(TOP_FLOW),dsg_top)
 
 # Timing views
 	grep -v -e set_driving_cell -e scan_si $(TILE_SDC) > $(HANDOFF_WORK)/dsg_tile.views.sdc
 	grep -v -e set_driving_cell -e scan_si $(TOP_SDC) > $(HANDOFF_WORK)/dsg_top.views.sdc
-	$(call handoff_view,$(TILE_FLOW),dsg_tile,ss)
-	$(call handoff_view,$(TILE_FLOW),dsg_tile,tt)
-	$(call handoff_view,$(TILE_FLOW),dsg_tile,ff)
+	$(call handoff_view,$(HANDOFF_TILE_FLOW),dsg_tile,ss)
+	$(call handoff_view,$(HANDOFF_TILE_FLOW),dsg_tile,tt)
+	$(call handoff_view,$(HANDOFF_TILE_FLOW),dsg_tile,ff)
 	$(call handoff_view,$(TOP_FLOW),dsg_top,ss)
 	$(call handoff_view,$(TOP_FLOW),dsg_top,tt) 'TYPICAL_LIB_FILES=$(HANDOFF_TOP_TYPICAL_LIBS)'
 	$(call handoff_view,$(TOP_FLOW),dsg_top,ff)
 
 # Pin orders
-	ODB_FILE=$(TILE_RESULTS)/6_final.odb PIN_FILE=$(HANDOFF)/dsg_tile.pins.csv \
+	ODB_FILE=$(HANDOFF_TILE_RESULTS)/6_final.odb PIN_FILE=$(HANDOFF)/dsg_tile.pins.csv \
 		$(call layout_script,flow/handoff/pin_order.tcl) > $(HANDOFF_WORK)/logs/dsg_tile_pins.log || \
 		{ tail -5 $(HANDOFF_WORK)/logs/dsg_tile_pins.log; exit 1; }
 	ODB_FILE=$(TOP_RESULTS)/6_final.odb PIN_FILE=$(HANDOFF)/dsg_top.pins.csv \
@@ -113,17 +121,29 @@ handoff: final-top views-tile
 
 # Spare cells
 	for level in dsg_tile dsg_top; do \
-		results=$$(test $$level = dsg_tile && echo $(TILE_RESULTS) || echo $(TOP_RESULTS)); \
-		ODB_FILE=$$results/6_final.odb SPARE_FILE=$(HANDOFF)/$$level.spares.csv \
+		results=$$(test $$level = dsg_tile && echo $(HANDOFF_TILE_RESULTS) || echo $(TOP_RESULTS)); \
+		used=$$(test $$level = dsg_tile && echo $(TILE_ECO_DIR)/spares_used.txt); \
+		ODB_FILE=$$results/6_final.odb SPARE_FILE=$(HANDOFF)/$$level.spares.csv ECO_SPARES_USED=$$used \
 			$(call layout_script,flow/handoff/spares.tcl) > $(HANDOFF_WORK)/logs/$${level}_spares.log || \
 			{ tail -5 $(HANDOFF_WORK)/logs/$${level}_spares.log; exit 1; }; \
 	done
 
+# The change and the spares it used
+	cp $(ECO_CHANGES) $(HANDOFF)/dsg_tile.eco
+	cp $(TILE_ECO_DIR)/spares_used.txt $(HANDOFF)/dsg_tile.spares_used.txt
+
 # Manifest
 	{ echo "Hand-off of dsg_top and its tile dsg_tile, built $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
 	  echo; \
+	  echo "Base: $(ECO_BASE). The top's layout is the base's. The tile is the base's routed tile with"; \
+	  echo "the change list dsg_tile.eco made on its spare cells, in metal and vias alone (M1 to M6 and"; \
+	  echo "their vias; cells, places, fill, pins and outline as in the base). The spares that the change"; \
+	  echo "uses are listed in dsg_tile.spares_used.txt:"; \
+	  grep -v "^#" $(TILE_ECO_DIR)/spares_used.txt | sed 's/^/    /'; \
+	  echo; \
 	  echo "dsg_tile.odb and dsg_top.odb are the routed databases from which a later metal-only change"; \
-	  echo "starts (flow/eco/). Their spare cells are listed in dsg_tile.spares.csv and dsg_top.spares.csv."; \
+	  echo "starts (flow/eco/). Their spare cells are listed in dsg_tile.spares.csv and dsg_top.spares.csv,"; \
+	  echo "the tile's used ones marked."; \
 	  echo; \
 	  printf '%-20s %11s  %-22s %s\n' file bytes commit "built from"; \
 	  for entry in $(HANDOFF_SOURCES); do \

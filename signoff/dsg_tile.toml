@@ -19,10 +19,18 @@ model = ["sim/macros/fakeram7_64x256.v"]
 name = "fakeram_256x128"
 model = ["sim/macros/fakeram_256x128.v"]
 
+# The tile of release 1.3 is release 1.2's routed tile with the saturation
+# flag added on its spare cells, in metal alone. Equivalence compares it with
+# a synthesis of the changed RTL.
 [files]
-synth = "build/dsg_tile/synth/dsg_tile.v"
-def = "build/dsg_tile/flow/results/asap7/dsg_tile/base/6_final.def"
-gds = "build/dsg_tile/flow/results/asap7/dsg_tile/base/6_final.gds"
+synth = "build/dsg_tile/synth_eco/dsg_tile.v"
+def = "build/dsg_tile/flow/results/asap7/dsg_tile/eco/6_final.def"
+gds = "build/dsg_tile/flow/results/asap7/dsg_tile/eco/6_final.gds"
+
+[frozen]
+start = "build/dsg_tile/flow/results/asap7/dsg_tile/base/6_final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+reason = "release 1.3 changes the routed tile of release 1.2, rebuilt from rtl/, in metal and vias alone: its cells, places and fill, its pins, their order and its outline stay"
 
 [[mode]]
 name = "func"

@@ -14,6 +14,13 @@ set view {
         gui::set_display_controls "Nets/*" visible false
         select -type Inst -name $::env(HIGHLIGHT_CELLS) -highlight 0
     }
+    if {[info exists ::env(HIGHLIGHT_USED)]} {
+        set block [ord::get_db_block]
+        foreach name $::env(HIGHLIGHT_USED) {
+            set box [[$block findInst $name] getBBox]
+            gui::add_label [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] "X" center red 14
+        }
+    }
     save_image -width $::image_width $::env(IMAGE_FILE)
 }
 gui::show $view false

@@ -5,7 +5,11 @@
 # spare_checks MIN_CLUSTERS REACH_UM: the mix of every cluster, tied inputs,
 # unloaded outputs, supply pins, and the reach: for each kind of spare, the
 # largest distance from a register of the level to the nearest spare of
-# that kind, measured between cell centres along x plus y.
+# that kind, measured between cell centres along x plus y. After a
+# metal-only change, ECO_SPARES_USED names the file in which the change
+# lists the spares it used; those leave the tie and load tests and the
+# reach. The reach of the free spares is then reported, since the target
+# holds for the spares as placed, which the base layout's checks measure.
 
 proc spare_kind_of {name} {
     if {[regexp {^spare_(\d+)_([a-z]+)\d+$} $name -> cluster kind]} {
@@ -22,6 +26,27 @@ proc spare_checks {min_clusters reach_um} {
     foreach {kind master number} $::spare_mix {
         dict set kinds $kind $number
         dict set masters $kind $master
+    }
+
+    # spares that a change has used
+    set used {}
+    if {[info exists ::env(ECO_SPARES_USED)] && $::env(ECO_SPARES_USED) ne ""} {
+        set record [open $::env(ECO_SPARES_USED)]
+        while {[gets $record line] >= 0} {
+            if {[regexp {^\s*(#|$)} $line]} continue
+            lassign $line name kind label
+            dict set used $name $kind
+        }
+        close $record
+        set unknown {}
+        dict for {name kind} $used {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [lindex [spare_kind_of $name] 1] ne $kind || [$inst getMaster] ne [[ord::get_db] findMaster [dict get $masters $kind]]} {
+                lappend unknown $name
+            }
+        }
+        check {[dict size $used] && ![llength $unknown]} \
+            "spares used by the change are spares of their kind ([dict size $used] from [file tail $::env(ECO_SPARES_USED)], [llength $unknown] not: [lrange $unknown 0 3])"
     }
 
     # spares by kind, and what is wrong with any of them
@@ -48,7 +73,10 @@ proc spare_checks {min_clusters reach_um} {
             continue
         }
         dict incr clusters "$cluster $kind"
-        dict lappend places $kind [spare_centre $inst]
+        set free [expr {![dict exists $used $name]}]
+        if {$free} {
+            dict lappend places $kind [spare_centre $inst]
+        }
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
             set net [$iterm getNet]
@@ -59,6 +87,7 @@ proc spare_checks {min_clusters reach_um} {
                 }
                 continue
             }
+            if {!$free} continue
             if {[$mterm getIoType] eq "INPUT"} {
                 set tied 0
                 if {$net ne "NULL"} {
@@ -101,7 +130,7 @@ proc spare_checks {min_clusters reach_um} {
     }
     check {$cluster_count >= $min_clusters} "at least $min_clusters spare clusters ($cluster_count, $count cells, [format %.1f $area] um2)"
     check {![llength $short]} "every spare cluster holds the full mix ([llength $short] short: [lrange $short 0 3])"
-    check {![llength $wrong]} "spares tied low, unloaded and on the supply ([llength $wrong] wrong: [lrange $wrong 0 3])"
+    check {![llength $wrong]} "[expr {[dict size $used] ? {free } : {}}]spares tied low, unloaded and on the supply ([llength $wrong] wrong: [lrange $wrong 0 3])"
 
     # reach, kind by kind
     set registers [spare_registers]
@@ -124,7 +153,12 @@ proc spare_checks {min_clusters reach_um} {
             }
         }
         set worst_um [expr {$worst / double($dbu)}]
-        check {[llength $spots] && $worst_um <= $reach_um} \
-            [format "every register within %.0f um of a spare %s (farthest %.1f um, %s)" $reach_um $kind $worst_um $worst_name]
+        if {[dict size $used]} {
+            check {[llength $spots]} [format "a free spare %s is left (%d)" $kind [llength $spots]]
+            puts [format "REPORT reach of the free spares %s: farthest register %.1f um (%s)" $kind $worst_um $worst_name]
+        } else {
+            check {[llength $spots] && $worst_um <= $reach_um} \
+                [format "every register within %.0f um of a spare %s (farthest %.1f um, %s)" $reach_um $kind $worst_um $worst_name]
+        }
     }
 }

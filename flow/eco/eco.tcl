@@ -3,6 +3,8 @@
 # The change list holds one change a line, and '#' starts a comment:
 #
 #   cell LABEL KIND PIN=NET ...   an added cell, taken from a free spare of KIND
+#   pin INST/PIN NET              an input of a placed cell moved onto NET,
+#                                 which an output of the list drives
 #   move INST DX                  a placed cell shifted along its row by DX um
 #   move @free DX                 the same for the first cell by name with room
 #                                 (fill cells under its new place are removed)
@@ -11,6 +13,8 @@
 # database, INST/PIN for the net on a pin of a placed cell, or a new name,
 # which makes a net that one output of the list must drive. CLK=@leaf:PORT
 # puts a spare flop on the nearest ungated leaf of the clock tree from PORT.
+# A cell may end in near=NET, which takes the free spare nearest NET's pins
+# and maps that cell ahead of the others.
 # Inputs left out stay tied low and outputs left out stay open. A move is a
 # placement change, which a metal-only change must not contain.
 #
@@ -139,6 +143,7 @@ foreach {kind master number} $::spare_mix {
     dict set masters $kind $master
 }
 set cells {}
+set pin_moves {}
 set moves {}
 set list_file [open $::env(ECO_CHANGES)]
 set line_number 0
@@ -158,7 +163,15 @@ while {[gets $list_file line] >= 0} {
             }
             set master [[ord::get_db] findMaster [dict get $masters $kind]]
             set pins {}
+            set near ""
             foreach word [lrange $words 3 end] {
+                if {[regexp {^near=(.+)$} $word -> near]} {
+                    set near_net [$block findNet $near]
+                    if {$near_net eq "NULL" || ![llength [eco_net_points $near_net]]} {
+                        error "eco: $where: near=$near is not a placed net"
+                    }
+                    continue
+                }
                 if {![regexp {^([^=]+)=(.+)$} $word -> pin text]} {
                     error "eco: $where: '$word' is not PIN=NET"
                 }
@@ -171,7 +184,21 @@ while {[gets $list_file line] >= 0} {
                 }
                 dict set pins $pin [dict create net $text direction [$mterm getIoType]]
             }
-            dict set cells $label [dict create kind $kind pins $pins where $where]
+            dict set cells $label [dict create kind $kind pins $pins where $where near $near]
+        }
+        pin {
+            if {[llength $words] != 3 || ![regexp {^(.+)/([^/]+)$} [lindex $words 1] -> inst_name pin]} {
+                error "eco: $where: a pin move is 'pin INST/PIN NET'"
+            }
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL" || ![$inst isPlaced] || [string match spare_* $inst_name]} {
+                error "eco: $where: no placed cell $inst_name outside the spares"
+            }
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                error "eco: $where: $inst_name/$pin is not a connected signal input"
+            }
+            lappend pin_moves [dict create iterm $iterm name [lindex $words 1] net [lindex $words 2] where $where]
         }
         move {
             if {[llength $words] != 3 || ![string is double -strict [lindex $words 2]]} {
@@ -185,7 +212,7 @@ while {[gets $list_file line] >= 0} {
     }
 }
 close $list_file
-if {![dict size $cells] && ![llength $moves]} {
+if {![dict size $cells] && ![llength $pin_moves] && ![llength $moves]} {
     error "eco: $::env(ECO_CHANGES) holds no change"
 }
 
@@ -212,6 +239,12 @@ dict for {label cell} $cells {
         }
     }
 }
+foreach pin_move $pin_moves {
+    set text [dict get $pin_move net]
+    if {![dict exists $nets $text] || ![dict exists $drivers [expr {[dict get $nets $text] eq "new" ? $text : [[dict get $nets $text] getName]}]]} {
+        error "eco: [dict get $pin_move where]: $text is not a net that the list drives"
+    }
+}
 dict for {text net} $nets {
     if {$net eq "new" && ![dict exists $drivers $text]} {
         error "eco: net $text is not in the database, and no output of the list drives it"
@@ -233,9 +266,9 @@ foreach inst [$block getInsts] {
 }
 
 # mapping
-# Cells are mapped one at a time, the one with the most placed pins on its
-# nets first, each onto the free spare of its kind with the least sum of
-# distances to the nearest placed pin of every net it joins. A new net gains
+# Cells are mapped one at a time, those with near= first, then the one with
+# the most placed pins on its nets, each onto the free spare of its kind with the least sum of
+# distances to the nearest placed pin of each net it joins. A new net gains
 # placed pins as the cells on it are mapped.
 set mapped {}
 set used {}
@@ -243,14 +276,27 @@ while {[dict size $mapped] < [dict size $cells]} {
     set next ""
     set next_groups {}
     dict for {label cell} $cells {
-        if {[dict exists $mapped $label]} continue
+        if {[dict exists $mapped $label] || [dict get $cell near] eq ""} continue
+        set next $label
+        set next_groups [list [eco_net_points [$block findNet [dict get $cell near]]]]
+        break
+    }
+    dict for {label cell} $cells {
+        if {$next ne "" || [dict exists $mapped $label]} continue
         set groups {}
+        set joined {}
         dict for {pin connection} [dict get $cell pins] {
             set text [dict get $connection net]
-            if {[string match @* $text]} continue
+            if {[string match @* $text] || $text in $joined} continue
+            lappend joined $text
             set points {}
             if {[dict get $nets $text] ne "new"} {
                 set points [eco_net_points [dict get $nets $text]]
+            }
+            foreach pin_move $pin_moves {
+                if {[dict get $pin_move net] eq $text} {
+                    lappend points [spare_centre [[dict get $pin_move iterm] getInst]]
+                }
             }
             dict for {other inst} $mapped {
                 dict for {other_pin other_connection} [dict get $cells $other pins] {
@@ -353,6 +399,25 @@ dict for {label inst} $mapped {
     $inst setDoNotTouch $touch
 }
 
+# inputs moved onto nets of the list
+foreach pin_move $pin_moves {
+    set iterm [dict get $pin_move iterm]
+    set inst [$iterm getInst]
+    set old [$iterm getNet]
+    set net [dict get $nets [dict get $pin_move net]]
+    set touch [$inst isDoNotTouch]
+    set old_touch [$old isDoNotTouch]
+    $inst setDoNotTouch 0
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $old setDoNotTouch $old_touch
+    $inst setDoNotTouch $touch
+    dict set changed [$old getName] $old
+    dict set changed [$net getName] $net
+    puts "eco: [dict get $pin_move name] moved from [$old getName] to [$net getName]"
+}
+
 # moves
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 foreach move $moves {
@@ -452,4 +517,12 @@ if {$violations} {
 
 write_db $out/eco.odb
 write_def $out/eco.def
-puts "eco: [dict size $mapped] spares used, [llength $moves] cells moved, [dict size $changed] nets rerouted"
+
+# the spares that the change uses, for the floorplan checks and the hand-off
+set record [open $out/spares_used.txt w]
+puts $record "# spare, kind, cell of [file tail $::env(ECO_CHANGES)]"
+foreach label [lsort [dict keys $mapped]] {
+    puts $record "[[dict get $mapped $label] getName] [dict get $cells $label kind] $label"
+}
+close $record
+puts "eco: [dict size $mapped] spares used, [llength $pin_moves] pins moved, [llength $moves] cells moved, [dict size $changed] nets rerouted"
