@@ -6,8 +6,12 @@ by readers who had no part in writing it, in passes on normal operation, on
 limits, errors and mode changes, and on budgets, and later in a second pass on
 the plan alone. A third pass took the bank mapping, the row split, the
 per-node accept bits and the start hold as they stood after the second pass
-(rows C1 to C3 and M1 to M2). Each row gives a failing case that the review showed, the fix
-now in the design, and the test or run that covers it. A row whose cover is
+(rows C1 to C3 and M1 to M2). A fourth pass took the change of release 1.3,
+the tile's saturation flag made in metal alone, against the requirements,
+the plan, the interface specification, the integration notes, the tile's
+RTL, the ECO stage and the locked bench (rows E1 to E5 and M3). Each row
+gives a failing case that the review showed, the fix now in the design, and
+the test or run that covers it. A row whose cover is
 marked "open" has no passing test yet.
 
 .. list-table::
@@ -195,3 +199,87 @@ marked "open" has no passing test yet.
      - minor
      - The table counts 7 edges, 18.2 ns of the 24 cycles.
      - documents only
+   * - E1
+     - STATUS bit 3 needs an input of the existing read multiplexer moved
+       onto the new term, and the ECO stage knew only spares' pins put onto
+       nets (refusing a named net that has a driver) and cell moves. A new
+       net that no cell reads leaves bit 3 at 0, so the new program fails on
+       the routed netlist and equivalence fails at ``reg_rdata[3]``.
+     - serious
+     - A ``pin`` line in the change list moves an input of a placed cell
+       onto a net that an output of the list drives, and reroutes both
+       nets. The change uses it once, for the ``D`` pin of
+       ``reg_rdata[3]``.
+     - the change itself under the tile's frozen check (no cell added,
+       removed, resized or moved), the saturated program on the changed
+       routed netlist, and equiv, in release run REL4
+   * - E2
+     - The routed tile holds 23,379 cells against 20,971 from synthesis
+       (spares, hold buffers, clock tree, repair sizes and scan swaps), and
+       synthesis numbers its gates afresh, so a difference of the released
+       netlist against a synthesis of the changed RTL runs to thousands of
+       cells.
+     - serious
+     - The change list is written from the RTL difference in the routed
+       tile's nets, each found by simulating its cone against the RTL's
+       term. The synthesis of the changed RTL is only the reference of
+       equiv.
+     - equiv of the changed routed tile against the synthesis of the
+       changed RTL, rtl against the RTL, and the frozen check, in release
+       run REL4
+   * - E3
+     - The GDS writer stamps the time into its library and structure
+       records, so two builds of one layout differ in bytes, and a GDS
+       checksum cannot show that the base was rebuilt unchanged.
+     - moderate
+     - A digest of placement and geometry without time stamps, recorded
+       from release 1.2's release build (run REL3), is compared by the
+       clean build (plan, section Saturation flag, made in metal alone).
+     - ``make base-digest`` (both levels equal in every section, the
+       changed tile in all but wires) and ``make base-digest-damage``
+       (one cell moved by one site fails on cells alone), in release run
+       REL4
+   * - E4
+     - The spare checks hold every spare tied low and unloaded, which the
+       used flop and gates are not, and the reach still counts them as
+       free, so the floorplan checks fail on the changed tile.
+     - moderate
+     - The checks read the used spares from the change's record and leave
+       them out of the tie and load test and of the reach. On the changed
+       tile the free spares' reach is reported, and the 30 um target is
+       held on the base tile.
+     - floorplan checks of the changed routed tile, and their
+       damaged-layout tests (a free spare's output joined to a register
+       input on the changed tile, spares moved to a corner on the base
+       tile), in release run REL4
+   * - E5
+     - Taken into a chain, the flag's flop (SDFHx1, with QN only) makes a
+       tile chain of 1,354 flops 1,355 long and inverts its output, and
+       four top chains with it. It also needs a scan input moved in metal
+       and hold cells between leaves that the clusters do not carry.
+     - moderate
+     - The flag's flop stays out of the chains, as one functional register
+       without scan, and the coverage loss is stated (integration notes,
+       section Scan).
+     - the scan flush of both levels with the chain lengths unchanged
+       (``make scan-shift``), in release run REL4
+   * - M3
+     - A spare buffer at the carry tap would not isolate the bank loop,
+       since a spare cannot move to the tap.
+     - minor
+     - The tap is chosen by timing the loop with each candidate's tap wire
+       on its own extraction, and the loop's setup slack is reported before
+       and after the change.
+     - ``make eco-tap-trials`` and ``make eco-timing``, run M1 (the loop at
+       124.6 ps before and after on the flow's extraction)
+
+The fourth pass also checked these points and found them sound:
+
+- Only the addressed half of a row can carry, and the add's valid keeps the
+  drain and the clear after reset out of the flag.
+- A clamp and a clear in one cycle leave the flag set.
+- A ring reset alone drops a clear that is still crossing and leaves the
+  flag.
+- A core reset clears the flag, and no unknown value reaches bit 3.
+- No locked program reads or writes tile address 0x007 beyond bit 0.
+- Two or three clusters hold enough spares for the change.

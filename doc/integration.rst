@@ -17,6 +17,15 @@ folder is emptied first, and any view that fails to build fails the target.
 ``MANIFEST`` lists each file with its size, the commit it was built from and
 its source. A commit marked ``-modified`` had local changes.
 
+Release 1.3 changes the tile in metal alone. Its base is release 1.2
+(commit 4f74093), and the change adds the saturation flag on the tile's
+spare cells in M1 to M6 and their vias. The tile's cells, their places, the
+fill, the pins and the outline are those of the base, and every tile file
+below is of the changed tile. The top's layout is release 1.2's. Its GDS
+takes in the changed tile, and its timing views are built with the changed
+tile's. ``MANIFEST`` names the base, the changed layers, the change list and
+the spares that the change uses.
+
 .. list-table::
    :header-rows: 1
 
@@ -52,6 +61,19 @@ its source. A commit marked ``-modified`` had local changes.
    * - ``.pins.csv``
      - pin order
      - the routed database
+   * - ``.spares.csv``
+     - every spare cell with its cluster, kind, cell and lower left corner,
+       and in the tile the cell of the change that uses it (``used_by``,
+       empty for a free spare)
+     - the routed database
+   * - ``dsg_tile.eco``
+     - the change list of release 1.3: each added cell by kind with its
+       nets, and the one moved input pin
+     - the net names of release 1.2's routed tile
+   * - ``dsg_tile.spares_used.txt``
+     - the 11 spares that the change uses, with their kinds and the change's
+       cell labels
+     - the record written by the ECO stage
 
 The timing models carry the block's 5% derates and the 10% SRAM derate, so a
 chip that derates the block again counts them twice. Power (114.9 mW at TT on
@@ -226,7 +248,9 @@ Resets
 The block's core reset follows ``rst_n`` by four ``clk`` edges. After it, the
 block clears its banks for 512 cycles before it broadcasts the first
 descriptor. ``desc_ready`` is low during the core reset and for two cycles
-after it, and then descriptors may be sent while the banks are cleared.
+after it, and then descriptors may be sent while the banks are cleared. A
+core reset clears every tile's saturation flag, and the ring reset alone
+leaves the flags as they are (see Saturation flag below).
 
 Port budgets of the block
 -------------------------
@@ -380,6 +404,21 @@ lengths, inversions and lockup latches above are unchanged. A pattern set
 must map its bits from the released netlist's chains, not from an earlier
 release's.
 
+The saturation flag of release 1.3 is one functional register without scan
+in each tile, ``u_regs.saturated`` on the spare flop ``spare_0_flop0``. Its
+scan enable and scan input stay tied low, so it is in no chain, and the
+chains keep the lengths and parities above (four of 1,354 flops in each
+tile, the 20 top chains as listed). Taking the flop into a chain would have
+needed a scan input moved in metal and hold cells between clock leaves,
+which the spare clusters do not carry. It would also have made one tile
+chain 1,355 flops long with an inverted output, and with it the four top
+chains that contain that tile chain, one in each tile. This is a loss of
+coverage, since the stuck-at faults of the flag's logic (the flop and the
+gates in front of it) are not covered by scan. The flop sits on an ungated
+leaf of the core tree, so in shift it takes its functional next state at
+every tester edge, and pattern generation must treat it as a non-scan
+register whose state after a load is unknown.
+
 Every memory is clocked through a clock gate of its own, opened only in the
 cycles that access it, and ``scan_en`` opens those gates as it opens every
 other. In shift the memories therefore see every tester edge with whatever
@@ -415,6 +454,13 @@ chain. The hand-off lists every spare with its place
 change. A change that uses spares in the tile changes all four placements
 of it, since they share one layout.
 
+Release 1.3 uses 11 of the tile's 408 spare cells for the saturation flag: one
+flop and ten gates from clusters 0, 2 and 5. They are marked in the
+``used_by`` column of ``dsg_tile.spares.csv`` and listed in
+``dsg_tile.spares_used.txt``, and a later change must take only the spares
+left free. The used flop is on the core clock tree and the used gates are
+no longer tied. Every spare of the top is still free.
+
 Ring master
 -----------
 
@@ -441,5 +487,60 @@ master. The master must keep these rules:
 * A register is read with two frames: one to its address, then any read to
   the same node, which returns the data. Data in a frame whose accept bit is
   clear means nothing. An all-tiles read is taken by no node.
+* A write to a tile's STATUS (address 0x007) is not guarded, so a tile
+  takes it while it is busy. Data bit 3 at 1 clears the tile's saturation
+  flag, and the other bits are ignored.
 * A frame may start in the first ``ring_clk`` cycle after ``ring_rst_n``
   rises. No node accepts anything while either of its resets is asserted.
+
+Saturation flag
+---------------
+
+Bit 3 of each tile's STATUS (tile address 0x007), ``saturated``, is set
+when an add of the tile's bank clamps a bin at 2^32 - 1, and stays set until
+a core reset or a ring write to 0x007 with data bit 3 at 1 (interface
+specification, section Tile registers). Tile t holds bank t, so its flag
+covers the bins that bank t owns, whichever tile evaluated the facets. The
+top has no flag of its own, so software reads the four tiles.
+
+To get one flag per map, software clears the flags before a period and
+reads them after the period's drain, with the descriptor link held between
+the two:
+
+1. With the engine idle and the descriptor link held, write 0x00000008 to
+   address 0x007 of all tiles (node 7), and resend the write until accept
+   bits 1 to 4 are set.
+2. Send the period's descriptors, the last one with ``period_end`` set, and
+   then hold the link again.
+3. Wait until MAPS has counted the period's map, or until the map's last
+   beat has been taken. The period's drain is then complete.
+4. Read STATUS of nodes 1 to 4, each with two frames. Bit 3 set in tile t
+   means that at least one add of the period into a bin of bank t clamped.
+5. Go on from step 1 for the next period. The read and the clear then both
+   fall between two periods, when no add is in flight, so no clamp can be
+   lost between them.
+
+The map shows which bins stand at 2^32 - 1, but not whether power was lost
+there, because a bin can reach exactly 2^32 - 1 without a clamp. The flag
+tells that. For example, if a map holds bins at 0xFFFFFFFF and tile 2's flag
+reads 0, those of them that bank 2 owns hold their exact sums. The flag
+cannot tell which bin clamped, how many adds clamped or how much power was
+lost.
+
+A read between maps covers the adds since the tile last performed a clear.
+The next period's descriptors are never broadcast before the drain of the
+period before has ended (interface specification, section Period end, drain
+and the map), so a read taken after the drain and before the next period
+starts covers exactly one period. Without the held link, the queued
+descriptors of the next period are broadcast as soon as the drain ends,
+while the map is still streaming out. A read after the map has been
+received can then include clamps of the next period, and a clear sent at
+that point erases them. A clear sent while descriptors are in flight is
+taken, since STATUS is not guarded, but it acts in the core at a cycle that
+the ring does not fix, so the clamps of that period before it are lost. A
+clamp in the cycle of the clear wins, and the flag stays set.
+
+A core reset clears every flag. The ring reset alone leaves the flags, but
+a clear that a node has taken and that is still crossing into the core when
+either reset asserts is dropped, although its accept bit came back set.
+After a ring reset the clear is therefore sent again.

@@ -357,6 +357,10 @@ Outcomes where requests meet
      - a write taken while the tile is idle lands before that tile evaluates another facet
    * - guarded all-tiles write while descriptors are in flight
      - each tile takes it once, at the first pass that finds it idle; tiles may meanwhile evaluate descriptors under different values (see Configuration ring)
+   * - a bank's add clamps a bin in the cycle in which the tile performs a STATUS write with bit 3 at 1
+     - the flag stays set (see Saturation flag under Tile registers)
+   * - STATUS write with bit 3 at 1 while the tile is busy
+     - taken, since STATUS is not guarded (see Saturation flag under Tile registers)
 
 Configuration ring
 ------------------
@@ -523,9 +527,12 @@ Tile registers (nodes 1 to 4)
      - PRNG seed of pipeline 1
    * - 0x007
      - STATUS
-     - [0] busy, [1] ``tile_done``, [2] bank clear or drain running
-     - read only
-     -
+     - [0] busy, [1] ``tile_done``, [2] bank clear or drain running,
+       [3] ``saturated``, [31:4] read 0
+     - bit 3: 0
+     - bits 2:0 read only, bit 3 set by a clamp in the tile's bank and
+       cleared by a write with data bit 3 at 1 (write one to clear), the
+       other bits of a write ignored
    * - 0x100 to 0x13F
      - WEIGHT
      - [7:0]
@@ -545,6 +552,46 @@ Tile registers (nodes 1 to 4)
 Other addresses read as 0 and ignore writes. With ``PIPES = 1``, SEED1 and
 SLOPE1 read as 0 and ignore writes. The slope tables are not cleared by any
 reset.
+
+Saturation flag. STATUS bit 3 (``saturated``) is set at the edge at which
+the tile's own bank writes back a row in which an add clamped a bin at
+2^32 - 1, in either half of the row. A bin that reaches exactly 2^32 - 1
+does not clamp and does not set it, and neither do the drain and the clear
+after reset, which add nothing. The flag then holds until a core reset or
+until the tile performs a write to 0x007 with data bit 3 at 1. A write with
+bit 3 at 0 leaves it. In one core cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clamp
+     - Clear (STATUS write, bit 3 at 1)
+     - Flag at the next edge
+   * - no
+     - no
+     - unchanged
+   * - yes
+     - no
+     - set
+   * - no
+     - yes
+     - clear
+   * - yes
+     - yes
+     - set
+
+The core reset clears the flag whatever else happens in the cycle, and the
+flag reads 0 from the first cycle after it. The ring reset alone leaves it.
+
+STATUS is not a guarded address, so a tile takes a write to it while it is
+busy. The write acts in the core cycle in which the tile performs it, which
+the ring does not fix against the adds. A flag set before that cycle is
+cleared, and a clamp after it sets the flag again. An all-tiles write with
+bit 3 at 1 clears the flag in every tile that takes it, and a tile whose
+accept bit came back clear keeps its flag until a resend is taken. With
+``PIPES = 1`` the flag works the same. The top's registers and ports do not
+change. The integration notes (section Saturation flag) give a sequence
+that reads the flag for each map.
 
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -585,25 +632,27 @@ Resets
      - Leaves
    * - ``rst_n`` alone
      - 24 ns low, with both clocks running
-     - every core register, the configuration registers and PRNG states (to their reset values), the queue, crossbar, merges and banks' pipelines; both ends of every ring crossing; then clears all banks (512 cycles)
+     - every core register, the configuration registers and PRNG states (to their reset values), the saturation flags, the queue, crossbar, merges and banks' pipelines; both ends of every ring crossing; then clears all banks (512 cycles)
      - the ring's data path and frames in flight; slope table contents
    * - ``ring_rst_n`` alone
      - 2 ``ring_clk`` cycles low
      - every ring register, holding register and read result; both ends of every crossing
-     - all core state, configuration included
+     - all core state, configuration and saturation flags included
    * - both
      - the longer of the two
      - all of the above
      -
 
-Each reset is synchronized into the other domain, and either clears both ends
-of every crossing. A reset empties a node's holding register (the access is
-forgotten; its data bits are not cleared). A write that a node has taken but that has not yet been
-performed in the core when either reset asserts is dropped whole. A write that
-the core has performed stays, unless the core reset clears it. No write is
-performed twice or in part. No port takes a transfer while the logic behind it
-is in reset: ``desc_ready`` and ``map_valid`` are low, and ring nodes refuse
-every access (accept bits clear).
+Each reset is synchronized into the other domain, and either clears both
+ends of every crossing. A reset empties a node's holding register (the
+access is forgotten; its data bits are not cleared). A write that a node has
+taken but that has not yet been performed in the core when either reset
+asserts is dropped whole, so a STATUS clear that is still crossing when the
+ring reset asserts leaves the flag as it was. A write that the core has
+performed stays, unless the core reset clears it. No write is performed
+twice or in part. No port takes a transfer while the logic behind it is in
+reset: ``desc_ready`` and ``map_valid`` are low, and ring nodes refuse every
+access (accept bits clear).
 
 ``ring_rst_n`` travels along the ring beside the data, one register per node,
 and a node leaves reset together with the first byte after release, so a frame

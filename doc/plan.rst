@@ -947,18 +947,375 @@ the tree in metal, which adds one sink of under 1 fF to that leaf. Its
 register is then outside the chains unless the change also rewires a link.
 
 A change of function goes through the ECO stage, ``flow/eco/eco.tcl``, on
-a copy of the released routed database. Its change list names each added
-cell by kind and its pins by net. The stage maps each cell onto the free
-spare of its kind with the least distance to the nets it joins, reconnects
-it, puts a spare flop's clock on the nearest ungated leaf, and routes only
-the nets whose pins changed. No cell is added or moved. The change then has
-a sign-off configuration of its own with the same limits and a ``[frozen]``
-table that keeps the base layers, pins, pin order and outline of the
-released layout. ``make eco-trial`` runs the stage on a sticky copy of
-``tile_done`` (a flop and three gates), which must pass that frozen check,
-and on the same change with one cell moved, which must fail it. The trial is
-not a change of the design.
+the routed database of the level it changes. Its change list names each
+added cell by kind and its pins by net (a ``cell`` line). A ``pin`` line
+moves an input of a placed cell onto a net that an output of the list
+drives, which is how a change reaches existing logic such as a read
+multiplexer. The stage maps each cell onto the free spare of its kind with
+the least distance to the nets it joins. A cell that ends in ``near=NET`` is
+mapped first, onto the free spare nearest that net's pins. The stage then
+reconnects the cells and the moved pins, puts a spare flop's clock on the
+nearest ungated leaf, routes only the nets whose pins changed, and writes
+the spares it used to ``spares_used.txt`` for the floorplan checks and the
+hand-off. No cell is added or moved. A change is signed off with the same
+limits as its level and a ``[frozen]`` table that keeps the base layers,
+pins, pin order and outline of the layout it started from. ``make
+eco-trial`` runs the stage on a sticky copy of ``tile_done`` (a flop and
+three gates), which must pass that frozen check, and on the same change
+with one cell moved, which must fail it. The trial is not a change of the
+design. The change of release 1.3 is described in the next section.
 
-Sign-off takes the spares without any entry: the structure and equivalence
-checks passed with them, since their outputs drive no net, and the locked
-limits do not name them.
+Free spares need no entry in sign-off. Their outputs drive no net, so the
+structure and equivalence checks pass with them, and the locked limits do
+not name them. The spares that release 1.3 uses are logic of the changed
+tile and are compared with the changed RTL like every other cell.
+
+Saturation flag, made in metal alone
+------------------------------------
+
+Release 1.3 adds one bit to the tile's STATUS register. Bit 3,
+``saturated``, is set when an add of the tile's bank clamps a bin at
+2^32 - 1 and is cleared by a core reset or a ring write of 1 to that bit.
+The interface specification gives its function (section Tile registers),
+and the integration notes give the sequence with which software reads it
+for each map. The change came after release 1.2 had been signed off, so we
+make it in metal alone on the tile's spare cells. The base layers of
+release 1.2's tile stay, and the top's layout does not change at all. The
+top is signed off again with the changed tile's views.
+
+Logic
+~~~~~
+
+In RTL the change is small (``eco/saturated_flag.patch``). The bank gains an
+output ``add_clamped``, and the register block holds the flag and returns it
+in bit 3 of STATUS::
+
+    add_clamped = sum_valid & (total_low[32] | total_high[32])
+    saturated  <= rst_n & (add_clamped | (saturated & !(write_now && is_status && request_data[3])))
+
+Only the addressed half of a row has a power to add, so only that half can
+carry, and ``sum_valid`` keeps the drain and the clear after reset out. In
+cells the change takes one flop and ten gates from clusters 0 and 5, which
+stand at the bank and at the ring core port, and from cluster 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Function
+     - Spare
+   * - ``no_carry``
+     - NOR of the two halves' carries
+     - ``spare_0_nor1``
+   * - ``clamp``
+     - NOR of ``sum_valid`` inverted and ``no_carry``, the clamp
+     - ``spare_0_nor0``
+   * - ``status_hit``
+     - AND of the two address decodes, STATUS addressed
+     - ``spare_5_and0``
+   * - ``write_bit3``
+     - NOR of ``request_write`` and ``request_data[3]``, both inverted
+     - ``spare_5_nor0``
+   * - ``clear_n``
+     - NAND of ``status_hit`` and ``write_bit3``
+     - ``spare_5_nand1``
+   * - ``clear``
+     - NOR of ``clear_n`` and ``request`` inverted, the clear
+     - ``spare_5_nor1``
+   * - ``kept``
+     - NOR of the flag inverted and the clear
+     - ``spare_2_nor1``
+   * - ``next``
+     - AO22, core reset and (clamp or kept)
+     - ``spare_0_mux0``
+   * - ``flag``
+     - flop, the flag (its QN is the flag inverted)
+     - ``spare_0_flop0``
+   * - ``flag_out``
+     - inverter, the flag
+     - ``spare_2_inv0``
+   * - ``read_bit3``
+     - AO22, the flag on a STATUS read, or else release 1.2's next state of
+       ``reg_rdata[3]``
+     - ``spare_5_mux0``
+
+The register block's read multiplexer is existing logic, so its bit 3 is
+reached by moving one pin. The ``D`` input of
+``u_regs.reg_rdata[3]$_SDFFE_PP0P_`` moves from ``_07755_``, release 1.2's
+next state of that bit, onto the new net ``eco_rdata3_next``. The stage
+reroutes 26 nets, and the frozen check counts no cell added, removed,
+resized or moved.
+
+Base and rebuild
+~~~~~~~~~~~~~~~~
+
+``rtl/`` stays as release 1.2 and builds the base layouts of both levels.
+Synthesis and both flows are unchanged, so ``make`` rebuilds release 1.2's
+databases. The change's RTL is applied by ``make`` to a copy of ``rtl/`` in
+``build/eco/rtl``, which the benches, sign-off's design, bench, coverage,
+mutants and rtl checks, and the reference synthesis of the equivalence
+check read. The change list ``eco/saturated_flag.eco`` is then made by the
+ECO stage on the rebuilt routed base tile.
+
+We prove the rebuild with a digest of placement and geometry
+(``flow/common/layout_digest.tcl``) in six sections: cells, pins, outline,
+wires, power and blockages. A checksum of the GDS file would not do,
+because the GDS writer stamps the time into it. Two rebuilds of one layout
+gave byte-identical databases and GDS files with different checksums. The
+digest of release 1.2's release build (run REL3) is kept in
+``eco/release_1_2.digest``, and the clean build compares with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Sections compared
+     - Result
+   * - rebuilt base tile
+     - all six
+     - equal
+   * - rebuilt top
+     - all six
+     - equal
+   * - changed tile
+     - all but wires
+     - equal
+   * - base tile with one cell moved by one site (``make base-digest-damage``)
+     - all six
+     - differs in cells alone, as it must
+
+Change list
+~~~~~~~~~~~
+
+The change list is written from the RTL difference, in the nets and pins of
+the routed release 1.2 tile. A difference of netlists cannot serve: the
+routed tile also holds the spares, the scan swaps, the clock tree and the
+hold and repair cells, and synthesis numbers its gates afresh, so a
+difference against a synthesis of the changed RTL runs to thousands of
+cells. Each term that the new logic reads was found as a net of the routed
+netlist by simulating the net's cone against that term's function in the RTL
+(``flow/eco/find_nets.py``). ``make eco-nets`` runs it on the routed base
+tile's netlist against the ``# term`` lines of the change list, over 2,048
+random cycles a net, and fails on a list that names a wrong carry net. No net held ``is_status`` or
+``write_now`` alone, so the clear is built from partial decodes. The
+synthesis of the changed RTL is only the reference of the equivalence check,
+and sign-off's rtl check compares with the RTL itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Term
+   * - ``net1451``, ``net1225``
+     - carry out of the low and the high half's adder (buffered copies)
+   * - ``_05373_``
+     - ``sum_valid`` inverted (its flop's QN)
+   * - ``_06646_``
+     - ``request_address[3:0] == 7``
+   * - ``_06730_``
+     - ``request_address[11:4] == 0``
+   * - ``_05362_``, ``_00813_``
+     - ``request_write`` and ``request_data[3]``, inverted
+   * - ``_05363_``
+     - ``request`` inverted
+   * - ``net1293``
+     - core reset, true polarity, the copy nearest the bank
+   * - ``_07598_``
+     - ``request & is_status & ~slope_pending`` and core reset, the condition
+       on which ``reg_rdata`` takes STATUS
+   * - ``_07755_``
+     - release 1.2's next state of ``reg_rdata[3]``
+
+Tap on the bank loop
+~~~~~~~~~~~~~~~~~~~~
+
+The carries come at the end of the bank's read-modify-write loop, the tile's
+critical loop. It runs from the sum stage's row and power registers
+(``sum_row``, ``sum_power_*``) through both adders back to ``sum_row``, to
+the forwarded row (``written_row``) and to the register files' write data.
+Any tap hangs a wire on the loop. A spare buffer at the tap would not
+isolate it, because spares cannot move to the tap. We therefore made each
+candidate pair of carry nets on its own and timed it on its own extraction
+at SS (``make eco-tap-trials``, run M1). Both carries must come in one
+polarity, so the first gate is a NOR of the true carries or an AND of the
+inverted ones. Before the change the loop's worst setup slack is 124.6 ps on
+the flow's extraction. Worst setup slack after the change, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - First gate
+     - Loop
+     - Through the low half's net
+     - Through the high half's net
+   * - NOR ``net1451``, ``net1225`` (chosen)
+     - 124.6
+     - 144.8 (146.5 before)
+     - 127.4 (129.3 before)
+   * - NOR ``net1201``, ``net1225``
+     - 123.6
+     - 136.1
+     - 126.6
+   * - NOR ``_06411_``, ``net1225``
+     - 123.9
+     - 133.2
+     - 126.5
+   * - AND ``net1202``, ``_06520_``
+     - 123.9
+     - 139.3
+     - 124.7
+   * - AND ``_06410_``, ``_06391_``
+     - 118.5
+     - 132.6
+     - 118.5
+
+The chosen pair leaves the loop's worst setup slack at 124.6 ps on the
+flow's extraction and costs the paths through its two nets under 2 ps. On
+sign-off's own extraction the loop's worst setup slack is 130.5 ps both
+before the change (run REL3) and after it (run M2), and the paths through
+the two taps go from 153.0 to 151.5 ps and from 135.2 to 133.2 ps.
+
+Flop, clock and timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The flag's flop is the free spare flop nearest the tap (``near=net1451`` in
+the change list), ``spare_0_flop0``, 0.5 um from its nets. Its clock pin is
+on ``clknet_leaf_69_clk``, the nearest ungated leaf of the core tree,
+5.5 um away, which adds one sink of under 1 fF to that leaf. SDFHx1 has
+only an inverting output, so the flop's QN carries the flag inverted to
+``kept`` and to the inverter ``flag_out``. Bit 3 then travels from the bank
+to the read multiplexer beside the ring core port in a full cycle. The new
+AO22 on the path into ``reg_rdata[3]`` lowers that path's setup slack to
+90.9 ps on the flow's extraction (99.4 ps on sign-off's), still above the
+tile's worst of 56.6 ps, which the change leaves where it was (run M2).
+Hold on the new paths at FF on the flow's extraction is at least 42.7 ps
+(into ``reg_rdata[3]``), and 49.1 ps into the flag's flop, so no spare
+buffer was needed. ``make eco-timing`` reports the loop and the new nets
+before and after the change.
+
+Scan
+~~~~
+
+The flag's flop stays out of the chains. Taking it in would need its
+scan input moved in metal and hold cells between leaves that the clusters
+do not carry. It would also make one tile chain 1,355 flops long with an
+inverted output, and with it four top chains. ``u_regs.saturated`` is
+therefore one functional register without scan, a coverage loss that the
+integration notes state (section Scan). The tile keeps four chains of 1,354
+flops and the top its 20 chains, which the scan flush of both levels
+checks.
+
+Floorplan checks
+~~~~~~~~~~~~~~~~
+
+The spare checks hold every spare tied low and unloaded, and the reach
+counts every spare, which the used flop and gates would fail. On the changed
+tile the checks read the spares that the change used from its record
+(``spares_used.txt``). Those leave the tie and load test and the reach, and
+the reach of the free spares is reported instead of being held to 30 um.
+The target applies to the spares as placed, and the checks of the base tile
+hold it. After the change the free spares reach every register within:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Farthest register (um)
+   * - flop
+     - 22.4
+   * - nand
+     - 22.9
+   * - nor
+     - 36.7
+   * - and
+     - 26.9
+   * - or
+     - 24.4
+   * - aoi
+     - 24.3
+   * - oai
+     - 24.9
+   * - mux
+     - 35.3
+   * - xor
+     - 26.0
+   * - xnor
+     - 26.5
+   * - inv
+     - 26.9
+   * - buf
+     - 27.3
+
+The nor and the mux reach beyond 30 um near the bank, because cluster 0
+gave both its nors and its mux. A further change at the bank would draw on
+the next clusters out. Each check is seen to fail on a damaged layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Damage
+     - Layout
+     - Check that fails
+   * - spares moved to a corner
+     - base tile, top
+     - reach
+   * - a free spare's output joined to a register input
+     - changed tile
+     - free spares tied and unloaded
+   * - a chain cut behind a hold cell
+     - changed tile, top
+     - scan chains
+
+Sign-off
+~~~~~~~~
+
+The tile's sign-off configuration is now the change's, with the same
+limits. The top's layout is release 1.2's, built on the base tile's views,
+and its sign-off reads the changed tile's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Entry
+     - Release 1.3
+   * - tile
+     - files
+     - the changed routed tile (DEF and GDS), and a synthesis of the
+       changed RTL as the reference of the equivalence check
+   * - tile
+     - ``[frozen]``
+     - starts from the rebuilt routed base tile and keeps ``base_layers``,
+       ``pins``, ``pin_order`` and ``outline``
+   * - top
+     - tile macro
+     - the changed tile's LEF, GDS and timing views, so the top's GDS takes
+       in the changed tile
+   * - top
+     - files
+     - the rebuilt routed top of release 1.2
+   * - top
+     - ``[frozen]``
+     - starts from the top's rebuilt routed database, written as DEF, and
+       keeps ``ports``, ``netlist``, ``clock_tree``, ``logic``,
+       ``placement``, ``base_layers``, ``pins``, ``pin_order``, ``outline``
+       and layers M1 to M9
+
+The top's start is a DEF because sign-off's reader does not take a
+database of the layout tool's newer schema.
+
+Tests
+~~~~~
+
+A new program, ``tests/cases/saturated.hex``, is written by
+``model/gen_cases.py`` and runs on the locked bench, which stays unchanged,
+through ``tests/saturated/run.sh``. It runs on the RTL and with the changed
+routed tile netlist inside the top. It checks the flag clear after each
+reset, set at the first clamp and held over a period end and its drain,
+cleared by a write of 1 in bit 3 and left by a write of 0, kept over a ring
+reset alone, cleared in all tiles by one all-tiles write, and read in the
+first cycle after each reset ends. A clamp in the cycle of the clear cannot
+be aimed at from the ring, so a unit bench of the register block tests it.
+Mutants of the new logic must be killed by these tests, and the four-state
+run reads each tile's STATUS after reset. The locked bench and its programs
+stay as they are.
