@@ -380,6 +380,56 @@ is the standard-cell area in um2. Each run has a record below the table.
      - not read
      - 0
      - 2,418
+   * - M1
+     - dsg_tile
+     - 95ca6bd
+     - release 1.2 rebuilt (databases byte-identical to REL3), change on the spares, tap trials
+     - +124.6 (bank loop, flow's extraction)
+     - 0.0
+     - +42.7 (FF, new paths)
+     - not read
+     - 0
+     - 4,049
+   * - M2
+     - dsg_tile
+     - 09f92dd
+     - sign-off of the changed tile: all but record pass (frozen 4 of 4)
+     - +56.6
+     - 0.0
+     - +10.5 (FF)
+     - not read
+     - 0
+     - 4,049
+   * - M2
+     - dsg_top
+     - 09f92dd
+     - sign-off on the changed tile's views: frozen stopped on the start database, levels and record failed with the tile's run still going; frozen-only on the DEF start 18 of 18
+     - +80.7
+     - 0.0
+     - +4.0 (FF)
+     - not read
+     - 0
+     - 2,418
+   * - REC5
+     - dsg_tile
+     - 089412e
+     - sign-off with --record: SIGNOFF PASS
+     - +56.6
+     - 0.0
+     - +10.5 (FF)
+     - not read
+     - 0
+     - 4,049
+   * - REC5
+     - dsg_top
+     - 089412e
+     - sign-off with --record: SIGNOFF PASS, own checks pass
+     - +80.7
+     - 0.0
+     - +4.0 (FF)
+     - not read
+     - 0
+     - 2,418
 
 Records
 -------
@@ -402,3 +452,5 @@ Records
    release_1_1
    s1_spares_balance
    release_1_2
+   c1_release_1_2_causes
+   m1_saturation_flag
