@@ -40,6 +40,15 @@ sdc = ["constraints/dsg_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/dsg_tile.shift.sdc"]
 
+# The saturation flag's own program on the same bench. The bench's twelve
+# runs are taken by the locked programs, so this one counts for coverage and
+# mutants in CI; the release bars leave extra benches out.
+[[extra_bench]]
+top = "dsg_tb"
+files = ["build/eco/rtl/dsg_sram_64x256.v", "build/eco/rtl/dsg_sram_256x128.v", "build/eco/rtl/dsg_desc_in.v", "build/eco/rtl/dsg_desc_queue.v", "build/eco/rtl/dsg_bcast.v", "build/eco/rtl/dsg_xbar_queue.v", "build/eco/rtl/dsg_xbar_arbiter.v", "build/eco/rtl/dsg_xbar.v", "build/eco/rtl/dsg_period_ctrl.v", "build/eco/rtl/dsg_map_out.v", "build/eco/rtl/dsg_top_regs.v", "build/eco/rtl/dsg_top.v", "tb/dsg_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=saturated"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

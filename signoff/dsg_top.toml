@@ -50,6 +50,15 @@ sdc = ["constraints/dsg_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/dsg_top.shift.sdc"]
 
+# The saturation flag's own program on the same bench. The bench's twelve
+# runs are taken by the locked programs, so this one counts for coverage and
+# mutants in CI; the release bars leave extra benches out.
+[[extra_bench]]
+top = "dsg_tb"
+files = ["tb/dsg_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=saturated"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
