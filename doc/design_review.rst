@@ -212,7 +212,7 @@ marked "open" has no passing test yet.
        ``reg_rdata[3]``.
      - the change itself under the tile's frozen check (no cell added,
        removed, resized or moved), the saturated program on the changed
-       routed netlist, and equiv, in release run REL4
+       routed netlist, and equiv, in release run REL5
    * - E2
      - The routed tile holds 23,379 cells against 20,971 from synthesis
        (spares, hold buffers, clock tree, repair sizes and scan swaps), and
@@ -226,7 +226,7 @@ marked "open" has no passing test yet.
        equiv.
      - equiv of the changed routed tile against the synthesis of the
        changed RTL, rtl against the RTL, and the frozen check, in release
-       run REL4
+       run REL5
    * - E3
      - The GDS writer stamps the time into its library and structure
        records, so two builds of one layout differ in bytes, and a GDS
@@ -238,7 +238,7 @@ marked "open" has no passing test yet.
      - ``make base-digest`` (both levels equal in every section, the
        changed tile in all but wires) and ``make base-digest-damage``
        (one cell moved by one site fails on cells alone), in release run
-       REL4
+       REL5
    * - E4
      - The spare checks hold every spare tied low and unloaded, which the
        used flop and gates are not, and the reach still counts them as
@@ -251,7 +251,7 @@ marked "open" has no passing test yet.
      - floorplan checks of the changed routed tile, and their
        damaged-layout tests (a free spare's output joined to a register
        input on the changed tile, spares moved to a corner on the base
-       tile), in release run REL4
+       tile), in release run REL5
    * - E5
      - Taken into a chain, the flag's flop (SDFHx1, with QN only) makes a
        tile chain of 1,354 flops 1,355 long and inverts its output, and
@@ -262,7 +262,7 @@ marked "open" has no passing test yet.
        without scan, and the coverage loss is stated (integration notes,
        section Scan).
      - the scan flush of both levels with the chain lengths unchanged
-       (``make scan-shift``), in release run REL4
+       (``make scan-shift``), in release run REL5
    * - M3
      - A spare buffer at the carry tap would not isolate the bank loop,
        since a spare cannot move to the tap.

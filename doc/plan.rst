@@ -1316,6 +1316,13 @@ cleared by a write of 1 in bit 3 and left by a write of 0, kept over a ring
 reset alone, cleared in all tiles by one all-tiles write, and read in the
 first cycle after each reset ends. A clamp in the cycle of the clear cannot
 be aimed at from the ring, so a unit bench of the register block tests it.
-Mutants of the new logic must be killed by these tests, and the four-state
-run reads each tile's STATUS after reset. The locked bench and its programs
-stay as they are.
+Seventeen mutants of the new logic (``tests/saturated/mutants.py``) are
+each killed by the program or the unit bench, and one more, the clamp
+without the add's valid, is proved to change nothing for resets of two
+edges or more. The four-state run reads each tile's STATUS after reset and
+after the map. The locked bench and its programs stay as they are. Its
+twelve runs are all taken, so the sign-off configurations run the new
+program as an extra bench, which counts for coverage and mutants in CI:
+sign-off's draw now holds ``u_regs.saturated`` stuck at 0, which only the
+new program kills. The release bars count the locked bench alone, under
+which that mutant survives (29 of 30, run REL5).

@@ -430,6 +430,46 @@ is the standard-cell area in um2. Each run has a record below the table.
      - not read
      - 0
      - 2,418
+   * - REL4
+     - dsg_tile
+     - 99c8735
+     - first release-bar run of 1.3: SIGNOFF PASS with --release (frozen applicable)
+     - +56.6
+     - 0.0
+     - +10.5 (FF)
+     - not read
+     - 0
+     - 4,049
+   * - REL4
+     - dsg_top
+     - 99c8735
+     - first release-bar run of 1.3: SIGNOFF PASS with --release, own checks pass, hand-off built
+     - +80.7
+     - 0.0
+     - +4.0 (FF)
+     - not read
+     - 0
+     - 2,418
+   * - REL5
+     - dsg_tile
+     - 4769b89
+     - release 1.3: SIGNOFF PASS with --release (frozen applicable)
+     - +56.6
+     - 0.0
+     - +10.5 (FF)
+     - not read
+     - 0
+     - 4,049
+   * - REL5
+     - dsg_top
+     - 4769b89
+     - release 1.3: SIGNOFF PASS with --release, own checks pass, hand-off built
+     - +80.7
+     - 0.0
+     - +4.0 (FF)
+     - not read
+     - 0
+     - 2,418
 
 Records
 -------
@@ -454,3 +494,4 @@ Records
    release_1_2
    c1_release_1_2_causes
    m1_saturation_flag
+   release_1_3
