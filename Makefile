@@ -21,12 +21,7 @@ content_stamp = mkdir -p $(dir $(1)) && ls $(2) > /dev/null && { echo $(sort $(2
 FORCE:
 
 # Scatter tile
-# rtl/ holds release 1.2's RTL, from which both levels' base layouts are
-# built. The design that is signed off adds the change of release 1.3,
-# eco/saturated_flag.patch, to a copy of it in build/eco/rtl (flow/eco.mk).
 TILE_RTL := $(wildcard rtl/*.v)
-ECO_RTL_DIR := $(BUILD)/eco/rtl
-ECO_RTL := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(TILE_RTL))
 TILE_SDC := constraints/dsg_tile.func.sdc
 TILE_SHIFT_SDC := constraints/dsg_tile.shift.sdc
 TILE_VT := RVT LVT SLVT
@@ -38,19 +33,11 @@ TILE_WORK := $(TILE_DIR)/flow
 TILE_RESULTS := $(TILE_WORK)/results/asap7/dsg_tile/base
 TILE_REPORTS := $(TILE_WORK)/reports/asap7/dsg_tile/base
 
-# The changed tile: the change's own folder, the flow variant that finishes
-# the changed database, its views and the synthesis of the changed RTL
-TILE_ECO_DIR := $(TILE_DIR)/eco
-TILE_ECO_RESULTS := $(TILE_WORK)/results/asap7/dsg_tile/eco
-TILE_ECO_VIEWS := $(TILE_DIR)/views_eco
-TILE_ECO_NETLIST := $(TILE_DIR)/synth_eco/dsg_tile.v
-
 # The flow takes our netlist in place of its own synthesis, so its synthesis
 # results are never remade.
 TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/dsg_tile/config.mk WORK_HOME=$(TILE_WORK) NUM_CORES=$(LAYOUT_THREADS) \
 	ROUTE_REPAIR_TCL=$(LAYOUT_ROUTE_REPAIR_TCL) -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
-TILE_ECO_FLOW = $(TILE_FLOW) FLOW_VARIANT=eco
 
 # Synthesis
 synth-tile: $(TILE_NETLIST)
@@ -163,12 +150,10 @@ $(TILE_VIEWS)/dsg_tile.lef: $(TILE_DIR)/views.inputs
 	mkdir -p $(TILE_VIEWS)
 	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_tile/views.tcl RUN_LOG_NAME_STEM=views_lef VIEW_FILE=$@
 
-# Sign-off of the changed tile, both modes, one run at a time, against the
-# routed base tile as its frozen start. SIGNOFF_FLAGS passes --record or
-# --release to the sign-off runs of both levels.
+# Sign-off of the tile, both modes, one run at a time. SIGNOFF_FLAGS passes
+# --record or --release to the sign-off runs of both levels.
 SIGNOFF_FLAGS ?=
-signoff-tile: $(TILE_ECO_RESULTS)/6_final.def $(TILE_ECO_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.def \
-		$(TILE_ECO_NETLIST) $(ECO_RTL_DIR)/patched
+signoff-tile: $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds $(TILE_NETLIST)
 	signoff run signoff/dsg_tile.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dsg_tile
 
 # A DEF beside each saved stage, for the open tools and sign-off
@@ -185,22 +170,22 @@ $(TILE_DIR)/equiv_netlist.v: $(TILE_RESULTS)/3_3_place_gp.odb flow/dsg_tile/equi
 # CI, on every landing: the function checks at both levels, the latency
 # bench and the assertion runs, the saturation flag's tests and mutants, the
 # model's own tests, the tile flow through global placement with its checks,
-# equivalence and early sign-off, the top placed on the tile's views with its
-# checks and early sign-off, and the change of release 1.3 on the routed tile
+# equivalence and early sign-off, and the top placed on the tile's views with
+# its checks and early sign-off
 .PHONY: ci-model ci-function ci-latency ci-top
-ci: ci-model ci-function ci-latency ci-tile ci-top ci-eco
+ci: ci-model ci-function ci-latency ci-tile ci-top
 
 ci-model:
 	python3 model/test_model.py
 
-ci-function: eco-rtl
+ci-function:
 	signoff run signoff/dsg_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/dsg_top
 	signoff run signoff/dsg_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/dsg_tile
 
-ci-latency: eco-rtl
-	RTL_DIR=$(ECO_RTL_DIR) bash tb/run_latency.sh
+ci-latency:
+	bash tb/run_latency.sh
 	bash tb/run_assertions.sh
-	bash tests/saturated/run.sh $(BUILD)/saturated --rtl $(ECO_RTL_DIR)
+	bash tests/saturated/run.sh $(BUILD)/saturated
 	python3 tests/saturated/mutants.py $(BUILD)/saturated-mutants
 
 ci-tile: $(TILE_RESULTS)/3_3_place_gp.def
@@ -208,14 +193,6 @@ ci-tile: $(TILE_RESULTS)/3_3_place_gp.def
 	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_tile/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 	signoff run signoff/dsg_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.def --out $(BUILD)/signoff-early/dsg_tile
 	$(MAKE) --no-print-directory equiv-tile
-
-# The change of release 1.3 on the routed tile: its nets' terms, the ECO
-# stage and the floorplan checks of the changed tile
-.PHONY: ci-eco
-ci-eco: eco-tile
-	$(MAKE) --no-print-directory eco-nets
-	$(TILE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_tile/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_eco CHECK_STAGE=6_final \
-		ECO_SPARES_USED=$(TILE_ECO_DIR)/spares_used.txt
 
 # The top needs the tile's views, so CI routes the tile too (about two
 # minutes) and places the top on them.
@@ -230,21 +207,17 @@ ci-top: views-tile place-top
 signoff: signoff-tile signoff-top
 	$(MAKE) --no-print-directory own-checks
 
-own-checks: eco-rtl
+own-checks:
 	$(MAKE) --no-print-directory flat-timing scan-shift four-state
-	RTL_DIR=$(ECO_RTL_DIR) bash tb/run_latency.sh
+	bash tb/run_latency.sh
 	bash tb/run_assertions.sh
 	$(MAKE) --no-print-directory saturated-tests
 	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_tile/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final CHECK_STAGE=6_final
-	$(TILE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_tile/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final CHECK_STAGE=6_final \
-		ECO_SPARES_USED=$(TILE_ECO_DIR)/spares_used.txt
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_top/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final CHECK_STAGE=6_final
 	$(MAKE) --no-print-directory check-damage
 	$(MAKE) --no-print-directory eco-trial
-	$(MAKE) --no-print-directory eco-timing
+	$(MAKE) --no-print-directory bank-loop
 	$(MAKE) --no-print-directory base-digest base-digest-damage
-	$(MAKE) --no-print-directory base-digest BASE_TILE_ODB=$(TILE_ECO_RESULTS)/6_final.odb \
-		BASE_DIGEST_TILE_SECTIONS='$$(BASE_LAYER_SECTIONS)' BASE_DIGEST_DIR=$(BUILD)/base-digest-eco
 
 # Pictures of the placed and the routed tile
 picture-tile: $(TILE_DIR)/dsg_tile_placed.png $(TILE_DIR)/dsg_tile_routed.png
@@ -264,13 +237,11 @@ $(TILE_DIR)/dsg_tile_routed.png: $(TILE_RESULTS)/6_final.def flow/common/picture
 -include flow/dsg_top/dsg_top.mk
 
 # Small pictures of the routed levels for the README (committed); the tile's
-# shows the changed tile's cells without wires, the spare cells highlighted
-# and those that the change uses in a second colour
+# shows its cells without wires and the spare cells highlighted
 .PHONY: doc-images
-doc-images: $(TILE_ECO_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TILE_LEFS)" DEF_FILE=$(TILE_ECO_RESULTS)/6_final.def \
-		IMAGE_FILE=doc/images/dsg_tile.png IMAGE_WIDTH=360 HIGHLIGHT_CELLS='spare_*' \
-		HIGHLIGHT_USED="$$(grep -v '^#' $(TILE_ECO_DIR)/spares_used.txt | cut -d' ' -f1)" openroad -exit flow/common/picture.tcl
+doc-images: $(TILE_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TILE_LEFS)" DEF_FILE=$(TILE_RESULTS)/6_final.def \
+		IMAGE_FILE=doc/images/dsg_tile.png IMAGE_WIDTH=360 HIGHLIGHT_CELLS='spare_*' openroad -exit flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TOP_LEFS)" DEF_FILE=$(TOP_RESULTS)/6_final.def \
 		IMAGE_FILE=doc/images/dsg_top.png IMAGE_WIDTH=400 openroad -exit flow/dsg_top/picture.tcl
 
@@ -283,9 +254,8 @@ include flow/reports.mk
 # Hand-off views for chip integration
 include flow/handoff.mk
 
-# Metal-only changes on the spare cells, their trial, and release 1.3's
-# change
+# Metal-only changes on the spare cells and their trial
 include flow/eco.mk
 
-# Rebuilt base layouts against release 1.2's digest
+# Rebuilt layouts against the digest of the last release
 include flow/base.mk

@@ -1,35 +1,35 @@
 {
   "top": "dsg_top",
   "files": [
-    "build/eco/rtl/dsg_sync.v",
-    "build/eco/rtl/dsg_reset_sync.v",
-    "build/eco/rtl/dsg_clock_gate.v",
-    "build/eco/rtl/dsg_sram_256x32.v",
-    "build/eco/rtl/dsg_sram_64x256.v",
-    "build/eco/rtl/dsg_sram_256x128.v",
-    "build/eco/rtl/dsg_regfile_128x64.v",
-    "build/eco/rtl/dsg_ring_node.v",
-    "build/eco/rtl/dsg_ring_core_port.v",
-    "build/eco/rtl/dsg_tile_regs.v",
-    "build/eco/rtl/dsg_tile_config.v",
-    "build/eco/rtl/dsg_weight_table.v",
-    "build/eco/rtl/dsg_prng.v",
-    "build/eco/rtl/dsg_tile_quantize.v",
-    "build/eco/rtl/dsg_facet_pipe.v",
-    "build/eco/rtl/dsg_tile_seq.v",
-    "build/eco/rtl/dsg_merge.v",
-    "build/eco/rtl/dsg_bank.v",
-    "build/eco/rtl/dsg_tile.v",
-    "build/eco/rtl/dsg_desc_in.v",
-    "build/eco/rtl/dsg_desc_queue.v",
-    "build/eco/rtl/dsg_bcast.v",
-    "build/eco/rtl/dsg_xbar_queue.v",
-    "build/eco/rtl/dsg_xbar_arbiter.v",
-    "build/eco/rtl/dsg_xbar.v",
-    "build/eco/rtl/dsg_period_ctrl.v",
-    "build/eco/rtl/dsg_map_out.v",
-    "build/eco/rtl/dsg_top_regs.v",
-    "build/eco/rtl/dsg_top.v"
+    "rtl/dsg_sync.v",
+    "rtl/dsg_reset_sync.v",
+    "rtl/dsg_clock_gate.v",
+    "rtl/dsg_sram_256x32.v",
+    "rtl/dsg_sram_64x256.v",
+    "rtl/dsg_sram_256x128.v",
+    "rtl/dsg_regfile_128x64.v",
+    "rtl/dsg_ring_node.v",
+    "rtl/dsg_ring_core_port.v",
+    "rtl/dsg_tile_regs.v",
+    "rtl/dsg_tile_config.v",
+    "rtl/dsg_weight_table.v",
+    "rtl/dsg_prng.v",
+    "rtl/dsg_tile_quantize.v",
+    "rtl/dsg_facet_pipe.v",
+    "rtl/dsg_tile_seq.v",
+    "rtl/dsg_merge.v",
+    "rtl/dsg_bank.v",
+    "rtl/dsg_tile.v",
+    "rtl/dsg_desc_in.v",
+    "rtl/dsg_desc_queue.v",
+    "rtl/dsg_bcast.v",
+    "rtl/dsg_xbar_queue.v",
+    "rtl/dsg_xbar_arbiter.v",
+    "rtl/dsg_xbar.v",
+    "rtl/dsg_period_ctrl.v",
+    "rtl/dsg_map_out.v",
+    "rtl/dsg_top_regs.v",
+    "rtl/dsg_top.v"
   ],
   "inc": [],
   "clocks": [

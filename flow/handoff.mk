@@ -3,11 +3,9 @@
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(HANDOFF)-work
 
-# The tile handed off is the changed one of release 1.3; the top is release
-# 1.2's layout with the changed tile in its GDS.
-HANDOFF_TILE_RESULTS := $(TILE_ECO_RESULTS)
-HANDOFF_TILE_FLOW = $(TILE_ECO_FLOW)
-ECO_BASE := release 1.2, commit 4f74093
+HANDOFF_TILE_RESULTS := $(TILE_RESULTS)
+HANDOFF_TILE_FLOW = $(TILE_FLOW)
+HANDOFF_RELEASE := release 1.4
 
 # The parasitics are the sign-off runs' own extraction, so make signoff must
 # have run on these layouts first. They are never taken from the flow.
@@ -22,7 +20,7 @@ HANDOFF_TOP_PARASITICS ?= $(BUILD)/signoff/dsg_top/parasitics
 handoff_corner_ss := slow
 handoff_corner_tt := typical
 handoff_corner_ff := fast
-HANDOFF_TOP_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(TILE_ECO_VIEWS)/dsg_tile_tt.lib
+HANDOFF_TOP_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(TILE_VIEWS)/dsg_tile_tt.lib
 
 # $(call handoff_view,FLOW,LEVEL,CORNER)
 handoff_view = $(1) run RUN_SCRIPT=$(CURDIR)/flow/dsg_tile/views.tcl RUN_LOG_NAME_STEM=$(2)_$(3) \
@@ -63,12 +61,10 @@ HANDOFF_SOURCES = \
 	dsg_tile.func.sdc=$(TILE_SDC) \
 	dsg_tile.shift.sdc=$(TILE_SHIFT_SDC) \
 	dsg_tile.pins.csv=$(HANDOFF_TILE_RESULTS)/6_final.odb \
-	dsg_tile.spares.csv=$(HANDOFF_TILE_RESULTS)/6_final.odb \
-	dsg_tile.eco=$(ECO_CHANGES) \
-	dsg_tile.spares_used.txt=$(TILE_ECO_DIR)/spares_used.txt
+	dsg_tile.spares.csv=$(HANDOFF_TILE_RESULTS)/6_final.odb
 
 .PHONY: handoff
-handoff: final-top views-eco
+handoff: final-top views-tile
 	$(if $(strip $(HANDOFF)),,$(error HANDOFF names no folder))
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)/logs
@@ -122,28 +118,18 @@ handoff: final-top views-eco
 # Spare cells
 	for level in dsg_tile dsg_top; do \
 		results=$$(test $$level = dsg_tile && echo $(HANDOFF_TILE_RESULTS) || echo $(TOP_RESULTS)); \
-		used=$$(test $$level = dsg_tile && echo $(TILE_ECO_DIR)/spares_used.txt); \
-		ODB_FILE=$$results/6_final.odb SPARE_FILE=$(HANDOFF)/$$level.spares.csv ECO_SPARES_USED=$$used \
+		ODB_FILE=$$results/6_final.odb SPARE_FILE=$(HANDOFF)/$$level.spares.csv \
 			$(call layout_script,flow/handoff/spares.tcl) > $(HANDOFF_WORK)/logs/$${level}_spares.log || \
 			{ tail -5 $(HANDOFF_WORK)/logs/$${level}_spares.log; exit 1; }; \
 	done
 
-# The change and the spares it used
-	cp $(ECO_CHANGES) $(HANDOFF)/dsg_tile.eco
-	cp $(TILE_ECO_DIR)/spares_used.txt $(HANDOFF)/dsg_tile.spares_used.txt
-
 # Manifest
 	{ echo "Hand-off of dsg_top and its tile dsg_tile, built $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
 	  echo; \
-	  echo "Base: $(ECO_BASE). The top's layout is the base's. The tile is the base's routed tile with"; \
-	  echo "the change list dsg_tile.eco made on its spare cells, in metal and vias alone (M1 to M6 and"; \
-	  echo "their vias; cells, places, fill, pins and outline as in the base). The spares that the change"; \
-	  echo "uses are listed in dsg_tile.spares_used.txt:"; \
-	  grep -v "^#" $(TILE_ECO_DIR)/spares_used.txt | sed 's/^/    /'; \
-	  echo; \
+	  echo "Base layers: $(HANDOFF_RELEASE), a full set of masks built from rtl/ at the commit below."; \
 	  echo "dsg_tile.odb and dsg_top.odb are the routed databases from which a later metal-only change"; \
-	  echo "starts (flow/eco/). Their spare cells are listed in dsg_tile.spares.csv and dsg_top.spares.csv,"; \
-	  echo "the tile's used ones marked."; \
+	  echo "starts (flow/eco/). Their spare cells, all free, are listed in dsg_tile.spares.csv and"; \
+	  echo "dsg_top.spares.csv."; \
 	  echo; \
 	  printf '%-20s %11s  %-22s %s\n' file bytes commit "built from"; \
 	  for entry in $(HANDOFF_SOURCES); do \

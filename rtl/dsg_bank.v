@@ -3,7 +3,8 @@
 // the sum is formed after E5 and the whole row is written back at E6. A read
 // that meets a write of its own row still in flight takes the row from the
 // youngest such write instead. A drain reads each row once, sends the bins in
-// local index order and writes the row to zero.
+// local index order and writes the row to zero. An add that clamps a bin at
+// 2^32 - 1 raises add_clamped for one cycle.
 module dsg_bank (
     input         clk,
     input         rst_n,
@@ -15,7 +16,8 @@ module dsg_bank (
     input         drain_start,
     output        drain_valid,
     output [31:0] drain_data,
-    output        busy
+    output        busy,
+    output        add_clamped
 );
 
     // Input register (E3)
@@ -112,6 +114,11 @@ module dsg_bank (
     wire [32:0] total_low = {1'b0, sum_row[31:0]} + {9'd0, sum_power_low};
     wire [32:0] total_high = {1'b0, sum_row[63:32]} + {9'd0, sum_power_high};
     wire [63:0] new_row = {total_high[31:0] | {32{total_high[32]}}, total_low[31:0] | {32{total_low[32]}}};
+
+    // A clamp in either half, for the tile's saturation flag. Only the
+    // addressed half has a power to add, and the add's valid keeps drains and
+    // clears out.
+    assign add_clamped = sum_valid & (total_low[32] | total_high[32]);
 
     wire [63:0] macro0_data;
     wire [63:0] macro1_data;

@@ -85,6 +85,7 @@ module dsg_tile #(
     // Status
     wire busy;
     wire bank_busy;
+    wire add_clamped;
 
     // Sequencer and pipelines
     wire [1:0]   issue;
@@ -152,6 +153,7 @@ module dsg_tile #(
         .busy           (busy),
         .tile_done      (tile_done),
         .bank_busy      (bank_busy),
+        .add_clamped    (add_clamped),
         .last_column    (last_column),
         .last_row       (last_row),
         .delay_origin   (delay_origin),
@@ -341,7 +343,8 @@ module dsg_tile #(
         .drain_start (drain_start),
         .drain_valid (drain_valid),
         .drain_data  (drain_data),
-        .busy        (bank_busy)
+        .busy        (bank_busy),
+        .add_clamped (add_clamped)
     );
 
 endmodule

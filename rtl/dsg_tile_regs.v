@@ -23,6 +23,7 @@ module dsg_tile_regs #(
     input             busy,
     input             tile_done,
     input             bank_busy,
+    input             add_clamped,
 
     // configuration
     output     [5:0]  last_column,
@@ -215,6 +216,20 @@ module dsg_tile_regs #(
     assign slope_address = request_address[7:0];
     assign slope_wdata = request_data;
 
+    // Saturation flag
+    // A clamp in the bank sets it until a core reset or a write of 1 to
+    // STATUS bit 3. A clamp in the cycle of the clear wins.
+    reg saturated;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            saturated <= 1'b0;
+        else if (add_clamped)
+            saturated <= 1'b1;
+        else if (write_now && is_status && request_data[3])
+            saturated <= 1'b0;
+    end
+
     // Read data
     reg [31:0] value;
 
@@ -235,7 +250,7 @@ module dsg_tile_regs #(
         if (is_seed1)
             value = seed1;
         if (is_status)
-            value = {29'd0, bank_busy, tile_done, busy};
+            value = {28'd0, saturated, bank_busy, tile_done, busy};
         if (is_weight)
             value = {24'd0, weight_rdata};
     end

@@ -133,14 +133,14 @@ $(SCAN_LOGS): $(SCAN_DIR)/%.log: $(SCAN_DIR)/%.hex $(CELL_MODELS) $(MACRO_MODELS
 	@mv $@.run $@
 	@grep "^chain\|^SCAN SHIFT" $@
 
-# Four-state run of the RTL top, with release 1.3's change
+# Four-state run of the RTL top
 FOUR_STATE_LOG := $(CHECK_DIR)/four_state/four_state.log
 
 .PHONY: $(FOUR_STATE_LOG)
 
 four-state: $(FOUR_STATE_LOG)
 
-$(FOUR_STATE_LOG): $(ECO_RTL) $(MACRO_MODELS) $(wildcard sim/cells/*.v) tests/four_state/four_state_tb.sv
+$(FOUR_STATE_LOG): $(TILE_RTL) $(MACRO_MODELS) $(wildcard sim/cells/*.v) tests/four_state/four_state_tb.sv
 	mkdir -p $(dir $@)
 	$(call check_simulate,four_state_tb,$^,,$@.run) || { tail -50 $@.run; exit 1; }
 	@grep -q "^FOUR STATE PASS" $@.run || { tail -50 $@.run; exit 1; }
@@ -149,21 +149,18 @@ $(FOUR_STATE_LOG): $(ECO_RTL) $(MACRO_MODELS) $(wildcard sim/cells/*.v) tests/fo
 
 # The floorplan checks' own test: each check is run on a routed level damaged
 # in memory by a script in flow/damage/, and must fail there with the named
-# check. "base" is the routed base tile, whose spares are all free, and
-# "tile" the changed one, with the spares that its change uses. A damaged run that passes, or fails elsewhere, fails this target.
+# check. A damaged run that passes, or fails elsewhere, fails this target.
 .PHONY: check-damage
 DAMAGE_DIR := $(BUILD)/checks/damage
 
-check-damage: $(TILE_RESULTS)/6_final.odb $(TILE_ECO_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
+check-damage: $(TILE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
 	mkdir -p $(DAMAGE_DIR)
-	@for case in base:spares_in_corner tile:free_spare_loaded top:spares_in_corner tile:chain_cut_behind_hold_cell \
+	@for case in tile:spares_in_corner tile:free_spare_loaded top:spares_in_corner tile:chain_cut_behind_hold_cell \
 			top:chain_cut_behind_hold_cell; do \
 		level=$${case%%:*}; damage=$${case#*:}; \
 		case $$damage in spares_*) expect="FAIL every register within";; free_*) expect="FAIL free spares tied low";; \
 			*) expect="FAIL chain";; esac; \
-		if [ $$level = base ]; then flow="$(TILE_FLOW)"; script=flow/dsg_tile/check_floorplan.tcl; \
-		elif [ $$level = tile ]; then flow="$(TILE_ECO_FLOW) ECO_SPARES_USED=$(TILE_ECO_DIR)/spares_used.txt"; \
-			script=flow/dsg_tile/check_floorplan.tcl; \
+		if [ $$level = tile ]; then flow="$(TILE_FLOW)"; script=flow/dsg_tile/check_floorplan.tcl; \
 		else flow="$(TOP_FLOW)"; script=flow/dsg_top/check_floorplan.tcl; fi; \
 		log=$(DAMAGE_DIR)/$$level-$$damage.log; \
 		if $$flow run RUN_SCRIPT=$(CURDIR)/$$script RUN_LOG_NAME_STEM=check_damage_$$damage CHECK_STAGE=6_final \
@@ -174,14 +171,14 @@ check-damage: $(TILE_RESULTS)/6_final.odb $(TILE_ECO_RESULTS)/6_final.odb $(TOP_
 		echo "damage seen $$level $$damage:"; grep "^FAIL" $$log | sed 's/^/    /'; \
 	done
 
-# Saturation flag of release 1.3: its own program on the locked bench with
-# the changed RTL and with the changed routed tile inside the top, the unit
-# bench of the register block, and the mutants of the new logic
+# Saturation flag: its own program on the locked bench with the RTL and with
+# the routed tile inside the top, the unit bench of the register block, and
+# the mutants of the flag's logic
 .PHONY: saturated-tests
 SATURATED_DIR := $(CHECK_DIR)/saturated
 
-saturated-tests: $(ECO_RTL_DIR)/patched
+saturated-tests:
 	test -s $(SIGNOFF_TILE)/layout/final.v || { echo "no signed-off tile netlist in $(SIGNOFF_TILE): run make signoff-tile"; exit 1; }
-	bash tests/saturated/run.sh $(SATURATED_DIR)/rtl --rtl $(ECO_RTL_DIR)
-	bash tests/saturated/run.sh $(SATURATED_DIR)/netlist --rtl $(ECO_RTL_DIR) --netlist $(SIGNOFF_TILE)/layout/final.v
+	bash tests/saturated/run.sh $(SATURATED_DIR)/rtl
+	bash tests/saturated/run.sh $(SATURATED_DIR)/netlist --netlist $(SIGNOFF_TILE)/layout/final.v
 	python3 tests/saturated/mutants.py $(SATURATED_DIR)/mutants

@@ -19,18 +19,10 @@ model = ["sim/macros/fakeram7_64x256.v"]
 name = "fakeram_256x128"
 model = ["sim/macros/fakeram_256x128.v"]
 
-# The tile of release 1.3 is release 1.2's routed tile with the saturation
-# flag added on its spare cells, in metal alone. Equivalence compares it with
-# a synthesis of the changed RTL.
 [files]
-synth = "build/dsg_tile/synth_eco/dsg_tile.v"
-def = "build/dsg_tile/flow/results/asap7/dsg_tile/eco/6_final.def"
-gds = "build/dsg_tile/flow/results/asap7/dsg_tile/eco/6_final.gds"
-
-[frozen]
-start = "build/dsg_tile/flow/results/asap7/dsg_tile/base/6_final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-reason = "release 1.3 changes the routed tile of release 1.2, rebuilt from rtl/, in metal and vias alone: its cells, places and fill, its pins, their order and its outline stay"
+synth = "build/dsg_tile/synth/dsg_tile.v"
+def = "build/dsg_tile/flow/results/asap7/dsg_tile/base/6_final.def"
+gds = "build/dsg_tile/flow/results/asap7/dsg_tile/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -45,7 +37,7 @@ sdc = ["constraints/dsg_tile.shift.sdc"]
 # mutants in CI; the release bars leave extra benches out.
 [[extra_bench]]
 top = "dsg_tb"
-files = ["build/eco/rtl/dsg_sram_64x256.v", "build/eco/rtl/dsg_sram_256x128.v", "build/eco/rtl/dsg_desc_in.v", "build/eco/rtl/dsg_desc_queue.v", "build/eco/rtl/dsg_bcast.v", "build/eco/rtl/dsg_xbar_queue.v", "build/eco/rtl/dsg_xbar_arbiter.v", "build/eco/rtl/dsg_xbar.v", "build/eco/rtl/dsg_period_ctrl.v", "build/eco/rtl/dsg_map_out.v", "build/eco/rtl/dsg_top_regs.v", "build/eco/rtl/dsg_top.v", "tb/dsg_tb.sv"]
+files = ["rtl/dsg_sram_64x256.v", "rtl/dsg_sram_256x128.v", "rtl/dsg_desc_in.v", "rtl/dsg_desc_queue.v", "rtl/dsg_bcast.v", "rtl/dsg_xbar_queue.v", "rtl/dsg_xbar_arbiter.v", "rtl/dsg_xbar.v", "rtl/dsg_period_ctrl.v", "rtl/dsg_map_out.v", "rtl/dsg_top_regs.v", "rtl/dsg_top.v", "tb/dsg_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=saturated"]
 

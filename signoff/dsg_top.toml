@@ -22,25 +22,17 @@ model = ["sim/macros/fakeram7_256x32.v"]
 name = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.v"]
 
-# the changed routed tile, placed four times
+# the routed tile, placed four times
 [[macro]]
 name = "dsg_tile"
-lef = "build/dsg_tile/views_eco/dsg_tile.lef"
-gds = "build/dsg_tile/flow/results/asap7/dsg_tile/eco/6_final.gds"
-lib = { slow = "build/dsg_tile/views_eco/dsg_tile_ss.lib", typical = "build/dsg_tile/views_eco/dsg_tile_tt.lib", fast = "build/dsg_tile/views_eco/dsg_tile_ff.lib" }
+lef = "build/dsg_tile/views/dsg_tile.lef"
+gds = "build/dsg_tile/flow/results/asap7/dsg_tile/base/6_final.gds"
+lib = { slow = "build/dsg_tile/views/dsg_tile_ss.lib", typical = "build/dsg_tile/views/dsg_tile_tt.lib", fast = "build/dsg_tile/views/dsg_tile_ff.lib" }
 
 [files]
 synth = "build/dsg_top/synth/dsg_top.v"
 def = "build/dsg_top/flow/results/asap7/dsg_top/base/6_final.def"
 gds = "build/dsg_top/flow/results/asap7/dsg_top/base/6_final.gds"
-
-# The top's layout is release 1.2's, rebuilt from rtl/ on the base tile's
-# views; only its GDS takes in the changed tile.
-[frozen]
-start = "build/dsg_top/frozen_start.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
-reason = "release 1.3 changes the tile in metal alone and leaves the top's layout as in release 1.2"
 
 [[mode]]
 name = "func"

@@ -1,15 +1,18 @@
-# Bad input for the floorplan checks of a changed level: the output of one
+# Bad input for the floorplan checks of a level, changed or not: the output of one
 # free spare inverter, the first by name, joined to a register's data input
 # in memory only. The free spares' tie and load test must fail.
 set block [ord::get_db_block]
+# Without a change, every spare is free.
 set used {}
-set record [open $::env(ECO_SPARES_USED)]
-while {[gets $record line] >= 0} {
-    if {![regexp {^\s*(#|$)} $line]} {
-        lappend used [lindex $line 0]
+if {[info exists ::env(ECO_SPARES_USED)] && $::env(ECO_SPARES_USED) ne ""} {
+    set record [open $::env(ECO_SPARES_USED)]
+    while {[gets $record line] >= 0} {
+        if {![regexp {^\s*(#|$)} $line]} {
+            lappend used [lindex $line 0]
+        }
     }
+    close $record
 }
-close $record
 
 set spare ""
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {

@@ -14,15 +14,12 @@ TOP_NETLIST := $(TOP_DIR)/synth/dsg_top.v
 TOP_WORK := $(TOP_DIR)/flow
 TOP_RESULTS := $(TOP_WORK)/results/asap7/dsg_top/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/dsg_top/base
-TOP_FROZEN_START := $(TOP_DIR)/frozen_start.def
 
-# Views of the routed tile, from the tile flow. The top's layout is release
-# 1.2's, so its flow reads the base tile's views; its GDS takes in the
-# changed tile, which is the same but for metal and vias.
+# Views and GDS of the routed tile, from the tile flow
 TOP_TILE_LEF ?= $(BUILD)/dsg_tile/views/dsg_tile.lef
 TOP_TILE_LIB ?= $(BUILD)/dsg_tile/views/dsg_tile_ss.lib
 TOP_TILE_LIB_FAST ?= $(BUILD)/dsg_tile/views/dsg_tile_ff.lib
-TOP_TILE_GDS ?= $(BUILD)/dsg_tile/flow/results/asap7/dsg_tile/eco/6_final.gds
+TOP_TILE_GDS ?= $(BUILD)/dsg_tile/flow/results/asap7/dsg_tile/base/6_final.gds
 TOP_TILE_LATENCY ?= $(BUILD)/dsg_tile/views/dsg_tile_ss.latency
 
 # The flow takes our netlist in place of its own synthesis, so its synthesis
@@ -170,5 +167,5 @@ $(TOP_DIR)/dsg_top_routed.png: $(TOP_DIR)/picture_routed.inputs
 
 # Sign-off of the routed top, after the tile's own run on the same GDS. It
 # reads the changed tile's views at every corner, the typical one included.
-signoff-top: final-top views-eco $(TOP_RESULTS)/6_final.def $(TOP_FROZEN_START)
+signoff-top: final-top $(TOP_RESULTS)/6_final.def
 	signoff run signoff/dsg_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dsg_top

@@ -1,18 +1,17 @@
 #!/bin/sh
-# Saturation flag tests on the patched RTL, or on a tile netlist
+# Saturation flag tests on the RTL, or on a tile netlist
 # Usage: tests/saturated/run.sh [BUILD_DIR] [--rtl DIR] [--netlist FILE] [--coverage]
 # Exits 1 when a run fails, and 2 when a build fails or an input is missing.
 set -u
 cd "$(dirname "$0")/../.."
 
 out=build/saturated
-eco_rtl=
+rtl=rtl
 netlist=
 coverage=
 while [ $# -gt 0 ]; do
     case $1 in
-        # a folder of patched RTL to take instead of patching a copy
-        --rtl) eco_rtl=$2; shift 2 ;;
+        --rtl) rtl=$2; shift 2 ;;
         --netlist) netlist=$2; shift 2 ;;
         --coverage) coverage=--coverage; shift ;;
         -*) echo "saturated: unknown option $1"; exit 2 ;;
@@ -23,30 +22,22 @@ threads=4
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 mkdir -p "$out"
 
-# Patched copy of the RTL
-if [ -z "$eco_rtl" ]; then
-    eco_rtl=$out/eco/rtl
-    rm -rf "$out/eco"
-    mkdir -p "$eco_rtl"
-    cp rtl/*.v "$eco_rtl/"
-    patch -s -d "$out/eco" -p1 < eco/saturated_flag.patch || { echo "saturated: the patch does not apply"; exit 2; }
-fi
-[ -f "$eco_rtl/dsg_tile_regs.v" ] || { echo "saturated: no RTL in $eco_rtl"; exit 2; }
+[ -f "$rtl/dsg_tile_regs.v" ] || { echo "saturated: no RTL in $rtl"; exit 2; }
 
-# Bench files: the design's list, each file taken from the patched copy. A
+# Bench files: the design's list, each file taken from the RTL folder. A
 # netlist replaces the files of the modules that it defines.
-files=$(python3 - "$eco_rtl" "$netlist" <<'EOF'
+files=$(python3 - "$rtl" "$netlist" <<'EOF'
 import json
 import os
 import re
 import sys
 
-eco_rtl, netlist = sys.argv[1], sys.argv[2]
+rtl, netlist = sys.argv[1], sys.argv[2]
 module = re.compile(r"^\s*module\s+(\w+)", re.M)
 defined = set(module.findall(open(netlist).read())) if netlist else set()
 files = []
 for name in json.load(open("design.json"))["files"]:
-    path = os.path.join(eco_rtl, os.path.basename(name))
+    path = os.path.join(rtl, os.path.basename(name))
     if not defined & set(module.findall(open(path).read())):
         files.append(path)
 print(" ".join(files + ([netlist] if netlist else [])))
@@ -84,7 +75,7 @@ if [ -n "$netlist" ]; then
     exit 1
 fi
 
-# Locked bench on the patched RTL, with line coverage under BUILD_DIR/coverage
+# Locked bench on the RTL, with line coverage under BUILD_DIR/coverage
 # if asked
 bench=$out/bench
 mkdir -p "$bench"
@@ -118,7 +109,7 @@ fi
 # Unit bench, four-state
 unit_log=$out/unit/unit.log
 rm -f "$unit_log"
-make --no-print-directory -s -f tests/saturated/saturated.mk RTL_DIR="$eco_rtl" UNIT_LOG="$unit_log" unit \
+make --no-print-directory -s -f tests/saturated/saturated.mk RTL_DIR="$rtl" UNIT_LOG="$unit_log" unit \
     > /dev/null 2>&1
 if grep -q "^SATURATED UNIT PASS" "$unit_log" 2>/dev/null && ! grep -q "FAIL\|ERROR" "$unit_log"; then
     echo "unit bench: SATURATED UNIT PASS"

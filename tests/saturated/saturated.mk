@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-RTL_DIR ?= build/saturated/eco/rtl
+RTL_DIR ?= rtl
 UNIT_LOG ?= build/saturated/unit/unit.log
 NETLIST_FILES ?=
 NETLIST_LOG ?= build/saturated/netlist/saturated.log
