@@ -9,7 +9,7 @@ REL3, commit 4f74093). For comparison we also read the build of run REC3,
 which is still on the machine (its tile sign-off matches the figures in
 "Runs S1 to S6 and REC1 to REC4"), and the sign-off timing kept from run
 S4's top. No build of release 1.1 exists, so every 1.1 figure below comes
-from the records "Release 1.1" and "Runs H1 to H11".
+from the records "Release 1.1" and "Runs H1 to H9".
 
 Every session was run in the release checkout through the flow's ``run``
 target, or in OpenROAD for sign-off's way, at four threads or fewer. The

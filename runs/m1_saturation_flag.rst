@@ -99,10 +99,11 @@ register input on the changed tile, which fails the free spares' tie and
 load test. The ECO trial still passes: A now reroutes 10 nets (9 before,
 with the mapper's change), and B fails on the moved cell alone.
 
-eqcheck on the changed routed netlist against the changed RTL ended without
-a verdict twice, after 12 min each ("no relation between the registers was
-found"), with the hints of either synthesis. Sign-off's equiv check proves
-the same netlist (run M2), so that target was dropped.
+The equivalence tool's own proof of the changed routed netlist against the
+changed RTL ended without a verdict twice, after 12 min each, having found
+no relation between the registers, with the hints of either synthesis.
+Sign-off's equiv check proves the same netlist (run M2), so that target was
+dropped.
 
 M2: first sign-off of the changed tile and the top
 --------------------------------------------------

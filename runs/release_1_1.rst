@@ -95,7 +95,7 @@ one crossbar chain link; every tile port within its budget, least margin
 ``bcast_data`` of tiles 0 and 3. The tiles' mean clock arrival stands
 -19.5 to -7.4 ps from the top's at SS (1.0: -10.9 to -4.7).
 
-Target figures of the job (record "Runs H1 to H11"): hold buffers per
+Target figures of the job (record "Runs H1 to H9"): hold buffers per
 level 364 against at most 768 (tile) and 469 against at most 1,544 (top);
 power 114.9 mW against at most 157.9 mW; cell area and placed cells above.
 
@@ -124,3 +124,24 @@ The per-tile and per-bus parts of the flat paths, late at SS and early at
 FF, are kept in ``runs/data/rel2_flat_parts_func-SS.csv`` and
 ``runs/data/rel2_flat_parts_func-FF.csv``, written by ``make flat-timing``
 in this run.
+
+Changes
+-------
+
+Changes since release 1.0 (runs A1 and H1 to H11, records "Run A1" and
+"Runs H1 to H9"):
+
+- Memory clocks run only in the cycles that access them, through a clock
+  gate in each memory's wrapper opened by its enables. This is a change of
+  the RTL, after which the locked bench and the bound assertions passed and
+  equivalence, coverage and mutants were run again.
+- Shift mode no longer holds the functional ``D`` pins of scan flops, which
+  do not sample while ``scan_en`` is 1 (proof in the plan).
+- Scan chains are put in order by clock-tree leaf after the tree.
+- Hold repair pads no miss under 5 ps on estimated wires before routing,
+  uses the kit's HB hold cells, and ends with a repair on extracted wires
+  after routing that pads only the paths under its margin.
+- The memory clock gates stand on the register tree, and the map SRAMs'
+  long clock wire is split by their gate and buffer.
+- The tile clock balance takes the shift that extraction gives, and the
+  setup margins of the top's repair keep release 1.0's setup slack.

@@ -151,3 +151,27 @@ The per-tile and per-bus parts of the flat paths, late at SS and early at
 FF, are kept in ``runs/data/rel3_flat_parts_func-SS.csv`` and
 ``runs/data/rel3_flat_parts_func-FF.csv``, written by ``make flat-timing``
 in this run.
+
+Changes
+-------
+
+Changes since release 1.1 (record "Runs S1 to S6 and REC1 to REC4"):
+
+- Spare cells for changes made in metal alone, placed by query, tied low,
+  unloaded and listed in the hand-off (their figures above). The floorplan
+  checks measure their reach. An ECO stage (``flow/eco/``) maps a change
+  list onto them and routes the changed nets alone, and ``make eco-trial``
+  tries it on the routed tile against the frozen check of a metal-only
+  change.
+- Capture pulses one clock tree at a time (integration notes, section
+  Scan). The functional constraints no longer time the scan flops' ``SI``
+  pins or the scan outputs, which only shift mode uses (proofs in the
+  plan).
+- Each tile memory clock gate is fed by a buffer of its own, halfway from
+  the tree, 20 ps ahead of its registers at FF. The descriptor SRAM is
+  clocked one tree level earlier than its registers.
+- After routing, each tile's clock delay buffers get the thresholds that
+  bring its registers to the top's mean at SS, on extracted wires.
+- The tile hold budgets were derived again with the tiles balanced.
+- The floorplan checks are run on damaged layouts, where they must fail
+  (``make check-damage``).

@@ -156,3 +156,37 @@ Not run: the equivalence tool's own proof of the changed routed tile
 (dropped after two runs without a verdict, see "Runs M1, M2 and REC5").
 CI: ``.ci/run`` in a fresh clone of 4769b89 with an empty build folder and
 home, exit 0 in 23 min 45 s.
+
+Changes
+-------
+
+Changes since release 1.2, as they stood at commit 4769b89 (record "Runs M1,
+M2 and REC5"):
+
+- STATUS bit 3 (``saturated``) of each tile is set by a clamping add of the
+  tile's bank and cleared by a core reset or by a write of 1 to that bit
+  (interface specification, section Tile registers; integration notes,
+  section Saturation flag).
+- The flag was made in metal alone. ``rtl/`` stayed as in release 1.2 and
+  rebuilt both base layouts. The RTL change was the patch
+  ``eco/saturated_flag.patch``, which make applied to a copy in
+  ``build/eco/rtl``, and the layout change was the change list
+  ``eco/saturated_flag.eco`` on one spare flop and ten spare gates (the
+  table above).
+- A digest of placement and geometry, recorded from release 1.2's release
+  build in ``eco/release_1_2.digest``, proved the rebuild of both levels.
+- The ECO stage gained a line that moves an input pin and a ``near=``
+  choice of spare. ``make eco-nets`` checked that each net of the change
+  list carries its term, ``make eco-tap-trials`` timed the candidate carry
+  taps, and ``make eco-timing`` timed the bank loop and the new paths.
+- Both levels' sign-off configurations gained a ``[frozen]`` table, and the
+  tile's equivalence compared the routed tile with a synthesis of the
+  changed RTL.
+- CI also made the change on the routed tile and ran the check of its nets
+  and the floorplan checks on it.
+- Tests: the flag's own program (``tests/cases/saturated.hex``) on the
+  locked bench, run on the RTL and on the changed routed tile inside the
+  top, a unit bench for a clamp in the cycle of the clear, 17 mutants of
+  the new logic, and STATUS reads in the four-state run.
+- The causes of release 1.2's floor misses were found on its layouts
+  (record "Causes of release 1.2's floor misses").
