@@ -8,4 +8,10 @@
 # the margin, 450 buffers more in the tile.
 repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(ROUTE_HOLD_MARGIN) \
-    -hold_args -hold_missed_only
+    -hold_args -hold_missed_only -all_gains
+
+# laypnr's hold repair on parasitics that have been read in already, for
+# the round on sign-off's extraction: only the ends under the margin
+proc repair_hold_on_read_parasitics {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}

@@ -11,8 +11,10 @@ synthesize = mkdir -p $(3) && \
 export OPENROAD_EXE := $(shell command -v laypnr)
 
 # laypnr's repair on extracted wires after detailed routing, which both
-# levels' flows get as ROUTE_REPAIR_TCL
+# levels' flows get as ROUTE_REPAIR_TCL, and its repairs before routing,
+# which both levels' modes.tcl read as REPAIR_TCL
 LAYOUT_ROUTE_REPAIR_TCL := $(CURDIR)/tools/route_repair.tcl
+LAYOUT_REPAIR_TCL := $(CURDIR)/tools/repair.tcl
 
 # A layout script of our own: $(call layout_script,SCRIPT)
 layout_script = $(OPENROAD_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(1)
