@@ -5,11 +5,11 @@
 # Usage: tb/run_assertions.sh [build folder, default build/assertions]
 set -e
 cd "$(dirname "$0")/.."
+. tools/bench.sh
 out=${1:-build/assertions}
 mkdir -p "$out"
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-verilator --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
-    --top-module dsg_tb --Mdir "$out/obj" -o dsg_tb \
+bench_build dsg_tb "$out/obj" 2 \
     $files sim/macros/*.v sim/cells/*.v tb/dsg_checks.sv tb/dsg_tb.sv > "$out/build.log" 2>&1 \
     || { tail -20 "$out/build.log"; exit 1; }
 for test in smoke ring reset workload; do

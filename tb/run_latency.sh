@@ -1,13 +1,13 @@
 #!/bin/sh
-# Builds the latency bench with Verilator under build/latency and runs it,
+# Builds the latency bench in the simulator under build/latency and runs it,
 # on the RTL in RTL_DIR (default rtl/).
 set -e
 cd "$(dirname "$0")/.."
+. tools/bench.sh
 out=build/latency
 rtl=${RTL_DIR:-rtl}
 mkdir -p "$out"
-verilator --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
-    --top-module dsg_latency_tb --Mdir "$out/obj" -o dsg_latency_tb \
+bench_build dsg_latency_tb "$out/obj" 2 \
     "$rtl"/*.v sim/macros/*.v sim/cells/*.v tb/dsg_latency_tb.sv > "$out/build.log" 2>&1 \
     || { tail -20 "$out/build.log"; exit 1; }
 "$out/obj/dsg_latency_tb" | tee "$out/run.log"

@@ -8,13 +8,29 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+RTL = os.path.join(ROOT, "rtl")
 
-FLAG = "saturated <= rst_n & (add_clamped | (saturated & !(write_now && is_status && request_data[3])));"
+CLEAR = "write_now && is_status && request_data[3]"
+
+
+def chain(reset="!rst_n", clamp="add_clamped", clear=CLEAR, clear_first=False, hold=None):
+    """The flag's if/else-if chain as dsg_tile_regs.v writes it, with one part changed."""
+    set_branch = [f"else if ({clamp})", "    saturated <= 1'b1;"]
+    clear_branch = [f"else if ({clear})", "    saturated <= 1'b0;"]
+    lines = [f"if ({reset})", "    saturated <= 1'b0;"]
+    lines += clear_branch + set_branch if clear_first else set_branch + clear_branch
+    if hold:
+        lines += ["else", f"    saturated <= {hold};"]
+    return "".join(" " * 8 + line + "\n" for line in lines)
+
+
+FLAG = chain()
 CLAMP = "assign add_clamped = sum_valid & (total_low[32] | total_high[32]);"
 STATUS = "value = {28'd0, saturated, bank_busy, tile_done, busy};"
 
 # One operator, term or constant each of the flag, of add_clamped and of the
-# STATUS read: name, file, text of the patched RTL, replacement
+# STATUS read: name, file, text in rtl/, replacement. The flag holds through
+# the chain's missing else, so flag_hold_lost adds one that sets it.
 MUTANTS = [
     ("clamp_valid_inverted", "dsg_bank.v", CLAMP,
      "assign add_clamped = !sum_valid & (total_low[32] | total_high[32]);"),
@@ -28,24 +44,15 @@ MUTANTS = [
      "assign add_clamped = sum_valid | (total_low[32] | total_high[32]);"),
     ("clamp_carry_bit_31", "dsg_bank.v", CLAMP,
      "assign add_clamped = sum_valid & (total_low[31] | total_high[31]);"),
-    ("flag_reset_lost", "dsg_tile_regs.v", FLAG,
-     "saturated <= (add_clamped | (saturated & !(write_now && is_status && request_data[3])));"),
-    ("flag_reset_inverted", "dsg_tile_regs.v", FLAG,
-     "saturated <= !rst_n & (add_clamped | (saturated & !(write_now && is_status && request_data[3])));"),
-    ("flag_set_stuck_0", "dsg_tile_regs.v", FLAG,
-     "saturated <= rst_n & (1'b0 | (saturated & !(write_now && is_status && request_data[3])));"),
-    ("flag_hold_lost", "dsg_tile_regs.v", FLAG,
-     "saturated <= rst_n & (add_clamped | (1'b1 & !(write_now && is_status && request_data[3])));"),
-    ("flag_clear_inverted", "dsg_tile_regs.v", FLAG,
-     "saturated <= rst_n & (add_clamped | (saturated & (write_now && is_status && request_data[3])));"),
-    ("clear_on_read", "dsg_tile_regs.v", FLAG,
-     "saturated <= rst_n & (add_clamped | (saturated & !(1'b1 && is_status && request_data[3])));"),
-    ("clear_any_address", "dsg_tile_regs.v", FLAG,
-     "saturated <= rst_n & (add_clamped | (saturated & !(write_now && 1'b1 && request_data[3])));"),
-    ("clear_bit_2", "dsg_tile_regs.v", FLAG,
-     "saturated <= rst_n & (add_clamped | (saturated & !(write_now && is_status && request_data[2])));"),
-    ("clear_wins_over_clamp", "dsg_tile_regs.v", FLAG,
-     "saturated <= rst_n & ((add_clamped | saturated) & !(write_now && is_status && request_data[3]));"),
+    ("flag_reset_lost", "dsg_tile_regs.v", FLAG, chain(reset="1'b0")),
+    ("flag_reset_inverted", "dsg_tile_regs.v", FLAG, chain(reset="rst_n")),
+    ("flag_set_stuck_0", "dsg_tile_regs.v", FLAG, chain(clamp="1'b0")),
+    ("flag_hold_lost", "dsg_tile_regs.v", FLAG, chain(hold="1'b1")),
+    ("flag_clear_inverted", "dsg_tile_regs.v", FLAG, chain(clear=f"!({CLEAR})")),
+    ("clear_on_read", "dsg_tile_regs.v", FLAG, chain(clear="1'b1 && is_status && request_data[3]")),
+    ("clear_any_address", "dsg_tile_regs.v", FLAG, chain(clear="write_now && 1'b1 && request_data[3]")),
+    ("clear_bit_2", "dsg_tile_regs.v", FLAG, chain(clear="write_now && is_status && request_data[2]")),
+    ("clear_wins_over_clamp", "dsg_tile_regs.v", FLAG, chain(clear_first=True)),
     ("status_bit_4", "dsg_tile_regs.v", STATUS,
      "value = {27'd0, saturated, 1'b0, bank_busy, tile_done, busy};"),
     ("status_inverted", "dsg_tile_regs.v", STATUS,
@@ -57,9 +64,9 @@ MUTANTS = [
 # out of the runs and proved equivalent instead. A power that is not a valid
 # add is zeroed on its way into the sum stage, so the carry rises without
 # sum_valid only in the first cycle after a core reset of one edge. The top's
-# core reset lasts at least 24 ns (27 edges), and the flag takes no clamp
-# while reset is low. The proof takes the carry out on a port of its own, and
-# must fail when one-edge resets are allowed.
+# core reset lasts at least 24 ns (27 edges), and the reset branch of the
+# flag's chain comes ahead of the clamp. The proof takes the carry out on a
+# port of its own, and must fail when one-edge resets are allowed.
 EQUIVALENT = "clamp_valid_ignored"
 
 PROOF_SCRIPT = """[tasks]
@@ -138,13 +145,29 @@ def main():
                         help="build folder")
     parser.add_argument("names", nargs="*", help="mutants to run (default: all)")
     arguments = parser.parse_args()
+    out = os.path.abspath(arguments.out)
     known = {name for name, _, _, _ in MUTANTS}
     unknown = set(arguments.names) - known
     if unknown:
         sys.exit(f"unknown mutants: {' '.join(sorted(unknown))}")
+    selected = [mutant for mutant in MUTANTS if not arguments.names or mutant[0] in arguments.names]
+
+    # Each mutant must change its text at exactly one place of rtl/.
+    unusable = []
+    for name, source, text, replacement in selected:
+        with open(os.path.join(RTL, source)) as handle:
+            found = handle.read().count(text)
+        if found != 1:
+            unusable.append(f"{name}: its text is found {found} times in {source}, not once")
+        elif replacement == text:
+            unusable.append(f"{name}: the replacement changes nothing")
+    if unusable:
+        print("\n".join(unusable))
+        print("MUTANTS FAIL")
+        return 2
 
     # The unchanged copy must pass, or no verdict below means anything.
-    baseline = os.path.join(arguments.out, "baseline")
+    baseline = os.path.join(out, "baseline")
     os.makedirs(baseline, exist_ok=True)
     status, verdicts, seconds = run(baseline)
     if status != 0 or verdicts != {"program": True, "unit": True}:
@@ -152,31 +175,24 @@ def main():
         return 2
     print(f"baseline: both runs pass ({seconds:.0f} s)")
 
-    if prove_equivalent(arguments.out, os.path.join(baseline, "eco", "rtl")):
+    if prove_equivalent(out, RTL):
         print(f"{EQUIVALENT}: kept out, proved equivalent for resets of two edges or more, "
               "and the proof fails at one edge")
     else:
-        print(f"{EQUIVALENT}: the equivalence proof failed, see {arguments.out}/proof/sby.log")
+        print(f"{EQUIVALENT}: the equivalence proof failed, see {out}/proof/sby.log")
         return 2
 
-    tried = 0
+    tried = len(selected)
     survivors = []
     broken = []
     lines = []
-    for name, source, text, replacement in MUTANTS:
-        if arguments.names and name not in arguments.names:
-            continue
-        tried += 1
-        folder = os.path.join(arguments.out, name)
+    for name, source, text, replacement in selected:
+        folder = os.path.join(out, name)
         shutil.rmtree(folder, ignore_errors=True)
-        shutil.copytree(os.path.join(baseline, "eco", "rtl"), os.path.join(folder, "rtl"))
+        shutil.copytree(RTL, os.path.join(folder, "rtl"))
         path = os.path.join(folder, "rtl", source)
         with open(path) as handle:
             content = handle.read()
-        if content.count(text) != 1:
-            print(f"{name}: the text to change is not found once in {source}")
-            broken.append(name)
-            continue
         with open(path, "w") as handle:
             handle.write(content.replace(text, replacement))
 
@@ -194,7 +210,7 @@ def main():
         lines.append(line)
         print(line, flush=True)
 
-    with open(os.path.join(arguments.out, "mutants.txt"), "w") as handle:
+    with open(os.path.join(out, "mutants.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"{tried - len(survivors) - len(broken)} of {tried} mutants caught")
     if survivors:

@@ -4,6 +4,7 @@
 # Exits 1 when a run fails, and 2 when a build fails or an input is missing.
 set -u
 cd "$(dirname "$0")/../.."
+. tools/bench.sh
 
 out=build/saturated
 rtl=rtl
@@ -76,13 +77,19 @@ if [ -n "$netlist" ]; then
 fi
 
 # Locked bench on the RTL, with line coverage under BUILD_DIR/coverage
-# if asked
+# if asked. The simulator's own build counts no coverage, so Verilator
+# builds the coverage run (see tools/README.rst).
 bench=$out/bench
+rm -rf "$bench/obj"
 mkdir -p "$bench"
+bench_files="$files sim/macros/*.v sim/cells/*.v tb/dsg_tb.sv"
 start=$(date +%s)
-verilator --binary --timing -j $threads --build-jobs $threads -Wno-fatal -Wno-lint -Wno-style $coverage \
-    --top-module dsg_tb --Mdir "$bench/obj" -o dsg_tb $files sim/macros/*.v sim/cells/*.v tb/dsg_tb.sv \
-    > "$bench/build.log" 2>&1 || { tail -20 "$bench/build.log"; echo "saturated: the bench does not build"; exit 2; }
+if [ -n "$coverage" ]; then
+    verilator --binary --timing -j $threads --build-jobs $threads -Wno-fatal -Wno-lint -Wno-style --coverage \
+        --top-module dsg_tb --Mdir "$bench/obj" -o dsg_tb $bench_files > "$bench/build.log" 2>&1
+else
+    bench_build dsg_tb "$bench/obj" $threads $bench_files > "$bench/build.log" 2>&1
+fi || { tail -20 "$bench/build.log"; echo "saturated: the bench does not build"; exit 2; }
 built=$(date +%s)
 run_options=
 if [ -n "$coverage" ]; then
