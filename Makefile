@@ -37,7 +37,7 @@ TILE_REPORTS := $(TILE_WORK)/reports/asap7/dsg_tile/base
 # results are never remade.
 TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/dsg_tile/config.mk WORK_HOME=$(TILE_WORK) NUM_CORES=$(LAYOUT_THREADS) \
-	ROUTE_REPAIR_TCL=$(LAYOUT_ROUTE_REPAIR_TCL) -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
+	ROUTE_REPAIR_TCL=$(LAYOUT_ROUTE_REPAIR_TCL) REPAIR_TCL=$(LAYOUT_REPAIR_TCL) -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
 
 # Synthesis
 synth-tile: $(TILE_NETLIST)
@@ -89,7 +89,7 @@ cts-tile: $(TILE_RESULTS)/4_cts.def $(TILE_REPORTS)/4_cts_timing.txt
 $(TILE_DIR)/cts.inputs: $(TILE_RESULTS)/3_place.odb FORCE
 	@$(call content_stamp,$@,$(TILE_RESULTS)/3_place.odb $(TILE_SDC) $(TILE_SHIFT_SDC) flow/dsg_tile/config.mk flow/dsg_tile/cts.tcl \
 		flow/dsg_tile/cts_repair.tcl flow/dsg_tile/modes.tcl flow/common/scan_reorder.tcl flow/common/memory_clock.tcl \
-		flow/common/spares.tcl)
+		flow/common/spares.tcl flow/common/port_trim.tcl $(LAYOUT_REPAIR_TCL))
 
 $(TILE_RESULTS)/4_cts.odb: $(TILE_DIR)/cts.inputs
 	rm -f $(TILE_RESULTS)/4_*
@@ -100,14 +100,14 @@ route-tile: $(TILE_RESULTS)/5_route.def $(TILE_REPORTS)/5_route_timing.txt
 
 $(TILE_DIR)/route.inputs: $(TILE_RESULTS)/4_cts.odb FORCE
 	@$(call content_stamp,$@,$(TILE_RESULTS)/4_cts.odb $(TILE_SDC) $(TILE_SHIFT_SDC) flow/dsg_tile/config.mk flow/dsg_tile/modes.tcl \
-		flow/dsg_tile/route_check.tcl flow/dsg_tile/route_repair.tcl $(LAYOUT_ROUTE_REPAIR_TCL))
+		flow/dsg_tile/route_check.tcl flow/dsg_tile/route_repair.tcl $(LAYOUT_ROUTE_REPAIR_TCL) $(LAYOUT_REPAIR_TCL))
 
 $(TILE_RESULTS)/5_route.odb: $(TILE_DIR)/route.inputs
 	rm -f $(TILE_RESULTS)/5_*
 	$(TILE_FLOW) -o $(TILE_RESULTS)/4_cts.odb -o $(TILE_RESULTS)/4_cts.sdc route
 
 # Final database, DEF, extraction and GDS
-final-tile: $(TILE_RESULTS)/6_final.gds $(TILE_REPORTS)/6_final_timing.txt
+final-tile: $(TILE_RESULTS)/6_final.gds $(TILE_REPORTS)/6_final_timing.txt $(TILE_REPORTS)/5_1_grt_mix.txt $(TILE_REPORTS)/6_final_mix.txt
 
 $(TILE_DIR)/final.inputs: $(TILE_RESULTS)/5_route.odb FORCE
 	@$(call content_stamp,$@,$(TILE_RESULTS)/5_route.odb)
@@ -117,6 +117,12 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_DIR)/final.inputs
 	$(TILE_FLOW) -o $(TILE_RESULTS)/5_route.odb -o $(TILE_RESULTS)/5_route.sdc finish
 
 $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.spef: $(TILE_RESULTS)/6_final.gds ;
+
+# Threshold mix and cell area by group of a saved stage, after global
+# routing and at the end
+$(TILE_REPORTS)/%_mix.txt: $(TILE_RESULTS)/%.odb flow/reports/cell_mix.tcl
+	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/reports/cell_mix.tcl RUN_LOG_NAME_STEM=$*_mix STAGE=$* | grep "^CELL MIX" > $@
+	cat $@
 
 # Timing, clocks and area of a saved stage
 $(TILE_REPORTS)/%_timing.txt: $(TILE_RESULTS)/%.odb flow/dsg_tile/report_stage.tcl
@@ -153,7 +159,8 @@ $(TILE_VIEWS)/dsg_tile.lef: $(TILE_DIR)/views.inputs
 # Sign-off of the tile, both modes, one run at a time. SIGNOFF_FLAGS passes
 # --record or --release to the sign-off runs of both levels.
 SIGNOFF_FLAGS ?=
-signoff-tile: $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds $(TILE_NETLIST)
+signoff-tile: $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds $(TILE_NETLIST) \
+		$(TILE_REPORTS)/5_1_grt_mix.txt $(TILE_REPORTS)/6_final_mix.txt
 	signoff run signoff/dsg_tile.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dsg_tile
 
 # A DEF beside each saved stage, for the open tools and sign-off

@@ -15,7 +15,9 @@
 # Each memory is clocked LEAD ps before the leaf's registers, which takes
 # that much hold padding off every input for as much setup slack there (at
 # least 125 ps at SS on a trial tile, run S2). Entries are {gate instance,
-# memory clock pin, leaf net}.
+# memory clock pin, leaf net}, with the lead as a fourth item where a memory
+# needs its own. PLACE puts the feed buffer halfway to the gate (tile) or
+# beside the tapped net's driver (top, where the gates stand far off).
 
 proc memory_arrival {pin} {
     get_property [get_pins $pin] arrival_min_rise
@@ -28,14 +30,27 @@ proc halfway {from to} {
     list [expr {($from_x + $to_x) / 2}] [expr {($from_y + $to_y) / 2}]
 }
 
-proc balance_memory_gates {entries lead} {
+# Place of the feed buffer for a tapped net's driver and the gate
+proc feed_place {place driver gate} {
+    if {$place eq "beside"} {
+        lassign [$driver getLocation] x y
+        return [list [expr {$x + [[$driver getMaster] getWidth]}] $y]
+    }
+    halfway $driver $gate
+}
+
+proc balance_memory_gates {entries lead {place halfway}} {
+    set default_lead $lead
     set block [ord::get_db_block]
     set db [ord::get_db]
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
 
     foreach entry $entries {
-        lassign $entry gate_name memory_pin leaf_name
+        lassign $entry gate_name memory_pin leaf_name lead
+        if {$lead eq ""} {
+            set lead $default_lead
+        }
         set sum 0.0
         set count 0
         foreach pin [get_pins -of_objects [get_nets $leaf_name] -filter "direction == input"] {
@@ -83,7 +98,7 @@ proc balance_memory_gates {entries lead} {
         foreach {net driver} $candidates {
             [$feed findITerm A] disconnect
             [$feed findITerm A] connect $net
-            $feed setLocation {*}[halfway $driver $gate]
+            $feed setLocation {*}[feed_place $place $driver $gate]
             estimate_parasitics -placement
             set error [expr {abs([memory_arrival $memory_pin] - $target)}]
             if {$error < $best_error} {
@@ -94,7 +109,7 @@ proc balance_memory_gates {entries lead} {
         lassign $best net driver
         [$feed findITerm A] disconnect
         [$feed findITerm A] connect $net
-        $feed setLocation {*}[halfway $driver $gate]
+        $feed setLocation {*}[feed_place $place $driver $gate]
         estimate_parasitics -placement
 
         # the feed buffer's size and threshold for the last few picoseconds

@@ -1,9 +1,11 @@
 # Scan chains in clock-tree order, once the tree stands
 # Each chain keeps its flops, its length and its lockup latch. Between a
 # chain's input, its lockup latch and its output, the flops are put in order
-# leaf by leaf of the clock tree, nearest leaf next, and nearest flop next
-# inside a leaf, so that a shift passes between two leaves only where it
-# must. A link between two leaves sees their skew, and in release 1.0 such
+# clock gate by clock gate, leaf by leaf below each gate, nearest next at
+# each level, so that a shift passes between two gates or two leaves only
+# where it must. In release 1.2 the crossbar's queue registers of different
+# slot gates stood side by side in the chains, and those links carried 142
+# of the top's hold buffers. A link between two leaves sees their skew, and in release 1.0 such
 # links took a third of every level's hold buffers. The second stage of a
 # synchronizer stays right behind its first stage.
 
@@ -12,6 +14,7 @@ proc scan_reorder {chain_count} {
     set moved 0
     set links 0
     set crossing 0
+    set gate_crossing 0
     for {set chain 0} {$chain < $chain_count} {incr chain} {
         set head [scan_chain_head $block "scan_in\[$chain\]"]
         if {$head eq "NULL"} {
@@ -25,10 +28,11 @@ proc scan_reorder {chain_count} {
             incr moved [lindex $result 0]
             incr links [lindex $result 1]
             incr crossing [lindex $result 2]
+            incr gate_crossing [lindex $result 3]
         }
     }
     scan_remove_idle_buffers $block
-    puts "Scan reorder: $moved flops moved, $crossing of $links links cross between clock leaves"
+    puts "Scan reorder: $moved flops moved, $crossing of $links links cross between clock leaves, $gate_crossing between clock gates"
 }
 
 proc scan_is_flop {inst} {
@@ -202,7 +206,9 @@ proc scan_leaf_order {input units} {
         set leaf [[[[lindex $unit 0] findITerm CLK] getNet] getName]
         dict lappend leaves $leaf $unit
     }
-    set leaf_items {}
+
+    # leaves by the clock gate above them, the ungated ones together
+    set gates {}
     dict for {leaf members} $leaves {
         set sum_x 0
         set sum_y 0
@@ -212,35 +218,85 @@ proc scan_leaf_order {input units} {
             incr sum_y $y
         }
         set count [llength $members]
-        lappend leaf_items [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $leaf]
+        set gate [scan_leaf_gate [[ord::get_db_block] findNet $leaf]]
+        dict lappend gates $gate [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $leaf $count]
+    }
+    set gate_items {}
+    dict for {gate items} $gates {
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach item $items {
+            lassign $item x y - weight
+            incr sum_x [expr {$x * $weight}]
+            incr sum_y [expr {$y * $weight}]
+            incr count $weight
+        }
+        lappend gate_items [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $gate]
     }
 
     lassign [scan_net_location $input] x y
     set ordered {}
-    foreach leaf [scan_nearest_tour $leaf_items $x $y] {
-        set items {}
-        foreach unit [dict get $leaves $leaf] {
-            lappend items [list {*}[scan_location [lindex $unit 0]] $unit]
+    foreach gate [scan_nearest_tour $gate_items $x $y] {
+        set leaf_items {}
+        foreach item [dict get $gates $gate] {
+            lappend leaf_items [lrange $item 0 2]
         }
-        foreach unit [scan_nearest_tour $items $x $y] {
-            lappend ordered $unit
-            lassign [scan_location [lindex $unit end]] x y
+        foreach leaf [scan_nearest_tour $leaf_items $x $y] {
+            set items {}
+            foreach unit [dict get $leaves $leaf] {
+                lappend items [list {*}[scan_location [lindex $unit 0]] $unit]
+            }
+            foreach unit [scan_nearest_tour $items $x $y] {
+                lappend ordered $unit
+                lassign [scan_location [lindex $unit end]] x y
+            }
         }
     }
     return $ordered
 }
 
+# The clock gate that a leaf net hangs below, through buffers and inverters,
+# or "" for a leaf of the free tree
+proc scan_leaf_gate {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$driver getName]
+        }
+        if {![regexp {^(BUF|INV|CKINV|CKBUF)} $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
 # Wires the stretch in the new order. Returns the flops whose SI net
-# changed, the links and the links between two clock leaves.
+# changed, the links, the links between two clock leaves and those between
+# two clock gates.
 proc scan_restitch {block input units tail} {
     set moved 0
     set links 0
     set crossing 0
+    set gate_crossing 0
     set previous $input
     set previous_leaf ""
+    set previous_gate ""
     foreach flop [concat {*}$units] {
         set si [$flop findITerm SI]
-        set leaf [[[$flop findITerm CLK] getNet] getName]
+        set leaf_net [[$flop findITerm CLK] getNet]
+        set leaf [$leaf_net getName]
+        set gate [scan_leaf_gate $leaf_net]
         if {[$si getNet] ne $previous} {
             $si disconnect
             $si connect $previous
@@ -249,8 +305,12 @@ proc scan_restitch {block input units tail} {
         incr links
         if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
             incr crossing
+            if {$gate ne $previous_gate} {
+                incr gate_crossing
+            }
         }
         set previous_leaf $leaf
+        set previous_gate $gate
         set previous [[$flop findITerm QN] getNet]
     }
     if {[$tail getNet] ne $previous} {
@@ -265,7 +325,7 @@ proc scan_restitch {block input units tail} {
             $owner setDoNotTouch 1
         }
     }
-    return [list $moved $links $crossing]
+    return [list $moved $links $crossing $gate_crossing]
 }
 
 # Buffers and inverters that repair had put on chain wires and that now

@@ -107,6 +107,11 @@ scan_reorder 4
 # Constraints again, now that the tree stands
 source [file join [file dirname [info script]] modes.tcl]
 
+# Port registers' leaves toward the mean, within 3 ps, and edges of 60 ps
+# at most at SS, which sign-off allows at TT
+source [file join [file dirname [info script]] .. common port_trim.tcl]
+trim_port_leaves clk 3.0 60
+
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1
@@ -123,3 +128,4 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_port_skew clk

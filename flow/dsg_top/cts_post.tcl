@@ -35,30 +35,24 @@ proc on_free_tree {net port} {
 # SRAM clocks
 # Each SRAM is clocked with the logic around it, from the leaf of the
 # ungated tree whose registers or clock gates lie nearest its clock pin. Its
-# clock gate is fed one buffer further up the tree than the leaf's driver,
-# which makes up for the gate's own delay (about 60 ps at SS against a tree
-# buffer's 40), and a buffer of its own behind the gate drives the SRAM's
-# pin. Moved by the placement estimate of the SRAM's arrival, which read the
-# long clock wire 100 ps slower than extraction did, the map SRAMs were
-# clocked 85 ps ahead of the registers' mean. Hung on the leaf itself, the
-# wire of up to 100 um to a map SRAM slowed the edges at the leaf's
-# registers past 60 ps.
-# That wire's delay does not scale with the corner as the tree's cells do:
-# with the gate and the buffer both at the leaf's driver, driving all of it,
-# a map SRAM was clocked 34 ps before the registers' mean at SS and 75 ps
-# after it at FF. Its inputs from map_ready (minimum delay 0) then took
-# 70 ps of hold buffers at FF, which cost 100 ps at SS on the same paths and
-# left the top 63 ps of setup slack. The gate therefore stands halfway
-# along the wire and the buffer next to the SRAM's pin, which splits the
-# wire in three short pieces.
-# The descriptor SRAM's gate is fed one buffer further up still, which
-# clocks it earlier than its registers: its inputs had 326 ps of setup slack
-# at SS and took 236 hold buffers at FF against the view's 50 ps of hold
-# (run S4). The map SRAMs' ce_in holds the top's worst setup path, so they
-# stay level with their registers.
-set ::sram_feed_levels {u_queue.u_desc_sram.u_mem 2}
+# clock gate stands halfway along the wire to the SRAM, and a buffer of its
+# own behind the gate drives the SRAM's pin, next to it, which splits the
+# wire of up to 100 um to a map SRAM in three short pieces. Driven whole from
+# the leaf, that wire put a map SRAM 34 ps before its registers at SS and
+# 75 ps after them at FF.
+# A feed buffer beside the tapped net's driver drives the gate, and the tap
+# level, the feed's size and its threshold set the SRAM's arrival at FF, as
+# in the tile. Hung on the tree net itself, the gate's wire loaded a small
+# single-load tree buffer and made the 122 map output registers below it
+# 28 to 30 ps late at sign-off, which set the top's clock and port skew in
+# release 1.2. The descriptor SRAM is clocked 20 ps ahead of its registers,
+# since its write data took most of the top's hold buffers against the
+# view's 50 ps of hold at FF. The map SRAMs' ce_in holds the top's worst
+# setup path, so they stay level with their registers.
+set sram_leads {u_queue.u_desc_sram.u_mem 20}
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set index 0
+set gate_entries {}
 foreach entry $::sram_clock_gates {
     lassign $entry name gate_name clock_net
     set pin [[$block findInst $name] findITerm clk]
@@ -94,21 +88,11 @@ foreach entry $::sram_clock_gates {
             set driver [$iterm getInst]
         }
     }
-    set feed [[$driver findITerm A] getNet]
-    set levels [expr {[dict exists $::sram_feed_levels $name] ? [dict get $::sram_feed_levels $name] : 1}]
-    for {set level 0} {$level < $levels} {incr level} {
-        foreach iterm [$feed getITerms] {
-            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-                set feed [[[$iterm getInst] findITerm A] getNet]
-                break
-            }
-        }
-    }
     lassign [$driver getLocation] driver_x driver_y
     set gate [$block findInst $gate_name]
     $gate setLocation [expr {($driver_x + $pin_x) / 2}] [expr {($driver_y + $pin_y) / 2}]
     $gate setPlacementStatus PLACED
-    [$gate findITerm CLK] connect $feed
+    [$gate findITerm CLK] connect [[$driver findITerm A] getNet]
     set gated [[$gate findITerm GCLK] getNet]
     $gated setSigType CLOCK
     $gate setDoNotTouch 1
@@ -126,9 +110,14 @@ foreach entry $::sram_clock_gates {
     set_dont_touch [get_cells sram_clock_buffer$index]
     puts [format "%s is clocked beside %s through %s and sram_clock_buffer%d, %.1f um from its registers" $name \
         [$best getName] $gate_name $index [ord::dbu_to_microns $best_distance]]
+    set lead [expr {[dict exists $sram_leads $name] ? [dict get $sram_leads $name] : 0}]
+    lappend gate_entries [list $gate_name $name/clk [$best getName] $lead]
     incr index
 }
 global_connect
+source [file join [file dirname [info script]] .. common memory_clock.tcl]
+balance_memory_gates $gate_entries 0 beside
+detailed_placement
 
 # tile clock balance
 # The tree builder lines up each tile's latest registers with the top's
@@ -275,9 +264,14 @@ scan_reorder 4
 source [file join [file dirname [info script]] modes.tcl]
 estimate_parasitics -placement
 
+# Port registers' leaves toward the mean, as in the tile
+source [file join [file dirname [info script]] .. common port_trim.tcl]
+trim_port_leaves clk 3.0 60
+
 # slew, capacitance and fanout, then setup and hold at both corners
 repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+report_port_skew clk

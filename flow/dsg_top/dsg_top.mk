@@ -27,7 +27,7 @@ TOP_TILE_LATENCY ?= $(BUILD)/dsg_tile/views/dsg_tile_ss.latency
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/dsg_top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \
 	TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_LIB_FAST=$(TOP_TILE_LIB_FAST) TILE_GDS=$(TOP_TILE_GDS) TILE_LATENCY_SS=$(TOP_TILE_LATENCY) \
-	LAYOUT_TOOL_TCL=$(TOP_LAYOUT_TOOL_TCL) ROUTE_REPAIR_TCL=$(TOP_ROUTE_REPAIR_TCL) \
+	LAYOUT_TOOL_TCL=$(TOP_LAYOUT_TOOL_TCL) ROUTE_REPAIR_TCL=$(TOP_ROUTE_REPAIR_TCL) REPAIR_TCL=$(LAYOUT_REPAIR_TCL) \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # Each stage is redone from the results of the stage before it, which the
@@ -102,7 +102,8 @@ cts-top: $(TOP_RESULTS)/4_cts.odb $(TOP_REPORTS)/4_cts_timing.txt
 $(TOP_DIR)/cts.inputs: $(TOP_RESULTS)/3_place.odb $(TOP_TILE_LATENCY) FORCE
 	@$(call content_stamp,$@,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_TILE_LIB) $(TOP_TILE_LIB_FAST) $(TOP_TILE_LATENCY) \
 		flow/dsg_top/config.mk flow/dsg_top/cts_pre.tcl flow/dsg_top/cts_post.tcl flow/dsg_top/modes.tcl \
-		flow/dsg_top/tile_budgets.tcl constraints/dsg_tile.func.sdc flow/common/scan_reorder.tcl flow/dsg_top/clock_arrival.tcl)
+		flow/dsg_top/tile_budgets.tcl constraints/dsg_tile.func.sdc flow/common/scan_reorder.tcl flow/dsg_top/clock_arrival.tcl flow/common/memory_clock.tcl \
+		flow/common/port_trim.tcl $(LAYOUT_REPAIR_TCL))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_DIR)/cts.inputs
 	rm -f $(TOP_RESULTS)/4_*
@@ -114,15 +115,15 @@ route-top: $(TOP_RESULTS)/5_route.odb $(TOP_REPORTS)/5_route_timing.txt
 $(TOP_DIR)/route.inputs: $(TOP_RESULTS)/4_cts.odb FORCE
 	@$(call content_stamp,$@,$(TOP_RESULTS)/4_cts.odb $(TOP_SDC) $(TOP_SHIFT_SDC) flow/dsg_top/config.mk flow/dsg_top/modes.tcl flow/dsg_top/tile_budgets.tcl \
 		constraints/dsg_tile.func.sdc flow/dsg_top/grt_post.tcl flow/dsg_top/crossing_congestion.tcl \
-		flow/dsg_top/route_repair.tcl flow/dsg_top/tile_trim.tcl flow/dsg_top/clock_arrival.tcl $(TOP_TILE_LATENCY) \
-		$(TOP_ROUTE_REPAIR_TCL))
+		flow/dsg_top/route_repair.tcl flow/common/route_hold.tcl flow/common/signoff_extraction.tcl flow/common/extract_openroad.tcl flow/dsg_top/tile_trim.tcl flow/dsg_top/clock_arrival.tcl $(TOP_TILE_LATENCY) \
+		$(TOP_ROUTE_REPAIR_TCL) $(LAYOUT_REPAIR_TCL))
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_DIR)/route.inputs
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/route.guide
 	$(TOP_FLOW) $(call top_given,4_cts.odb 4_cts.sdc) route
 
 # Final database, DEF, netlist and the GDS merged with the tile's
-final-top: $(TOP_RESULTS)/6_final.gds $(TOP_REPORTS)/6_final_timing.txt
+final-top: $(TOP_RESULTS)/6_final.gds $(TOP_REPORTS)/6_final_timing.txt $(TOP_REPORTS)/5_1_grt_mix.txt $(TOP_REPORTS)/6_final_mix.txt
 
 $(TOP_DIR)/final.inputs: $(TOP_RESULTS)/5_route.odb $(TOP_TILE_GDS) FORCE
 	@$(call content_stamp,$@,$(TOP_RESULTS)/5_route.odb $(TOP_TILE_GDS) flow/dsg_top/config.mk flow/dsg_top/final_pre.tcl)
@@ -135,11 +136,16 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_DIR)/final.inputs
 # routing obstructions, and not from the database.
 $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.gds ;
 
+# Threshold mix and cell area by group of a saved stage
+$(TOP_REPORTS)/%_mix.txt: $(TOP_RESULTS)/%.odb flow/reports/cell_mix.tcl
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/reports/cell_mix.tcl RUN_LOG_NAME_STEM=$*_mix STAGE=$* | grep "^CELL MIX" > $@
+	cat $@
+
 # Timing, skew and the tiles' clock arrival after the tree and after routing
 .PRECIOUS: $(TOP_DIR)/%_report.inputs
 
 $(TOP_DIR)/%_report.inputs: $(TOP_RESULTS)/%.odb FORCE
-	@$(call content_stamp,$@,$(TOP_RESULTS)/$*.odb flow/dsg_top/report_stage.tcl)
+	@$(call content_stamp,$@,$(TOP_RESULTS)/$*.odb flow/dsg_top/report_stage.tcl flow/common/signoff_extraction.tcl flow/common/extract_openroad.tcl)
 
 $(TOP_REPORTS)/%_timing.txt: $(TOP_DIR)/%_report.inputs
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_top/report_stage.tcl RUN_LOG_NAME_STEM=$*_timing STAGE=$*

@@ -27,3 +27,6 @@ define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 set_mode shift
 set_propagated_clock [all_clocks]
 set_mode func
+
+# Repairs before routing change only what misses its margin (tool layer)
+source $::env(REPAIR_TCL)

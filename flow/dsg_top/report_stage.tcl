@@ -7,16 +7,15 @@ load_design $stage.odb $stage.sdc
 set_propagated_clock [all_clocks]
 
 # parasitics
-# A placed stage is estimated. A routed one is extracted, and the one set of
-# rules that ASAP7 has is read for each corner.
+# A placed stage is estimated. A routed one is extracted as sign-off
+# extracts, and the one set of rules that ASAP7 has is read for each corner.
 if {$stage eq "4_cts"} {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
 } else {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(RESULTS_DIR)/$stage.spef
-    write_spef $spef
+    source [file join [file dirname [info script]] .. common signoff_extraction.tcl]
+    set spef $::env(RESULTS_DIR)/${stage}_signoff.spef
+    extract_as_signoff $spef
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }

@@ -1,0 +1,162 @@
+# Leaf buffers of port registers trimmed toward the mean arrival
+# The tree builder balances gated against ungated branches coarsely, and in
+# release 1.2 it left one leaf of port registers 8 ps early, which set the
+# tile's port skew. Each leaf buffer that clocks port registers more than
+# THRESHOLD ps from the mean of all registers on average takes the size and
+# threshold voltage that bring them nearest to it, without moving any of
+# its registers outside the spread the tree has and without a slower edge
+# at its registers than SLEW_LIMIT ps. Arrivals are the late ones at SS, on
+# the placement estimate.
+
+proc tree_registers {clock} {
+    set block [ord::get_db_block]
+    set pins {}
+    foreach pin [all_registers -edge_triggered -clock_pins -rise_clock [get_clocks $clock]] {
+        set name [get_full_name [get_property $pin instance]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+        if {[string match spare_* $name]} continue
+        lappend pins $pin
+    }
+    return $pins
+}
+
+# Registers that start or end a path from or to a port, by their clock pins
+proc port_register_clocks {clock} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_name $port] ne "scan_en"} {
+            lappend inputs $port
+        }
+    }
+    set names {}
+    foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set end [get_property $path endpoint]
+        if {[get_property $end is_port]} continue
+        dict set names [get_full_name [get_property $end instance]] 1
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set start [get_property $path startpoint]
+        if {[get_property $start is_port]} continue
+        dict set names [get_full_name [get_property $start instance]] 1
+    }
+    set pins {}
+    foreach pin [tree_registers $clock] {
+        if {[dict exists $names [get_full_name [get_property $pin instance]]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc late_arrival {pin} {
+    get_property $pin arrival_max_rise
+}
+
+proc pin_slew {pin} {
+    get_property $pin slew_max
+}
+
+proc trim_port_leaves {clock threshold slew_limit} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    estimate_parasitics -placement
+    set all [tree_registers $clock]
+    set ports [port_register_clocks $clock]
+    set arrivals {}
+    foreach pin $all {
+        lappend arrivals [late_arrival $pin]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    puts [format "Port trim: %d registers on %s, %d of them port registers, mean %.1f ps, spread %.1f ps" \
+        [llength $all] $clock [llength $ports] $mean [expr {$high - $low}]]
+
+    # port registers by leaf net
+    set leaves {}
+    foreach pin $ports {
+        dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    set trimmed 0
+    dict for {leaf port_pins} $leaves {
+        set offsets {}
+        foreach pin $port_pins {
+            lappend offsets [expr {[late_arrival $pin] - $mean}]
+        }
+        set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+        if {abs($offset) <= $threshold} continue
+
+        set net [$block findNet $leaf]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+        set sinks [get_pins -of_objects [get_nets $leaf] -filter "direction == input"]
+        set original [[$driver getMaster] getName]
+
+        proc leaf_score {port_pins sinks mean low high slew_limit} {
+            set worst 0.0
+            foreach pin $port_pins {
+                set worst [expr {max($worst, abs([late_arrival $pin] - $mean))}]
+            }
+            foreach pin $sinks {
+                set arrival [late_arrival $pin]
+                if {$arrival < $low - 0.5 || $arrival > $high + 0.5 || [pin_slew $pin] > $slew_limit} {
+                    return inf
+                }
+            }
+            return $worst
+        }
+        set best $original
+        set best_score [leaf_score $port_pins $sinks $mean $low $high $slew_limit]
+        set start_score $best_score
+        foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f} {
+            foreach flavour {R L SL} {
+                set master [$db findMaster ${size}_ASAP7_75t_$flavour]
+                if {$master eq "NULL"} continue
+                $driver swapMaster $master
+                estimate_parasitics -placement
+                set score [leaf_score $port_pins $sinks $mean $low $high $slew_limit]
+                if {$score < $best_score - 0.2} {
+                    set best [$master getName]
+                    set best_score $score
+                }
+            }
+        }
+        $driver swapMaster [$db findMaster $best]
+        estimate_parasitics -placement
+        puts [format "Port trim: %s (%d port registers, %.1f ps from the mean): %s -> %s, worst port register %.1f -> %.1f ps" \
+            $leaf [llength $port_pins] $offset $original $best $start_score $best_score]
+        if {$best ne $original} {
+            incr trimmed
+        }
+    }
+    puts "Port trim: $trimmed leaf buffers changed"
+    report_port_skew $clock
+}
+
+# Spread of the registers and the largest offset of a port register from
+# their mean, on the parasitics at hand
+proc report_port_skew {clock} {
+    set all [tree_registers $clock]
+    set arrivals {}
+    foreach pin $all {
+        lappend arrivals [late_arrival $pin]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set worst 0.0
+    set worst_pin ""
+    foreach pin [port_register_clocks $clock] {
+        set offset [expr {[late_arrival $pin] - $mean}]
+        if {abs($offset) > abs($worst)} {
+            set worst $offset
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    puts [format "Clock %s at SS: spread %.1f ps, port skew %.1f ps (%s), mean %.1f ps over %d registers" $clock \
+        [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] $worst $worst_pin $mean [llength $all]]
+}
