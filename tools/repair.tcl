@@ -20,7 +20,7 @@ proc repair_timing_helper {args} {
     set setup_margin $::env(SETUP_SLACK_MARGIN)
     set hold_margin $::env(HOLD_SLACK_MARGIN)
 
-    set worst [sta::worst_slack_cmd max]
+    set worst [worst_slack -max]
     if {$worst < $setup_margin} {
         log_cmd repair_timing -setup -setup_margin $setup_margin {*}$options {*}$args -verbose
     } else {

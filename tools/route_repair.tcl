@@ -11,7 +11,8 @@ repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -hold_args -hold_missed_only -all_gains
 
 # laypnr's hold repair on parasitics that have been read in already, for
-# the round on sign-off's extraction: only the ends under the margin
-proc repair_hold_on_read_parasitics {margin} {
-    repair_timing -hold -hold_margin $margin -hold_missed_only
+# the round on sign-off's extraction: only the ends under the hold margin,
+# spending setup slack down to the setup margin at most
+proc repair_hold_on_read_parasitics {hold_margin setup_margin} {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only
 }
