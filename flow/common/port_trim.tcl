@@ -49,6 +49,16 @@ proc port_register_clocks {clock} {
     return $pins
 }
 
+# Parasitics that the trim reads: the placement estimate after the tree,
+# the global routes after global routing, or none for parasitics read in
+set ::trim_estimate -placement
+
+proc trim_estimate {} {
+    if {$::trim_estimate ne ""} {
+        estimate_parasitics $::trim_estimate
+    }
+}
+
 proc late_arrival {pin} {
     get_property $pin arrival_max_rise
 }
@@ -58,11 +68,21 @@ proc pin_slew {pin} {
 }
 
 proc trim_port_leaves {clock threshold slew_limit} {
+    trim_leaves $clock $threshold $slew_limit port
+}
+
+# The same for every leaf of the tree, and for clock gates that drive their
+# registers directly, against the spread of the whole tree
+proc trim_tree_leaves {clock threshold slew_limit} {
+    trim_leaves $clock $threshold $slew_limit all
+}
+
+proc trim_leaves {clock threshold slew_limit kind} {
     set block [ord::get_db_block]
     set db [ord::get_db]
-    estimate_parasitics -placement
+    trim_estimate
     set all [tree_registers $clock]
-    set ports [port_register_clocks $clock]
+    set ports [expr {$kind eq "port" ? [port_register_clocks $clock] : $all}]
     set arrivals {}
     foreach pin $all {
         lappend arrivals [late_arrival $pin]
@@ -70,8 +90,8 @@ proc trim_port_leaves {clock threshold slew_limit} {
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set low [tcl::mathfunc::min {*}$arrivals]
     set high [tcl::mathfunc::max {*}$arrivals]
-    puts [format "Port trim: %d registers on %s, %d of them port registers, mean %.1f ps, spread %.1f ps" \
-        [llength $all] $clock [llength $ports] $mean [expr {$high - $low}]]
+    puts [format "Leaf trim (%s): %d registers on %s, %d of them trimmed for, mean %.1f ps, spread %.1f ps" \
+        $kind [llength $all] $clock [llength $ports] $mean [expr {$high - $low}]]
 
     # port registers by leaf net
     set leaves {}
@@ -94,7 +114,25 @@ proc trim_port_leaves {clock threshold slew_limit} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+        if {$driver eq ""} continue
+        set driver_master [[$driver getMaster] getName]
+        if {[regexp {^BUF} $driver_master]} {
+            set candidates {}
+            foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f} {
+                foreach flavour {R L SL} {
+                    lappend candidates ${size}_ASAP7_75t_$flavour
+                }
+            }
+        } elseif {$kind eq "all" && [regexp {^ICG} $driver_master]} {
+            set candidates {}
+            foreach size {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5} {
+                foreach flavour {R L SL} {
+                    lappend candidates ${size}_ASAP7_75t_$flavour
+                }
+            }
+        } else {
+            continue
+        }
         set sinks [get_pins -of_objects [get_nets $leaf] -filter "direction == input"]
         set original [[$driver getMaster] getName]
 
@@ -114,28 +152,26 @@ proc trim_port_leaves {clock threshold slew_limit} {
         set best $original
         set best_score [leaf_score $port_pins $sinks $mean $low $high $slew_limit]
         set start_score $best_score
-        foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f} {
-            foreach flavour {R L SL} {
-                set master [$db findMaster ${size}_ASAP7_75t_$flavour]
-                if {$master eq "NULL"} continue
-                $driver swapMaster $master
-                estimate_parasitics -placement
-                set score [leaf_score $port_pins $sinks $mean $low $high $slew_limit]
-                if {$score < $best_score - 0.2} {
-                    set best [$master getName]
-                    set best_score $score
-                }
+        foreach name $candidates {
+            set master [$db findMaster $name]
+            if {$master eq "NULL"} continue
+            $driver swapMaster $master
+            trim_estimate
+            set score [leaf_score $port_pins $sinks $mean $low $high $slew_limit]
+            if {$score < $best_score - 0.2} {
+                set best $name
+                set best_score $score
             }
         }
         $driver swapMaster [$db findMaster $best]
-        estimate_parasitics -placement
-        puts [format "Port trim: %s (%d port registers, %.1f ps from the mean): %s -> %s, worst port register %.1f -> %.1f ps" \
+        trim_estimate
+        puts [format "Leaf trim: %s (%d registers, %.1f ps from the mean): %s -> %s, worst register %.1f -> %.1f ps" \
             $leaf [llength $port_pins] $offset $original $best $start_score $best_score]
         if {$best ne $original} {
             incr trimmed
         }
     }
-    puts "Port trim: $trimmed leaf buffers changed"
+    puts "Leaf trim ($kind): $trimmed leaf drivers changed"
     report_port_skew $clock
 }
 

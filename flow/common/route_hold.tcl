@@ -4,7 +4,8 @@
 # registers of the crossbar under nine buffers of clock branch. This round
 # extracts as sign-off does, pads only the ends under ROUTE_HOLD_MARGIN in
 # any scene, routes the touched nets again, and reports on a new extraction
-# of the same kind, which gives the flow's last hold figure.
+# of the same kind, which gives the flow's last hold figure. The padding may
+# spend setup slack only down to ROUTE_SETUP_MARGIN.
 
 source [file join [file dirname [info script]] signoff_extraction.tcl]
 
@@ -23,6 +24,7 @@ proc report_hold_by_scene {label} {
     dict for {scene slack} $worst {
         puts [format "Hold on sign-off's extraction, %s: %s %.1f ps" $label $scene $slack]
     }
+    puts [format "Setup on sign-off's extraction, %s: %.1f ps" $label [worst_slack -max]]
     return [tcl::mathfunc::min {*}[dict values $worst]]
 }
 
@@ -35,19 +37,9 @@ proc placement_snapshot {} {
     return $snapshot
 }
 
-set margin [expr {$::env(ROUTE_HOLD_MARGIN)}]
-set spef $::env(RESULTS_DIR)/5_2_route_signoff.spef
-extract_as_signoff $spef
-read_spef_all_scenes $spef
-set worst [report_hold_by_scene before]
-
-if {$worst < $margin} {
-    set before [placement_snapshot]
-    global_route -start_incremental
-    repair_hold_on_read_parasitics $margin
-    detailed_placement
-
-    # Every net of a new, moved or resized cell loses its wires
+# Every net of a new, moved or resized cell loses its wires and is routed
+# again
+proc route_touched {before label} {
     set block [ord::get_db_block]
     set touched {}
     foreach inst [$block getInsts] {
@@ -67,7 +59,7 @@ if {$worst < $margin} {
             odb::dbWire_destroy $wire
         }
     }
-    puts "Hold round: [dict size $touched] nets routed again"
+    puts "$label: [dict size $touched] nets routed again"
     global_route -end_incremental
 
     set route_args ""
@@ -76,7 +68,37 @@ if {$worst < $margin} {
     append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
     append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
     detailed_route -output_drc $::env(REPORTS_DIR)/5_route_hold_drc.rpt {*}$route_args -verbose 1
+}
 
+set margin [expr {$::env(ROUTE_HOLD_MARGIN)}]
+set spef $::env(RESULTS_DIR)/5_2_route_signoff.spef
+extract_as_signoff $spef
+read_spef_all_scenes $spef
+
+# Clock leaves on the same extraction, where ROUTE_CLOCK_TRIM gives the
+# offset (ps) from the mean beyond which a leaf driver is trimmed. The
+# drivers take other sizes on the wires as extracted.
+if {[info exists ::env(ROUTE_CLOCK_TRIM)] && $::env(ROUTE_CLOCK_TRIM) ne ""} {
+    source [file join [file dirname [info script]] port_trim.tcl]
+    set ::trim_estimate ""
+    report_port_skew clk
+    set before [placement_snapshot]
+    global_route -start_incremental
+    trim_tree_leaves clk $::env(ROUTE_CLOCK_TRIM) 60
+    detailed_placement
+    route_touched $before "Clock trim"
+    extract_as_signoff $spef
+    read_spef_all_scenes $spef
+    report_port_skew clk
+}
+
+set worst [report_hold_by_scene before]
+if {$worst < $margin} {
+    set before [placement_snapshot]
+    global_route -start_incremental
+    repair_hold_on_read_parasitics $margin $::env(ROUTE_SETUP_MARGIN)
+    detailed_placement
+    route_touched $before "Hold round"
     extract_as_signoff $spef
     read_spef_all_scenes $spef
     set worst [report_hold_by_scene after]

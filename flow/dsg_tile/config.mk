@@ -81,20 +81,24 @@ export TILE_SHIFT_SDC_FILE    = $(PROJECT_DIR)/constraints/dsg_tile.shift.sdc
 # estimated wires. In release 1.0 a third of the tile's hold buffers, added
 # there, were not needed on the extracted layout. The repair after detailed
 # routing, on extracted wires, then pads only the paths under its margin of
-# 11 ps beyond the 8 ps uncertainty. Release 1.0 signed off with 8.1 ps of
-# hold slack, which stays the floor. At the top of release 1.0 the flow's
-# final hold read 0.5 ps from sign-off's.
+# 11 ps beyond the 8 ps uncertainty, and a last round pads to the same
+# margin on an extraction made as sign-off's, where the repair's own
+# extraction had read the tile's hold 1.4 ps better (10.5 against 9.6 ps).
+# Release 1.2 signed off with 10.5 ps of hold slack, which stays the floor.
 export HOLD_SLACK_MARGIN = -5
 export ROUTE_HOLD_MARGIN = 11
 
 # Setup is repaired to 20 ps beyond the 27 ps uncertainty after the tree
-# and at global routing, and to 50 ps on extracted wires after detailed
+# and at global routing, and to 57 ps on extracted wires after detailed
 # routing, where hold repair takes some of it. Once the functional mode cut
 # the scan inputs' paths, the tile's worst setup path is its own, and inside
 # the block flat timing reads it 2 ps worse than the tile alone; release 1.1
-# set 48.2 ps as the flat floor.
+# set 48.2 ps as the flat floor. The routed margin is release 1.2's signed-off
+# 56.6 ps, which stays the floor: the last hold round, on sign-off's
+# extraction, may spend setup slack down to it, and with 50 ps it left
+# 55.3 ps at sign-off.
 export SETUP_SLACK_MARGIN = 20
-export ROUTE_SETUP_MARGIN = 50
+export ROUTE_SETUP_MARGIN = 57
 
 # route
 # Global routing repairs timing again, in both modes, and so does the

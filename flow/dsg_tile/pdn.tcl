@@ -8,12 +8,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid
 # The M6 straps are the tile's supply pins, fed by the top wherever they cross
-# its M7 straps. M5 every 6.48 um (twelve rail pairs) takes the supply down to
-# the M1 and M2 rails.
+# its M7 straps. M5 every 4.32 um (eight rail pairs) takes the supply down to
+# the M1 and M2 rails. At 6.48 um the drop under a dense block of adders
+# rose to 0.45% in one layout, where release 1.2's had 0.39%.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 6.48 -offset 1.62
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.62
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -1,5 +1,5 @@
-# After detailed routing: the route's markers, then repair on extracted
-# wires in both modes
+# After detailed routing: the route's markers, repair on extracted wires in
+# both modes, then hold on an extraction made as sign-off's
 
 source [file join [file dirname [info script]] route_check.tcl]
 
@@ -13,4 +13,11 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_extracted.spef
 }
 source [file join [file dirname [info script]] modes.tcl]
+foreach scene {shift_slow shift_fast} {
+    read_spef -corner $scene $::env(RESULTS_DIR)/5_2_route_extracted.spef
+}
 source $::env(ROUTE_REPAIR_TCL)
+
+# Hold on sign-off's extraction, as at the top: the repair above read the
+# tile's hold 1.4 ps better than sign-off did
+source [file join [file dirname [info script]] .. common route_hold.tcl]

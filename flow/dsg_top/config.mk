@@ -128,10 +128,17 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_post.tcl
 
 # detailed route
 # The router's own repair on extracted wires, in both modes, which the tool
-# layer passes in as ROUTE_REPAIR_TCL. The flow clears HOLD_SLACK_MARGIN at
-# this stage, so the repair gets the margin under a name of its own.
+# layer passes in as ROUTE_REPAIR_TCL, then a last hold round on an
+# extraction made as sign-off's (flow/common/route_hold.tcl), which ends at
+# sign-off's figure. The flow clears HOLD_SLACK_MARGIN at this stage, so
+# the repairs get the margin under a name of its own.
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
 export ROUTE_HOLD_MARGIN     = 10
+
+# Clock leaves more than 6 ps from the mean on sign-off's extraction are
+# trimmed once more before that hold round: the routed clock nets of the
+# crossbar's slot branches read 10 ps later than the global routes.
+export ROUTE_CLOCK_TRIM      = 6
 export ROUTE_SETUP_MARGIN    = 80
 
 # finishing

@@ -114,7 +114,7 @@ route-top: $(TOP_RESULTS)/5_route.odb $(TOP_REPORTS)/5_route_timing.txt
 
 $(TOP_DIR)/route.inputs: $(TOP_RESULTS)/4_cts.odb FORCE
 	@$(call content_stamp,$@,$(TOP_RESULTS)/4_cts.odb $(TOP_SDC) $(TOP_SHIFT_SDC) flow/dsg_top/config.mk flow/dsg_top/modes.tcl flow/dsg_top/tile_budgets.tcl \
-		constraints/dsg_tile.func.sdc flow/dsg_top/grt_post.tcl flow/dsg_top/crossing_congestion.tcl \
+		constraints/dsg_tile.func.sdc flow/dsg_top/grt_post.tcl flow/common/port_trim.tcl flow/dsg_top/crossing_congestion.tcl \
 		flow/dsg_top/route_repair.tcl flow/common/route_hold.tcl flow/common/signoff_extraction.tcl flow/common/extract_openroad.tcl flow/dsg_top/tile_trim.tcl flow/dsg_top/clock_arrival.tcl $(TOP_TILE_LATENCY) \
 		$(TOP_ROUTE_REPAIR_TCL) $(LAYOUT_REPAIR_TCL))
 

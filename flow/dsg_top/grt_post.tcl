@@ -9,3 +9,18 @@ source [file dirname [info script]]/crossing_congestion.tcl
 set report $::env(REPORTS_DIR)/grt_crossing.txt
 file delete $report
 report_crossing_congestion $newest $report
+
+# Clock tree on the global routes
+# Routed, the crossbar's gated slot branches came out up to 25 ps later than
+# the placement estimate after the tree had them (+5 ps), and they set the
+# top's clock skew. The global routes already show most of it (+16 ps), so
+# leaf drivers and slot gates more than 6 ps from the mean are trimmed on
+# that estimate and their nets routed again.
+source [file join [file dirname [info script]] .. common port_trim.tcl]
+set ::trim_estimate -global_routing
+global_route -start_incremental
+trim_tree_leaves clk 6.0 60
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_port_skew clk

@@ -23,7 +23,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # M8 runs parallel to the rails and to the tiles' M6 pins and meets neither,
 # so vertical M7 straps carry the main grid down. They cross the tiles' M6
 # pins and the top's own M6 straps, which reach the rails through M5.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
+# Every 10.8 um they left the drop at 1.07% where a tile draws its 34 mA,
+# so they come every 7.2 um, which takes another 5% of M7's tracks.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 7.2 -offset 2.7
 
 # main grid
 # At a pitch of 21.6 um the drop reached 2.1% where the tiles draw their

@@ -19,6 +19,16 @@ if {$stage eq "4_cts"} {
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
+
+    # The committed constraints, as sign-off reads them. With the stage's
+    # own SDC, written during the repair, a descriptor input read 2.4 ps
+    # less hold than the hold round had left it.
+    set ::clock_tree_built 1
+    read_sdc -mode func $::env(TOP_SDC_FILE)
+    set_propagated_clock [all_clocks]
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
 }
 
 set report $::env(REPORTS_DIR)/${stage}_timing.txt
