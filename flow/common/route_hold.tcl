@@ -92,6 +92,22 @@ if {[info exists ::env(ROUTE_CLOCK_TRIM)] && $::env(ROUTE_CLOCK_TRIM) ne ""} {
     report_port_skew clk
 }
 
+# Slew and capacitance on the same extraction. Long scan links through the
+# top's channels, which repair had buffered on estimated wires, read a slew
+# of 526 ps at SS once routed and extracted, where the limit is 320 ps.
+set before [placement_snapshot]
+global_route -start_incremental
+repair_design
+detailed_placement
+if {[placement_snapshot] ne $before} {
+    route_touched $before "Design repair"
+    extract_as_signoff $spef
+    read_spef_all_scenes $spef
+} else {
+    global_route -end_incremental
+}
+report_check_types -max_slew -max_capacitance -violators
+
 set worst [report_hold_by_scene before]
 if {$worst < $margin} {
     set before [placement_snapshot]
