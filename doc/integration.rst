@@ -17,14 +17,15 @@ folder is emptied first, and any view that fails to build fails the target.
 ``MANIFEST`` lists each file with its size, the commit it was built from and
 its source. A commit marked ``-modified`` had local changes.
 
-Release 1.3 changes the tile in metal alone. Its base is release 1.2
-(commit 4f74093), and the change adds the saturation flag on the tile's
-spare cells in M1 to M6 and their vias. The tile's cells, their places, the
-fill, the pins and the outline are those of the base, and every tile file
-below is of the changed tile. The top's layout is release 1.2's. Its GDS
-takes in the changed tile, and its timing views are built with the changed
-tile's. ``MANIFEST`` names the base, the changed layers, the change list and
-the spares that the change uses.
+Release 1.4 is a new full set of masks, and both levels are built from
+``rtl/``, the saturation flag included. ``MANIFEST`` names the release of
+the base layers. The routed databases ``dsg_tile.odb`` and ``dsg_top.odb``
+are the start of any later change in metal alone, and all their spare cells
+are free. Release 1.3 had made the flag in metal alone on release 1.2's
+tile. Its change list and RTL patch are files of commit 4769b89
+(``eco/saturated_flag.eco`` and ``eco/saturated_flag.patch``), and the
+record "Release 1.3" lists the spares that it used. The hand-off no longer
+carries a change list or a list of used spares.
 
 .. list-table::
    :header-rows: 1
@@ -63,17 +64,8 @@ the spares that the change uses.
      - the routed database
    * - ``.spares.csv``
      - every spare cell with its cluster, kind, cell and lower left corner,
-       and in the tile the cell of the change that uses it (``used_by``,
-       empty for a free spare)
+       and a ``used_by`` column, empty for a free spare
      - the routed database
-   * - ``dsg_tile.eco``
-     - the change list of release 1.3: each added cell by kind with its
-       nets, and the one moved input pin
-     - the net names of release 1.2's routed tile
-   * - ``dsg_tile.spares_used.txt``
-     - the 11 spares that the change uses, with their kinds and the change's
-       cell labels
-     - the record written by the ECO stage
 
 The timing models carry the block's 5% derates and the 10% SRAM derate, so a
 chip that derates the block again counts them twice. Power (114.9 mW at TT on
@@ -370,8 +362,9 @@ Chains 0 to 3 run through the top's own flops, and chains 4t+4 to 4t+7
 through tile t. Chain 3 of the top and the last chain of each tile start on
 the ring clock tree and change to the core clock tree once, through a lockup
 latch. ASAP7's scan flop has only an inverting output, so a chain with an odd
-number of flops inverts. The tester must use these lengths and parities,
-which ``make scan-shift`` traces from the routed netlists:
+number of flops inverts. The tester must use the lengths and parities that
+``make scan-shift`` traces from the routed netlists. The top's own chains
+are these:
 
 .. list-table::
    :header-rows: 1
@@ -388,36 +381,14 @@ which ``make scan-shift`` traces from the routed netlists:
      - 1,015
      - one
      - inverted
-   * - 4t+4, 4t+5, 4t+6 (t = 0 to 3)
-     - 1,354
-     - none
-     - not inverted
-   * - 4t+7 (t = 0 to 3)
-     - 1,354
-     - one
-     - not inverted
 
-That is 25,727 scan flops, and the longest chain takes 1,354 shift cycles
-(13.5 us). Since release 1.1 the order of the flops along each chain is set
-after the clock tree, leaf by leaf, so it differs from release 1.0's; the
-lengths, inversions and lockup latches above are unchanged. A pattern set
-must map its bits from the released netlist's chains, not from an earlier
-release's.
-
-The saturation flag of release 1.3 is one functional register without scan
-in each tile, ``u_regs.saturated`` on the spare flop ``spare_0_flop0``. Its
-scan enable and scan input stay tied low, so it is in no chain, and the
-chains keep the lengths and parities above (four of 1,354 flops in each
-tile, the 20 top chains as listed). Taking the flop into a chain would have
-needed a scan input moved in metal and hold cells between clock leaves,
-which the spare clusters do not carry. It would also have made one tile
-chain 1,355 flops long with an inverted output, and with it the four top
-chains that contain that tile chain, one in each tile. This is a loss of
-coverage, since the stuck-at faults of the flag's logic (the flop and the
-gates in front of it) are not covered by scan. The flop sits on an ungated
-leaf of the core tree, so in shift it takes its functional next state at
-every tester edge, and pattern generation must treat it as a non-scan
-register whose state after a load is unknown.
+Each tile's four chains hold its 5,417 scan flops, so the block has 25,731.
+The saturation flag's register (``u_regs.saturated``) is one of them and is
+scanned like every other register. In release 1.4 the order of the flops
+along each chain is set after the clock tree, clock gate by clock gate and
+then leaf by leaf below each gate, so it differs from every earlier
+release's. A pattern set must map its bits from the released netlist's
+chains, not from an earlier release's.
 
 Every memory is clocked through a clock gate of its own, opened only in the
 cycles that access it, and ``scan_en`` opens those gates as it opens every
@@ -454,12 +425,9 @@ chain. The hand-off lists every spare with its place
 change. A change that uses spares in the tile changes all four placements
 of it, since they share one layout.
 
-Release 1.3 uses 11 of the tile's 408 spare cells for the saturation flag: one
-flop and ten gates from clusters 0, 2 and 5. They are marked in the
-``used_by`` column of ``dsg_tile.spares.csv`` and listed in
-``dsg_tile.spares_used.txt``, and a later change must take only the spares
-left free. The used flop is on the core clock tree and the used gates are
-no longer tied. Every spare of the top is still free.
+Release 1.3 had used 11 of the tile's spares for the saturation flag. The
+flag is now part of the RTL, and release 1.4 places the spares again on its
+new base layers with the same mix and placement rules.
 
 Ring master
 -----------

@@ -691,9 +691,10 @@ its figure and sign-off's and for the floor that release 1.0 set (8.1 ps
 in the tile, 5.9 ps at the top). With a margin of 9 ps the tile signed off
 at 7.8 ps, below its floor (run H4), and 11 ps gave 9.1 ps (run H7); at the
 top, 7 ps gave 6.1 ps (run H7) and then 4.3 ps (run H9), and 10 ps gave
-7.1 and 7.4 ps (runs H10 and H11). Each repair may use the kit's HB hold
-cells, which give about 2.5 times a small buffer's delay for 1.4 times its
-area.
+7.1 and 7.4 ps (runs H10 and H11). From release 1.4 the top adds a last
+hold round on an extraction made as sign-off's (section Base layers of
+release 1.4). Each repair may use the kit's HB hold cells, which give about
+2.5 times a small buffer's delay for 1.4 times its area.
 
 Each class of hold buffer that release 1.0 carried, with its cause (run A1;
 the figures after the change are from runs H7 and H11):
@@ -738,7 +739,9 @@ the figures after the change are from runs H7 and H11):
   latches, and a synchronizer's second stage stays behind its first. Chain
   links took 657 buffers in the tile and 1,329 at the top; 56 and 141
   remain, on links between leaves or between gated crossbar branches, which
-  the top's routed hold margin of 10 ps pads.
+  the top's routed hold margin of 10 ps pads. From release 1.4 the order
+  also keeps each clock gate's registers together (section Base layers of
+  release 1.4).
 - Port minimum delays. The top's ``desc_*``, ``map_ready`` and
   ``ring_in_*`` inputs keep the specification's minimum delay of 0, which
   their input registers pad (66 buffers on the descriptor input
@@ -765,7 +768,9 @@ the figures after the change are from runs H7 and H11):
   takes that much padding off every input (run S5). At the top the
   descriptor SRAM's gate is fed one tree level higher than the map SRAMs'
   for the same reason (326 ps of setup slack, run S4); the map SRAMs' chip
-  enables hold the top's worst setup path and stay level.
+  enables hold the top's worst setup path and stay level. From release 1.4
+  each of the top's SRAM gates is fed by a buffer of its own, as in the
+  tile (section Base layers of release 1.4).
 - Clock trees. The tile's tree has 267 ps of insertion delay at SS, with
   19.7 ps of skew and 9.7 ps at the port registers (release 1.1: 276 ps,
   34 ps and 27 ps; release 1.0: 275 ps, 19 ps and 6 ps); the top's own tree
@@ -956,373 +961,123 @@ the least distance to the nets it joins. A cell that ends in ``near=NET`` is
 mapped first, onto the free spare nearest that net's pins. The stage then
 reconnects the cells and the moved pins, puts a spare flop's clock on the
 nearest ungated leaf, routes only the nets whose pins changed, and writes
-the spares it used to ``spares_used.txt`` for the floorplan checks and the
-hand-off. No cell is added or moved. A change is signed off with the same
-limits as its level and a ``[frozen]`` table that keeps the base layers,
-pins, pin order and outline of the layout it started from. ``make
-eco-trial`` runs the stage on a sticky copy of ``tile_done`` (a flop and
-three gates), which must pass that frozen check, and on the same change
-with one cell moved, which must fail it. The trial is not a change of the
-design. The change of release 1.3 is described in the next section.
+the spares it used to ``spares_used.txt`` for the floorplan checks. No
+cell is added or moved. A change is signed off with the same limits as its
+level and a ``[frozen]`` table that keeps the base layers, pins, pin order
+and outline of the layout it started from. ``make eco-trial`` runs the
+stage on a sticky copy of ``tile_done`` (a flop and three gates), which
+must pass that frozen check, and on the same change with one cell moved,
+which must fail it. The trial is not a change of the
+design. Release 1.3 made one change this way (section Saturation flag,
+made in metal alone).
 
 Free spares need no entry in sign-off. Their outputs drive no net, so the
 structure and equivalence checks pass with them, and the locked limits do
-not name them. The spares that release 1.3 uses are logic of the changed
-tile and are compared with the changed RTL like every other cell.
+not name them. The spares that a change uses become logic of the changed
+level and are compared with the changed RTL like every other cell.
+
+A change in metal alone starts from the base layouts rebuilt from ``rtl/``,
+and the rebuild is proved with a digest of placement and geometry
+(``flow/common/layout_digest.tcl``) in six sections: cells, pins, outline,
+wires, power and blockages. A checksum of the GDS file would not do,
+because the GDS writer stamps the time into it, so two rebuilds of one
+layout give byte-identical databases and GDS files with different
+checksums. ``make base-digest`` compares both levels with the record of the
+last release of the base layers, and ``make base-digest-damage`` moves one
+cell by one site, which must fail the cells section alone.
+
+Base layers of release 1.4
+--------------------------
+
+Release 1.4 is a new full set of masks for both levels. The saturation flag
+is written in ``rtl/`` (``dsg_bank.v`` and ``dsg_tile_regs.v``), so its
+register is synthesized, swapped for a scan flop and stitched into a chain
+like every other register, and the tile has 5,417 scan flops in its four
+chains. Both levels are laid out again. The spare clusters are placed again
+on the new base layers with the mix and the placement rules above, and
+every spare is free. The ECO stage, its trial (``make eco-trial``) and the
+layout digest stay for later changes in metal alone, and the digest's
+record is now that of release 1.4's release build
+(``eco/release_1_4.digest``).
+
+The layout flow differs from release 1.2's in six ways. Each one fixes a
+cause found on release 1.2's layouts (record "Causes of release 1.2's floor
+misses"):
+
+- Repairs before routing. After the clock tree and at global routing, the
+  setup repair runs only when some endpoint is under its setup margin, and
+  the hold repair pads only the endpoints under its hold margin. The repair
+  on extracted wires after detailed routing then takes the last
+  picoseconds. It now goes on making rounds as long as a round gains, so
+  it reaches its setup margin after it has padded hold. In release 1.2,
+  once one endpoint missed by more than 5 ps, the hold repairs padded
+  every endpoint under 0 ps, which left 39 surplus buffers from global
+  routing at the top. The tile's setup repair at global routing resized
+  3,268 cells with no endpoint under its margin, which doubled the tile's
+  share of SLVT cells.
+- Top hold on sign-off's extraction. After the routed repair, the top's
+  flow writes a DEF of the routed top and extracts it as sign-off does
+  (OpenROAD, the platform's rules and the kit's via resistances). A hold
+  round reads that extraction in all four scenes (functional and shift
+  modes, each at SS and FF), pads only the endpoints under the 10 ps
+  margin, routes the touched nets again, and reports hold again on a new
+  extraction of the same kind. The flow's reports of the routed top's
+  stages read that extraction too. The layout tool's own extraction read
+  the top's long clock-tree nets faster than sign-off's, and its hold
+  figure 6 ps better. The shift scenes now read the SPEF as soon as they
+  are defined. Before, they saw no wires until the repair extracted again.
+- Scan order. After the tree, each chain is ordered clock gate by clock
+  gate, then leaf by leaf below each gate, and within a leaf from each flop
+  to the nearest one left. Release 1.2 ordered leaf by leaf alone, and the
+  links between registers behind different queue-slot gates of the
+  crossbar carried 142 of the top's hold buffers.
+- Port registers on the tree. At both levels, after the tree, each leaf
+  buffer whose port registers stand more than 3 ps from the mean of all
+  registers, on average, gets the size and threshold that bring them
+  nearest to the mean. No register of that leaf may leave the tree's
+  spread, and the leaf's transitions stay within 60 ps at SS. The flow
+  then reports the spread and the port skew (the largest offset of a port
+  register from the mean) after the tree. In release 1.2 the builder left
+  the leaf of ``u_bank.busy_flag`` 9.7 ps early, which set the tile's port
+  skew.
+- Top SRAM clocks. Each SRAM clock gate at the top is driven by a feed
+  buffer of its own, placed beside the driver of the tapped tree net. The
+  tap level (counted up the tree from the parent of the nearest leaf), the
+  feed's size and its threshold set the SRAM's clock arrival at FF. The
+  descriptor SRAM is clocked 20 ps ahead of its registers, and the map
+  SRAMs level with theirs. In release 1.2 each gate hung directly on the tree net.
+  That net's small buffer, built for a single load, then drove some 60 um
+  of wire, and the map output registers below it came 28 to 30 ps late,
+  which set the top's clock skew (47.3 ps) and port skew (29.4 ps).
+- Reports. The flow reports the threshold-voltage mix and the cell area by
+  group after global routing and at the end (``5_1_grt_mix.txt`` and
+  ``6_final_mix.txt``), so that a repair that changes more cells than it
+  needs is seen at the stage that made it.
 
 Saturation flag, made in metal alone
 ------------------------------------
 
-Release 1.3 adds one bit to the tile's STATUS register. Bit 3,
-``saturated``, is set when an add of the tile's bank clamps a bin at
-2^32 - 1 and is cleared by a core reset or a ring write of 1 to that bit.
-The interface specification gives its function (section Tile registers),
-and the integration notes give the sequence with which software reads it
-for each map. The change came after release 1.2 had been signed off, so we
-make it in metal alone on the tile's spare cells. The base layers of
-release 1.2's tile stay, and the top's layout does not change at all. The
-top is signed off again with the changed tile's views.
+Release 1.3 added the tile's STATUS bit 3 (``saturated``, interface
+specification, section Tile registers) after release 1.2 had been signed
+off, so it was made in metal alone on release 1.2's routed tile. ``rtl/``
+stayed as in release 1.2 and rebuilt both base layouts, which the layout
+digest found equal to release 1.2's release build. The RTL change was the
+patch ``eco/saturated_flag.patch``, which make applied to a copy of
+``rtl/``. The layout change was the change list ``eco/saturated_flag.eco``,
+which the ECO stage made on one spare flop and ten spare gates of the tile,
+with one input of the read multiplexer moved onto the new bit. The top's
+layout stayed release 1.2's, and both levels were signed off with a
+``[frozen]`` table that kept their base layers.
 
-Logic
-~~~~~
+Release 1.3 is commit 4769b89. The patch, the change list with the terms of
+the nets that it joins, and the digest of release 1.2's layouts
+(``eco/release_1_2.digest``) are files of that commit. The records "Release
+1.3" and "Runs M1, M2 and REC5" give the spares used, the choice of the
+carry taps on the bank loop, the timing of the new paths and the sign-off.
 
-In RTL the change is small (``eco/saturated_flag.patch``). The bank gains an
-output ``add_clamped``, and the register block holds the flag and returns it
-in bit 3 of STATUS::
-
-    add_clamped = sum_valid & (total_low[32] | total_high[32])
-    saturated  <= rst_n & (add_clamped | (saturated & !(write_now && is_status && request_data[3])))
-
-Only the addressed half of a row has a power to add, so only that half can
-carry, and ``sum_valid`` keeps the drain and the clear after reset out. In
-cells the change takes one flop and ten gates from clusters 0 and 5, which
-stand at the bank and at the ring core port, and from cluster 2:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cell
-     - Function
-     - Spare
-   * - ``no_carry``
-     - NOR of the two halves' carries
-     - ``spare_0_nor1``
-   * - ``clamp``
-     - NOR of ``sum_valid`` inverted and ``no_carry``, the clamp
-     - ``spare_0_nor0``
-   * - ``status_hit``
-     - AND of the two address decodes, STATUS addressed
-     - ``spare_5_and0``
-   * - ``write_bit3``
-     - NOR of ``request_write`` and ``request_data[3]``, both inverted
-     - ``spare_5_nor0``
-   * - ``clear_n``
-     - NAND of ``status_hit`` and ``write_bit3``
-     - ``spare_5_nand1``
-   * - ``clear``
-     - NOR of ``clear_n`` and ``request`` inverted, the clear
-     - ``spare_5_nor1``
-   * - ``kept``
-     - NOR of the flag inverted and the clear
-     - ``spare_2_nor1``
-   * - ``next``
-     - AO22, core reset and (clamp or kept)
-     - ``spare_0_mux0``
-   * - ``flag``
-     - flop, the flag (its QN is the flag inverted)
-     - ``spare_0_flop0``
-   * - ``flag_out``
-     - inverter, the flag
-     - ``spare_2_inv0``
-   * - ``read_bit3``
-     - AO22, the flag on a STATUS read, or else release 1.2's next state of
-       ``reg_rdata[3]``
-     - ``spare_5_mux0``
-
-The register block's read multiplexer is existing logic, so its bit 3 is
-reached by moving one pin. The ``D`` input of
-``u_regs.reg_rdata[3]$_SDFFE_PP0P_`` moves from ``_07755_``, release 1.2's
-next state of that bit, onto the new net ``eco_rdata3_next``. The stage
-reroutes 26 nets, and the frozen check counts no cell added, removed,
-resized or moved.
-
-Base and rebuild
-~~~~~~~~~~~~~~~~
-
-``rtl/`` stays as release 1.2 and builds the base layouts of both levels.
-Synthesis and both flows are unchanged, so ``make`` rebuilds release 1.2's
-databases. The change's RTL is applied by ``make`` to a copy of ``rtl/`` in
-``build/eco/rtl``, which the benches, sign-off's design, bench, coverage,
-mutants and rtl checks, and the reference synthesis of the equivalence
-check read. The change list ``eco/saturated_flag.eco`` is then made by the
-ECO stage on the rebuilt routed base tile.
-
-We prove the rebuild with a digest of placement and geometry
-(``flow/common/layout_digest.tcl``) in six sections: cells, pins, outline,
-wires, power and blockages. A checksum of the GDS file would not do,
-because the GDS writer stamps the time into it. Two rebuilds of one layout
-gave byte-identical databases and GDS files with different checksums. The
-digest of release 1.2's release build (run REL3) is kept in
-``eco/release_1_2.digest``, and the clean build compares with it:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Layout
-     - Sections compared
-     - Result
-   * - rebuilt base tile
-     - all six
-     - equal
-   * - rebuilt top
-     - all six
-     - equal
-   * - changed tile
-     - all but wires
-     - equal
-   * - base tile with one cell moved by one site (``make base-digest-damage``)
-     - all six
-     - differs in cells alone, as it must
-
-Change list
-~~~~~~~~~~~
-
-The change list is written from the RTL difference, in the nets and pins of
-the routed release 1.2 tile. A difference of netlists cannot serve: the
-routed tile also holds the spares, the scan swaps, the clock tree and the
-hold and repair cells, and synthesis numbers its gates afresh, so a
-difference against a synthesis of the changed RTL runs to thousands of
-cells. Each term that the new logic reads was found as a net of the routed
-netlist by simulating the net's cone against that term's function in the RTL
-(``flow/eco/find_nets.py``). ``make eco-nets`` runs it on the routed base
-tile's netlist against the ``# term`` lines of the change list, over 2,048
-random cycles a net, and fails on a list that names a wrong carry net. No net held ``is_status`` or
-``write_now`` alone, so the clear is built from partial decodes. The
-synthesis of the changed RTL is only the reference of the equivalence check,
-and sign-off's rtl check compares with the RTL itself.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Net
-     - Term
-   * - ``net1451``, ``net1225``
-     - carry out of the low and the high half's adder (buffered copies)
-   * - ``_05373_``
-     - ``sum_valid`` inverted (its flop's QN)
-   * - ``_06646_``
-     - ``request_address[3:0] == 7``
-   * - ``_06730_``
-     - ``request_address[11:4] == 0``
-   * - ``_05362_``, ``_00813_``
-     - ``request_write`` and ``request_data[3]``, inverted
-   * - ``_05363_``
-     - ``request`` inverted
-   * - ``net1293``
-     - core reset, true polarity, the copy nearest the bank
-   * - ``_07598_``
-     - ``request & is_status & ~slope_pending`` and core reset, the condition
-       on which ``reg_rdata`` takes STATUS
-   * - ``_07755_``
-     - release 1.2's next state of ``reg_rdata[3]``
-
-Tap on the bank loop
-~~~~~~~~~~~~~~~~~~~~
-
-The carries come at the end of the bank's read-modify-write loop, the tile's
-critical loop. It runs from the sum stage's row and power registers
-(``sum_row``, ``sum_power_*``) through both adders back to ``sum_row``, to
-the forwarded row (``written_row``) and to the register files' write data.
-Any tap hangs a wire on the loop. A spare buffer at the tap would not
-isolate it, because spares cannot move to the tap. We therefore made each
-candidate pair of carry nets on its own and timed it on its own extraction
-at SS (``make eco-tap-trials``, run M1). Both carries must come in one
-polarity, so the first gate is a NOR of the true carries or an AND of the
-inverted ones. Before the change the loop's worst setup slack is 124.6 ps on
-the flow's extraction. Worst setup slack after the change, in ps:
-
-.. list-table::
-   :header-rows: 1
-
-   * - First gate
-     - Loop
-     - Through the low half's net
-     - Through the high half's net
-   * - NOR ``net1451``, ``net1225`` (chosen)
-     - 124.6
-     - 144.8 (146.5 before)
-     - 127.4 (129.3 before)
-   * - NOR ``net1201``, ``net1225``
-     - 123.6
-     - 136.1
-     - 126.6
-   * - NOR ``_06411_``, ``net1225``
-     - 123.9
-     - 133.2
-     - 126.5
-   * - AND ``net1202``, ``_06520_``
-     - 123.9
-     - 139.3
-     - 124.7
-   * - AND ``_06410_``, ``_06391_``
-     - 118.5
-     - 132.6
-     - 118.5
-
-The chosen pair leaves the loop's worst setup slack at 124.6 ps on the
-flow's extraction and costs the paths through its two nets under 2 ps. On
-sign-off's own extraction the loop's worst setup slack is 130.5 ps both
-before the change (run REL3) and after it (run M2), and the paths through
-the two taps go from 153.0 to 151.5 ps and from 135.2 to 133.2 ps.
-
-Flop, clock and timing
-~~~~~~~~~~~~~~~~~~~~~~
-
-The flag's flop is the free spare flop nearest the tap (``near=net1451`` in
-the change list), ``spare_0_flop0``, 0.5 um from its nets. Its clock pin is
-on ``clknet_leaf_69_clk``, the nearest ungated leaf of the core tree,
-5.5 um away, which adds one sink of under 1 fF to that leaf. SDFHx1 has
-only an inverting output, so the flop's QN carries the flag inverted to
-``kept`` and to the inverter ``flag_out``. Bit 3 then travels from the bank
-to the read multiplexer beside the ring core port in a full cycle. The new
-AO22 on the path into ``reg_rdata[3]`` lowers that path's setup slack to
-90.9 ps on the flow's extraction (99.4 ps on sign-off's), still above the
-tile's worst of 56.6 ps, which the change leaves where it was (run M2).
-Hold on the new paths at FF on the flow's extraction is at least 42.7 ps
-(into ``reg_rdata[3]``), and 49.1 ps into the flag's flop, so no spare
-buffer was needed. ``make eco-timing`` reports the loop and the new nets
-before and after the change.
-
-Scan
-~~~~
-
-The flag's flop stays out of the chains. Taking it in would need its
-scan input moved in metal and hold cells between leaves that the clusters
-do not carry. It would also make one tile chain 1,355 flops long with an
-inverted output, and with it four top chains. ``u_regs.saturated`` is
-therefore one functional register without scan, a coverage loss that the
-integration notes state (section Scan). The tile keeps four chains of 1,354
-flops and the top its 20 chains, which the scan flush of both levels
-checks.
-
-Floorplan checks
-~~~~~~~~~~~~~~~~
-
-The spare checks hold every spare tied low and unloaded, and the reach
-counts every spare, which the used flop and gates would fail. On the changed
-tile the checks read the spares that the change used from its record
-(``spares_used.txt``). Those leave the tie and load test and the reach, and
-the reach of the free spares is reported instead of being held to 30 um.
-The target applies to the spares as placed, and the checks of the base tile
-hold it. After the change the free spares reach every register within:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Kind
-     - Farthest register (um)
-   * - flop
-     - 22.4
-   * - nand
-     - 22.9
-   * - nor
-     - 36.7
-   * - and
-     - 26.9
-   * - or
-     - 24.4
-   * - aoi
-     - 24.3
-   * - oai
-     - 24.9
-   * - mux
-     - 35.3
-   * - xor
-     - 26.0
-   * - xnor
-     - 26.5
-   * - inv
-     - 26.9
-   * - buf
-     - 27.3
-
-The nor and the mux reach beyond 30 um near the bank, because cluster 0
-gave both its nors and its mux. A further change at the bank would draw on
-the next clusters out. Each check is seen to fail on a damaged layout:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Damage
-     - Layout
-     - Check that fails
-   * - spares moved to a corner
-     - base tile, top
-     - reach
-   * - a free spare's output joined to a register input
-     - changed tile
-     - free spares tied and unloaded
-   * - a chain cut behind a hold cell
-     - changed tile, top
-     - scan chains
-
-Sign-off
-~~~~~~~~
-
-The tile's sign-off configuration is now the change's, with the same
-limits. The top's layout is release 1.2's, built on the base tile's views,
-and its sign-off reads the changed tile's:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Entry
-     - Release 1.3
-   * - tile
-     - files
-     - the changed routed tile (DEF and GDS), and a synthesis of the
-       changed RTL as the reference of the equivalence check
-   * - tile
-     - ``[frozen]``
-     - starts from the rebuilt routed base tile and keeps ``base_layers``,
-       ``pins``, ``pin_order`` and ``outline``
-   * - top
-     - tile macro
-     - the changed tile's LEF, GDS and timing views, so the top's GDS takes
-       in the changed tile
-   * - top
-     - files
-     - the rebuilt routed top of release 1.2
-   * - top
-     - ``[frozen]``
-     - starts from the top's rebuilt routed database, written as DEF, and
-       keeps ``ports``, ``netlist``, ``clock_tree``, ``logic``,
-       ``placement``, ``base_layers``, ``pins``, ``pin_order``, ``outline``
-       and layers M1 to M9
-
-The top's start is a DEF because sign-off's reader does not take a
-database of the layout tool's newer schema.
-
-Tests
-~~~~~
-
-A new program, ``tests/cases/saturated.hex``, is written by
-``model/gen_cases.py`` and runs on the locked bench, which stays unchanged,
-through ``tests/saturated/run.sh``. It runs on the RTL and with the changed
-routed tile netlist inside the top. It checks the flag clear after each
-reset, set at the first clamp and held over a period end and its drain,
-cleared by a write of 1 in bit 3 and left by a write of 0, kept over a ring
-reset alone, cleared in all tiles by one all-tiles write, and read in the
-first cycle after each reset ends. A clamp in the cycle of the clear cannot
-be aimed at from the ring, so a unit bench of the register block tests it.
-Seventeen mutants of the new logic (``tests/saturated/mutants.py``) are
-each killed by the program or the unit bench, and one more, the clamp
-without the add's valid, is proved to change nothing for resets of two
-edges or more. The four-state run reads each tile's STATUS after reset and
-after the map. The locked bench and its programs stay as they are. Its
-twelve runs are all taken, so the sign-off configurations run the new
-program as an extra bench, which counts for coverage and mutants in CI:
-sign-off's draw now holds ``u_regs.saturated`` stuck at 0, which only the
-new program kills. The release bars count the locked bench alone, under
-which that mutant survives (29 of 30, run REL5).
+From release 1.4 the flag is in ``rtl/`` and its register is scanned like
+every other (section Base layers of release 1.4). Its tests stay as they
+were: the program ``tests/cases/saturated.hex`` on the locked bench, which
+the sign-off configurations of both levels run as an extra bench, a unit
+bench of the register block for a clamp in the cycle of the clear, and the
+mutants of the flag's logic (``make saturated-tests``).
