@@ -70,6 +70,13 @@ proc route_touched {before label} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_route_hold_drc.rpt {*}$route_args -verbose 1
 }
 
+# Global routing's layers and capacity, as the routing stage set them
+if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
+    source $::env(FASTROUTE_TCL)
+} else {
+    source $::env(PLATFORM_DIR)/fastroute.tcl
+}
+
 set margin [expr {$::env(ROUTE_HOLD_MARGIN)}]
 set spef $::env(RESULTS_DIR)/5_2_route_signoff.spef
 extract_as_signoff $spef
@@ -92,20 +99,24 @@ if {[info exists ::env(ROUTE_CLOCK_TRIM)] && $::env(ROUTE_CLOCK_TRIM) ne ""} {
     report_port_skew clk
 }
 
-# Slew and capacitance on the same extraction. Long scan links through the
-# top's channels, which repair had buffered on estimated wires, read a slew
-# of 526 ps at SS once routed and extracted, where the limit is 320 ps.
+# Slew and capacitance with a margin, on the global routes. A long scan
+# link through the top's channel, buffered on estimated wires, read a slew
+# of 526 ps at SS on sign-off's extraction, where the limit is 320 ps (run
+# N2). Repaired on the parasitics read in, the new buffers had no wires to
+# size against and broke the slew limit on other nets (run N3).
+report_check_types -max_slew -max_capacitance -violators
 set before [placement_snapshot]
 global_route -start_incremental
-repair_design
+estimate_parasitics -global_routing
+repair_design -slew_margin 30 -cap_margin 20
 detailed_placement
 if {[placement_snapshot] ne $before} {
     route_touched $before "Design repair"
     extract_as_signoff $spef
-    read_spef_all_scenes $spef
 } else {
     global_route -end_incremental
 }
+read_spef_all_scenes $spef
 report_check_types -max_slew -max_capacitance -violators
 
 set worst [report_hold_by_scene before]
