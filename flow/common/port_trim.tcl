@@ -50,13 +50,11 @@ proc port_register_clocks {clock} {
 }
 
 # Parasitics that the trim reads: the placement estimate after the tree,
-# the global routes after global routing, or none for parasitics read in
+# the global routes after global routing
 set ::trim_estimate -placement
 
 proc trim_estimate {} {
-    if {$::trim_estimate ne ""} {
-        estimate_parasitics $::trim_estimate
-    }
+    estimate_parasitics $::trim_estimate
 }
 
 proc late_arrival {pin} {

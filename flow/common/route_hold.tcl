@@ -82,41 +82,6 @@ set spef $::env(RESULTS_DIR)/5_2_route_signoff.spef
 extract_as_signoff $spef
 read_spef_all_scenes $spef
 
-# Clock leaves on the same extraction, where ROUTE_CLOCK_TRIM gives the
-# offset (ps) from the mean beyond which a leaf driver is trimmed. The
-# drivers take other sizes on the wires as extracted.
-if {[info exists ::env(ROUTE_CLOCK_TRIM)] && $::env(ROUTE_CLOCK_TRIM) ne ""} {
-    source [file join [file dirname [info script]] port_trim.tcl]
-    set ::trim_estimate ""
-    report_port_skew clk
-    set before [placement_snapshot]
-    global_route -start_incremental
-    trim_tree_leaves clk $::env(ROUTE_CLOCK_TRIM) 60
-    detailed_placement
-    route_touched $before "Clock trim"
-    extract_as_signoff $spef
-    read_spef_all_scenes $spef
-    report_port_skew clk
-}
-
-# Slew and capacitance with a margin, on the global routes. A long scan
-# link through the top's channel, buffered on estimated wires, read a slew
-# of 526 ps at SS on sign-off's extraction, where the limit is 320 ps (run
-# N2). Repaired on the parasitics read in, the new buffers had no wires to
-# size against and broke the slew limit on other nets (run N3).
-report_check_types -max_slew -max_capacitance -violators
-set before [placement_snapshot]
-global_route -start_incremental
-estimate_parasitics -global_routing
-repair_design -slew_margin 30 -cap_margin 20
-detailed_placement
-if {[placement_snapshot] ne $before} {
-    route_touched $before "Design repair"
-    extract_as_signoff $spef
-} else {
-    global_route -end_incremental
-}
-read_spef_all_scenes $spef
 report_check_types -max_slew -max_capacitance -violators
 
 set worst [report_hold_by_scene before]

@@ -135,10 +135,6 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_post.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
 export ROUTE_HOLD_MARGIN     = 10
 
-# Clock leaves more than 6 ps from the mean on sign-off's extraction are
-# trimmed once more before that hold round: the routed clock nets of the
-# crossbar's slot branches read 10 ps later than the global routes.
-export ROUTE_CLOCK_TRIM      = 6
 export ROUTE_SETUP_MARGIN    = 80
 
 # finishing
