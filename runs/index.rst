@@ -470,6 +470,66 @@ is the standard-cell area in um2. Each run has a record below the table.
      - not read
      - 0
      - 2,418
+   * - N1
+     - dsg_tile
+     - ad3172c
+     - sign-off: fails record only
+     - +56.6
+     - 0.0
+     - +9.6 (FF)
+     - not read
+     - 0
+     - 4,013
+   * - N1
+     - dsg_top
+     - ad3172c
+     - sign-off: fails levels only (tile's record)
+     - +92.3
+     - 0.0
+     - +9.9 (FF)
+     - not read
+     - 0
+     - 2,394
+   * - N2
+     - dsg_tile
+     - ad3172c and the changes of 4de85a5 in part
+     - sign-off: fails record only
+     - +55.3
+     - 0.0
+     - +11.1 (FF)
+     - not read
+     - 0
+     - 4,007
+   * - N2
+     - dsg_top
+     - ad3172c and the changes of 4de85a5 in part
+     - sign-off: fails electrical (slew) and levels
+     - +84.3
+     - 0.0
+     - +9.4 (FF)
+     - not read
+     - 0
+     - 2,385
+   * - N3
+     - dsg_top
+     - 2e40a9d
+     - routed, flow's reports only: slew misses
+     - +58.3 (flow)
+     - n/a
+     - +10.1 (flow, FF)
+     - not read
+     - not read
+     - not read
+   * - N4
+     - dsg_top
+     - 82f5be8
+     - routed, flow's reports only: slew misses
+     - -48 (flow)
+     - n/a
+     - +10.2 (flow, FF)
+     - not read
+     - not read
+     - not read
 
 Records
 -------
@@ -495,3 +555,4 @@ Records
    c1_release_1_2_causes
    m1_saturation_flag
    release_1_3
+   n1_release_1_4_layout

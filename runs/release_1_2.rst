@@ -132,9 +132,10 @@ Targets of the job against their figures:
   placed cells and the top's cell area met; the tile's cell area rose
   31 um2 beyond its spares, and the block's power 0.44 mW.
 
-Each target not met had one attempt in this release; they stay open in the
-README and in the record "Runs S1 to S6 and REC1 to REC4" with their
-figures. Unchecked: the SRAM views are typical only, so every figure that
+Each target not met had one attempt in this release. They were left open
+in the record "Runs S1 to S6 and REC1 to REC4" with their figures, and
+release 1.4 took them up (record "Runs N1 and N2: release 1.4's base
+layers"). Unchecked: the SRAM views are typical only, so every figure that
 involves a macro is an estimate; the sign-off command's DRC ran on a sample
 of windows, as it does for every block.
 

@@ -149,13 +149,21 @@ after the slash where they moved:
 The tile's port skew and clock skew read 0.1 ps less than in release 1.2:
 the flag's flop is one more sink on ``clknet_leaf_69_clk``. Everything else
 that moved is the change's own wires and the top's slack on the changed
-tile's views. Open points and their causes are in the README (Status) and
-in the record "Causes of release 1.2's floor misses".
+tile's views. Open points and their causes are in the record "Causes of
+release 1.2's floor misses". Release 1.3 left these open: top hold +4.0 ps
+and flat hold +4.1 ps, 546 hold buffers in the top, top IR 1.07%, tile port
+skew 9.6 ps and clock skew 19.6 ps, tile SLVT 14.0% with 31 um2 of cell area
+beyond the spares, top clock skew 47.3 ps and port skew 29.4 ps, the
+unscanned flag register, the free NOR2 and AO22 spares' reach of 36.7 and
+35.3 um, no verdict from the equivalence tool's own proof of the changed
+routed tile, tile mutants 29 of 30 at the release bars, and CI over its
+20-minute aim.
 
 Not run: the equivalence tool's own proof of the changed routed tile
 (dropped after two runs without a verdict, see "Runs M1, M2 and REC5").
 CI: ``.ci/run`` in a fresh clone of 4769b89 with an empty build folder and
-home, exit 0 in 23 min 45 s.
+home, exit 0 in 23 min 45 s beside the release run (21 min 52 s at REL4's
+commit). The flag's tests and mutants added about 5 minutes.
 
 Changes
 -------
