@@ -19,6 +19,9 @@
 # needs its own. PLACE puts the feed buffer halfway to the gate (tile) or
 # beside the tapped net's driver (top, where the gates stand far off).
 
+# Slew bound of the feed at the gate's clock pin, in ps as placed
+set ::memory_feed_slew_limit 200.0
+
 proc memory_arrival {pin} {
     get_property [get_pins $pin] arrival_min_rise
 }
@@ -112,12 +115,29 @@ proc balance_memory_gates {entries lead {place halfway}} {
         $feed setLocation {*}[feed_place $place $driver $gate]
         estimate_parasitics -placement
 
-        # the feed buffer's size and threshold for the last few picoseconds
-        set best_master [[$feed getMaster] getName]
+        # the feed buffer's size and threshold for the last few picoseconds,
+        # among those whose slew at the gate's clock pin stays within
+        # FEED_SLEW_LIMIT at the slowest corner loaded. Without that bound a
+        # BUFx2 took a top map SRAM's gate 185 um off, which read 267 ps here
+        # and 326 ps routed at SS, over the gate's 320 ps (run N5). The limit
+        # leaves for the routed wire's larger capacitance.
+        set gate_clock [get_pins $gate_name/CLK]
+        set best_master ""
+        set best_error inf
+        set least_slew inf
+        set least_slew_master [[$feed getMaster] getName]
         foreach size {BUFx2 BUFx3 BUFx4 BUFx6f} {
             foreach flavour {R L SL} {
                 set master ${size}_ASAP7_75t_$flavour
                 $feed swapMaster [$db findMaster $master]
+                set slew [get_property $gate_clock slew_max]
+                if {$slew < $least_slew} {
+                    set least_slew $slew
+                    set least_slew_master $master
+                }
+                if {$slew > $::memory_feed_slew_limit} {
+                    continue
+                }
                 set error [expr {abs([memory_arrival $memory_pin] - $target)}]
                 if {$error < $best_error} {
                     set best_master $master
@@ -125,11 +145,17 @@ proc balance_memory_gates {entries lead {place halfway}} {
                 }
             }
         }
+        if {$best_master eq ""} {
+            puts [format "%s: no feed within %.0f ps of slew, %s gives %.1f ps" \
+                $gate_name $::memory_feed_slew_limit $least_slew_master $least_slew]
+            set best_master $least_slew_master
+        }
         $feed swapMaster [$db findMaster $best_master]
         $feed setDoNotTouch 1
         $gate setDoNotTouch 1
         estimate_parasitics -placement
-        puts [format "%s: %.1f ps from its leaf's registers at FF, fed by %s from %s" \
-            $memory_pin [expr {[memory_arrival $memory_pin] - $target - $lead}] $best_master [$net getName]]
+        puts [format "%s: %.1f ps from its leaf's registers at FF, fed by %s from %s, %.1f ps slew at the gate" \
+            $memory_pin [expr {[memory_arrival $memory_pin] - $target - $lead}] $best_master [$net getName] \
+            [get_property $gate_clock slew_max]]
     }
 }
