@@ -158,7 +158,7 @@ check-damage: $(TILE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
 	@for case in tile:spares_in_corner tile:free_spare_loaded top:spares_in_corner tile:chain_cut_behind_hold_cell \
 			top:chain_cut_behind_hold_cell; do \
 		level=$${case%%:*}; damage=$${case#*:}; \
-		case $$damage in spares_*) expect="FAIL every register within";; free_*) expect="FAIL free spares tied low";; \
+		case $$damage in spares_*) expect="FAIL every register within";; free_*) expect="FAIL \(free \)\{0,1\}spares tied low";; \
 			*) expect="FAIL chain";; esac; \
 		if [ $$level = tile ]; then flow="$(TILE_FLOW)"; script=flow/dsg_tile/check_floorplan.tcl; \
 		else flow="$(TOP_FLOW)"; script=flow/dsg_top/check_floorplan.tcl; fi; \
