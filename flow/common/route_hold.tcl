@@ -9,11 +9,20 @@
 
 source [file join [file dirname [info script]] signoff_extraction.tcl]
 
+# The worst hold slack of each scene over every path group. One path comes
+# back for each group, so the least of them is taken: the first alone was
+# the clk group's, and the top's ring inputs went unseen (run N6).
 proc hold_by_scene {} {
     set worst {}
     foreach scene {slow fast shift_slow shift_fast} {
         set paths [find_timing_paths -path_delay min -group_path_count 1 -scene $scene]
-        set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "inf"}]
+        if {![llength $paths]} {
+            error "hold_by_scene: no hold path in scene $scene"
+        }
+        set slack inf
+        foreach path $paths {
+            set slack [expr {min($slack, [get_property $path slack])}]
+        }
         dict set worst $scene $slack
     }
     return $worst

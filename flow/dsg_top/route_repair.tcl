@@ -20,5 +20,30 @@ foreach scene {shift_slow shift_fast} {
 }
 source $::env(ROUTE_REPAIR_TCL)
 
+# Ring inputs as flat timing reads them
+# Both levels count the ring inputs' -min 0 from the ring_clk register
+# nearest the mean arrival. At the top alone that mean is over the top's own
+# ring registers; flat, the tiles' ring registers count too, and they stand
+# 3 to 6 ps earlier at FF, so flat timing read the top's worst hold,
+# ring_in_valid to u_ring.byte_index[2], at 6.7 ps where the top's sign-off
+# read 10.2 ps (run REC6). The hold round pads these inputs as if they came
+# ring_input_early ps sooner in both modes; their setup has over a
+# nanosecond to spare. The committed constraints come back after the round,
+# and the routed reports read those.
+set ring_input_early 5.0
+set ring_in [get_ports {ring_rst_n ring_in_valid ring_in_data[*]}]
+foreach mode {func shift} {
+    set_mode $mode
+    set_input_delay {*}[at_mean_arrival ring_clk] -min [expr {-$ring_input_early}] $ring_in
+}
+set_mode func
+
 # Hold on sign-off's extraction
 source [file join [file dirname [info script]] .. common route_hold.tcl]
+
+foreach mode {func shift} {
+    set_mode $mode
+    set_input_delay {*}[at_mean_arrival ring_clk] -min 0 $ring_in
+}
+set_mode func
+report_hold_by_scene "committed ring inputs"
