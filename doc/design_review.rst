@@ -258,11 +258,15 @@ marked "open" has no passing test yet.
        four top chains with it. It also needs a scan input moved in metal
        and hold cells between leaves that the clusters do not carry.
      - moderate
-     - The flag's flop stays out of the chains, as one functional register
-       without scan, and the coverage loss is stated (integration notes,
-       section Scan).
-     - the scan flush of both levels with the chain lengths unchanged
-       (``make scan-shift``), in release run REL5
+     - In release 1.3 the flag's flop stayed out of the chains, as one
+       functional register without scan, with the coverage loss stated.
+       From release 1.4, a new set of base layers, the flag is in the RTL
+       and its flop is stitched like every other; the new chain lengths
+       and parities are given for the tester (integration notes, section
+       Scan).
+     - the scan flush of both levels (``make scan-shift``): chain lengths
+       unchanged in release run REL5; release 1.4's chains of 1,355 and
+       1,352 flops in release run REL7
    * - M3
      - A spare buffer at the carry tap would not isolate the bank loop,
        since a spare cannot move to the tap.

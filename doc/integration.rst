@@ -383,6 +383,9 @@ are these:
      - inverted
 
 Each tile's four chains hold its 5,417 scan flops, so the block has 25,731.
+In each tile, chains 4t+4 to 4t+6 have 1,355 flops and invert, and chain
+4t+7 has 1,352 flops behind its lockup latch and does not invert (``make
+scan-shift`` on release 1.4's routed netlists).
 The saturation flag's register (``u_regs.saturated``) is one of them and is
 scanned like every other register. In release 1.4 the order of the flops
 along each chain is set after the clock tree, clock gate by clock gate and

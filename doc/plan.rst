@@ -996,11 +996,12 @@ like every other register, and the tile has 5,417 scan flops in its four
 chains. Both levels are laid out again. The spare clusters are placed again
 on the new base layers with the mix and the placement rules above, and
 every spare is free. The ECO stage, its trial (``make eco-trial``) and the
-layout digest stay for later changes in metal alone, and the digest's
-record is now that of release 1.4's release build
-(``eco/release_1_4.digest``).
+layout digest stay for later changes in metal alone. The digest's record
+(``eco/release_1_4.digest``) was made from the build of release 1.4's
+record runs, and the release build from a clean checkout equals it in
+every section.
 
-The layout flow differs from release 1.2's in six ways. Each one fixes a
+The layout flow differs from release 1.2's in these ways. Each one fixes a
 cause found on release 1.2's layouts (record "Causes of release 1.2's floor
 misses"):
 
@@ -1021,7 +1022,13 @@ misses"):
   round reads that extraction in all four scenes (functional and shift
   modes, each at SS and FF), pads only the endpoints under the 10 ps
   margin, routes the touched nets again, and reports hold again on a new
-  extraction of the same kind. The flow's reports of the routed top's
+  extraction of the same kind. The round pads the ring inputs
+  (``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``) as if they came 5 ps
+  sooner, in both modes, and puts the committed constraints back after it:
+  flat timing counts their ``-min 0`` from the ring register nearest the
+  mean over the tiles' ring registers as well as the top's, which stands 3
+  to 6 ps earlier at FF, and read 6.7 ps where the top alone read 10.2 ps
+  (run REC6). The flow's reports of the routed top's
   stages read that extraction too. The layout tool's own extraction read
   the top's long clock-tree nets faster than sign-off's, and its hold
   figure 6 ps better. The shift scenes now read the SPEF as soon as they
@@ -1045,7 +1052,11 @@ misses"):
   tap level (counted up the tree from the parent of the nearest leaf), the
   feed's size and its threshold set the SRAM's clock arrival at FF. The
   descriptor SRAM is clocked 20 ps ahead of its registers, and the map
-  SRAMs level with theirs. In release 1.2 each gate hung directly on the tree net.
+  SRAMs level with theirs. Only a feed whose slew at the gate stays within
+  200 ps as placed is taken: a ``BUFx2`` 185 um from a map SRAM's gate
+  read 326 ps routed at SS against the gate's 320 ps (run N5), and a
+  ``BUFx4`` now feeds it, which clocks that SRAM 15 ps ahead of its
+  registers. In release 1.2 each gate hung directly on the tree net.
   That net's small buffer, built for a single load, then drove some 60 um
   of wire, and the map output registers below it came 28 to 30 ps late,
   which set the top's clock skew (47.3 ps) and port skew (29.4 ps).

@@ -1,5 +1,5 @@
-Runs N1 to N4: release 1.4's base layers
-========================================
+Runs N1 to N6, REC6 and REC7: release 1.4's base layers
+=======================================================
 
 Release 1.4 lays both levels out again with the saturation flag in
 ``rtl/``. The flow changes come from the record "Causes of release 1.2's
@@ -149,3 +149,165 @@ figures of the flow at that commit are not known: the tile's setup against
 its floor with the 57 ps margin, the top's IR drop with the M7 straps, and
 the top's clock skew with the trim on the global routes alone (N1, with no
 trim, read 38.3 ps; N2, with both trims, 20.1 ps).
+
+N5 and REC6
+-----------
+
+N5 is the build of commit 1798f17 and then a992ef0, at 6 layout threads for
+the tile and 4 for the top. At 1798f17 the tile's flow read +58.4 ps of
+setup and +11.3 ps of hold, and the top's flow +83.2 ps and +10.5 ps, with
+one slew violator: ``u_map.u_map_sram0.u_gate.u_icg/CLK`` at 326 ps against
+320 ps at SS. The feed buffer chosen for that map SRAM's gate was a
+``BUFx2`` beside the tapped driver, 185 um from the gate (267 ps as
+placed). Commit a992ef0 keeps the feed's slew at the gate within 200 ps as
+placed; a ``BUFx4`` then feeds it (181 ps placed), the SRAM is clocked 15 ps
+ahead of its leaf's registers instead of 2 ps, and no slew violator is
+left. The tile's six feeds were unchanged, and so was the tile.
+
+REC6 signed N5 off with ``make signoff SIGNOFF_FLAGS=--record`` (24 min 22 s
+for both levels and the first own checks) after the layout digest had been
+recorded from the same build. Both levels gave SIGNOFF PASS; the figures
+are in the table of run REC7 below, whose tile is REC6's. The own checks
+stopped at the damaged-layout test of the free spares, which looked for
+the changed tile's wording of the check (``free spares tied low``); with
+every spare free the check reads ``spares tied low`` and had failed on the
+damage as it should. Commit b058786 accepts either wording, and the rest
+of the own checks then passed: damage seen in all five cases, ECO trial
+(A passes the frozen check, B fails it on the moved cell), bank loop
+(+88.7 ps on the flow's extraction, +96.3 ps on sign-off's), base digest
+and its moved-cell trial.
+
+Flat timing passed its own bars, but its hold was +6.7 ps (func FF and
+shift FF) against the target of +7.4 ps, at ``u_ring.byte_index[2]`` from
+the port ``ring_in_valid``, where the top's sign-off read +10.2 ps on the
+same path. Both levels count the ring inputs' ``-min 0`` from the
+``ring_clk`` register nearest the mean arrival. Flat, that mean takes in
+the tiles' ring registers, which stand 3 to 6 ps earlier at FF than the
+top's own, so the reference register is earlier and the ports' data
+arrive earlier against the capture clock.
+
+N6 and N7
+---------
+
+Commit 59fa627 pads the ring inputs in the top's hold round as if they
+came 5 ps sooner, in both modes, and puts the committed constraints back
+after the round; their setup has over a nanosecond to spare. N6 was the
+first build of that change: the repair padded the ring inputs (it found
+``u_ring.byte_index[1]`` at +3.8 ps), but the round's own report still read
++9.3 ps before the round, because it took the first path group's worst
+path (``clk``) and not the worst of all groups. The same commit takes the
+least over every group. N7 rebuilt from the routing stage with both: the
+tile's layout is unchanged (its digest sections are equal to REC6's), and
+the top's routed database is the same as N6's (23 hold buffers in the
+round, 46 nets routed again). The round now reads +3.8 ps before and
++10.2 ps after, and +10.2 ps on the committed constraints.
+
+REC7 signed the top of N7 off with ``make signoff-top
+SIGNOFF_FLAGS=--record`` (17 min 48 s) and then ran every own check
+(``make own-checks``, 6 min 10 s after the flat timing and scan runs),
+after the layout digest had been recorded again from N7's build; the
+tile's sign-off and record stayed REC6's, its layout being unchanged. The
+top gave SIGNOFF PASS and every own check passed. Flat hold rose to +11.4 ps
+(func FF) and +10.2 ps (shift FF). ``runs/signoff.csv`` and
+``eco/release_1_4.digest`` of commit c5c8164 come from REC6 (tile) and
+REC7 (top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Target
+     - REC6 tile / REC7 top
+   * - tile setup / hold (ps)
+     - at least +56.6 / +10.5
+     - +63.3 / +11.1
+   * - tile IR drop (VDD / VSS)
+     - release 1.3: 0.39%
+     - 0.29% / 0.36%
+   * - tile clock skew / port skew (ps)
+     - at most 19 / 6
+     - 17.9 / 5.8
+   * - tile SLVT, cell area (um2)
+     - at most 7.3%; at most 3,965 + 52.1 + the flag's cells
+     - 5.8% (5.7% of 23,014 in the floorplan check), 4,005.8
+   * - top setup / hold (ps)
+     - at least +80.7 / +7.4
+     - +97.2 / +10.2 (func FF +11.0, shift FF +10.2)
+   * - flat hold (ps)
+     - at least +7.4
+     - +11.4 func FF, +10.2 shift FF (REC6: +6.7)
+   * - flow's last hold against sign-off's (ps)
+     - within 1
+     - 10.2 against 10.2
+   * - top IR drop (VDD / VSS)
+     - at most 1.06%
+     - 0.75% / 0.72%
+   * - top clock skew / port skew (ps)
+     - at most 33 / 20
+     - 27.6 / 12.3
+   * - hold buffers, tile / top (``make hold-report``)
+     - at most 400 / 520
+     - 231 / 245 (2 of the top's demanded by no check)
+   * - block power (mW)
+     - at most 114.93 plus the spares' and the flag's share
+     - 114.81
+   * - spares' reach, tile / top (um)
+     - at most 30 / 35
+     - 22.0 / 26.5
+
+Power by group at TT (mW), from ``make power-report`` on REC6 and REC7, and
+the same script on release 1.3's release build (REL5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Tile, 1.3
+     - Tile, 1.4
+     - Top's own, 1.3
+     - Top's own, 1.4
+   * - clock tree
+     - 1.82
+     - 1.93
+     - 1.78
+     - 1.65
+   * - registers
+     - 2.87
+     - 2.80
+     - 2.87
+     - 2.86
+   * - combinational logic
+     - 2.07
+     - 1.96
+     - 0.77
+     - 0.67
+   * - hold buffers
+     - 0.02
+     - 0.01
+     - 0.02
+     - 0.01
+   * - memories, by their views
+     - 8.28
+     - 8.29
+     - 0.70
+     - 0.70
+   * - memories, allowance of the limits
+     - 9.00
+     - 9.00
+     - 13.00
+     - 13.00
+   * - total (block: four tiles and the top's own)
+     - 24.06
+     - 23.98
+     - 115.38
+     - 114.81
+
+The tile's clock tree draws 0.11 mW more, the top's 0.13 mW less; the
+tile's logic draws 0.11 mW less, with SLVT down from 14.0% to 5.8%.
+
+Static drop at the top's SRAM clock feeds on REC7's sign-off
+(``flow/reports/feed_drop.py build/signoff/dsg_top/ir 0.7``): the feed
+buffers read 0.31 to 0.47% on VDD and 0.32 to 0.55% on VSS, the gates and
+SRAM clock buffers 0.02 to 0.12%, against the top's worst of 0.746% (VDD,
+at ``clkbuf_7_3__f_clk``) and 0.718% (VSS, at ``u_tile2``). The feeds do not
+set the top's drop.
