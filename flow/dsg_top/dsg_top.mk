@@ -172,6 +172,7 @@ $(TOP_DIR)/dsg_top_routed.png: $(TOP_DIR)/picture_routed.inputs
 		openroad -exit flow/dsg_top/picture.tcl
 
 # Sign-off of the routed top, after the tile's own run on the same GDS. It
-# reads the changed tile's views at every corner, the typical one included.
-signoff-top: final-top $(TOP_RESULTS)/6_final.def
+# reads the routed tile's views at every corner, the typical one included,
+# which the top's layout does not need and so does not build.
+signoff-top: final-top views-tile $(TOP_RESULTS)/6_final.def
 	signoff run signoff/dsg_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dsg_top
