@@ -530,6 +530,96 @@ is the standard-cell area in um2. Each run has a record below the table.
      - not read
      - not read
      - not read
+   * - N5
+     - dsg_top
+     - 1798f17
+     - routed, flow's reports only: one slew miss (map SRAM gate, 326 ps)
+     - +83.2 (flow)
+     - 0.0
+     - +10.5 (flow, FF)
+     - not read
+     - not read
+     - not read
+   * - REC6
+     - dsg_tile
+     - a992ef0
+     - record run: SIGNOFF PASS, figures written
+     - +63.3
+     - 0.0
+     - +11.1 (FF)
+     - not read
+     - 0
+     - 4,006
+   * - REC6
+     - dsg_top
+     - a992ef0
+     - record run: SIGNOFF PASS; own checks stop at a damage test's wording; flat hold +6.7
+     - +97.2
+     - 0.0
+     - +10.2 (FF)
+     - not read
+     - 0
+     - 2,369
+   * - N6
+     - dsg_top
+     - 59fa627 (first form)
+     - routed, flow's reports only: ring inputs padded, round's report misses them
+     - +90.6 (flow)
+     - 0.0
+     - +11.5 (flow, FF)
+     - not read
+     - not read
+     - not read
+   * - REC7
+     - dsg_top
+     - 59fa627
+     - record run: SIGNOFF PASS, own checks pass, flat hold +10.2
+     - +97.2
+     - 0.0
+     - +10.2 (FF)
+     - not read
+     - 0
+     - 2,369
+   * - REL6
+     - dsg_tile
+     - c5c8164
+     - first release run: SIGNOFF PASS with --release
+     - +63.3
+     - 0.0
+     - +11.1 (FF)
+     - not read
+     - 0
+     - 4,006
+   * - REL6
+     - dsg_top
+     - c5c8164
+     - first release run: SIGNOFF FAIL, 17 checks found no typical view of the tile (not built on a clean checkout)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - 2,369
+   * - REL7
+     - dsg_tile
+     - f7a1814
+     - release 1.4: SIGNOFF PASS with --release
+     - +63.3
+     - 0.0
+     - +11.1 (FF)
+     - not read
+     - 0
+     - 4,006
+   * - REL7
+     - dsg_top
+     - f7a1814
+     - release 1.4: SIGNOFF PASS with --release, own checks pass, hand-off built
+     - +97.2
+     - 0.0
+     - +10.2 (FF)
+     - not read
+     - 0
+     - 2,369
 
 Records
 -------
@@ -556,3 +646,4 @@ Records
    m1_saturation_flag
    release_1_3
    n1_release_1_4_layout
+   release_1_4
