@@ -998,8 +998,8 @@ on the new base layers with the mix and the placement rules above, and
 every spare is free. The ECO stage, its trial (``make eco-trial``) and the
 layout digest stay for later changes in metal alone. The digest's record
 (``eco/release_1_4.digest``) was made from the build of release 1.4's
-record runs, and the release build from a clean checkout equals it in
-every section.
+record runs, the release build from a clean checkout equalled it in every
+section, and the record was then made again from the release build.
 
 The layout flow differs from release 1.2's in these ways. Each one fixes a
 cause found on release 1.2's layouts (record "Causes of release 1.2's floor

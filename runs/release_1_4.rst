@@ -61,9 +61,11 @@ The layout digest of ``eco/release_1_4.digest`` was recorded from the
 build of the record runs (commit 59fa627, whose layout inputs equal the
 release commit's) and committed with the record before the release run.
 The release build from the clean checkout equals it in all six sections at
-both levels, so it is the digest of the release build as well. From now on
-``make signoff`` checks every rebuild against it, and its moved-cell trial
-fails the cells section alone.
+both levels. The record was then made again from the release build, with
+the same checksums in every section, and committed after the release
+(commit 0bcbb17); only its header, which names the source, changed. From
+now on ``make signoff`` checks every rebuild against it, and its moved-cell
+trial fails the cells section alone.
 
 Figures, at SS in func unless named (ps, um2, mW), with release 1.3's
 (REL5) after the slash:
@@ -155,7 +157,7 @@ Release 1.3's floor misses, each against its target of release 1.4:
 
 CI: ``.ci/run`` in a fresh clone of f7a1814 with an empty build folder and
 home, exit 0 in 21 min 8 s beside the release run (20 min 25 s at REL6's
-commit, also beside it), over its 20-minute aim. @CI_ALONE@
+commit, also beside it), over its 20-minute aim. A second run in a fresh clone of f7a1814, alone on the machine once the release run had ended, passed in 15 min 1 s.
 
 Open points and weaknesses are listed in the README (Status).
 
