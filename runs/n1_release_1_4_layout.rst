@@ -1,4 +1,4 @@
-Runs N1 to N6, REC6 and REC7: release 1.4's base layers
+Runs N1 to N7, REC6 and REC7: release 1.4's base layers
 =======================================================
 
 Release 1.4 lays both levels out again with the saturation flag in

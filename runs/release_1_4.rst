@@ -153,7 +153,7 @@ Release 1.3's floor misses, each against its target of release 1.4:
      - top M7 straps every 7.2 um (N5)
    * - power at most 114.93 mW plus the spares' and the flag's share, by group beside 1.3's
      - 114.81 mW. Met.
-     - record "Runs N1 to N6, REC6 and REC7", table of power by group
+     - record "Runs N1 to N7, REC6 and REC7", table of power by group
 
 CI: ``.ci/run`` in a fresh clone of f7a1814 with an empty build folder and
 home, exit 0 in 21 min 8 s beside the release run (20 min 25 s at REL6's
@@ -165,7 +165,7 @@ Changes
 -------
 
 Changes since release 1.3, as they stood at commit f7a1814 (records "Runs
-N1 to N6, REC6 and REC7: release 1.4's base layers" and the plan, section
+N1 to N7, REC6 and REC7: release 1.4's base layers" and the plan, section
 Base layers of release 1.4):
 
 - The saturation flag is in ``rtl/`` (``dsg_bank.v``, ``dsg_tile_regs.v``),
