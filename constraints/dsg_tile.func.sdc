@@ -1,7 +1,7 @@
 # Scatter tile (dsg_tile), functional mode. Times in ps, loads in fF.
 
 # Core clock
-create_clock -name clk -period 888.9 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -131,7 +131,7 @@ set_output_delay {*}$ring_reference -min -20 $ring_outputs
 # toggle, ring reset) or at core registers that load ring data only after the
 # synchronized request, while the ring side holds it. One core period keeps a
 # whole cycle for the synchronizer to settle and the held data ahead of it.
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Ring to core hold: the two clocks have no fixed phase, so a hold check
 # between them means nothing. The bound above stays.
@@ -140,7 +140,7 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Core to ring. The acknowledge toggle, busy flag and core reset enter the
 # ring domain through synchronizers, and read data is held until the
 # acknowledge is seen there. The same one-period bound applies.
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # Core to ring hold, for the same reason as ring to core.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -1,7 +1,7 @@
 # dsg_top, functional mode (ps, fF)
 
-# core clock, 1.125 GHz
-create_clock -name clk -period 888.9 [get_ports clk]
+# core clock, 1.25 GHz
+create_clock -name clk -period 800 [get_ports clk]
 
 # configuration ring, 250 MHz, asynchronous to clk
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
@@ -86,7 +86,7 @@ set_output_delay {*}$ring -min 0 $ring_out
 # rst_n is asynchronous and reaches only the first stage of its synchronizer.
 # We bound its wire to one clk period instead of giving it a budget, and drop
 # the hold check, which means nothing for an asynchronous input.
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 800 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # scan ports, held still by the tester in this mode
@@ -109,12 +109,12 @@ set_false_path -to [get_ports {scan_out[*]}] ;# scan_si
 # or at a core register that loads the ring's holding register only after the
 # request has passed that synchronizer, while the ring side holds it stable.
 # One clk period bounds the skew between the held data and the request.
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # core to ring
 # The acknowledge, the busy flag and the reset enter the ring domain through
 # two-flop synchronizers, and read data is held in the core until the
 # acknowledge has been seen there. The same bound applies.
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -181,3 +181,9 @@ input_ns = [-0.010, 2.5]
 output_ns = [-0.04, 2.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# The 1.25 GHz grade: the core clock closes at 800 ps, inside the
+# specification's 888.9 ps.
+[[goal]]
+figure = "period_ns"
+max = 0.800

@@ -157,3 +157,9 @@ modes = ["shift"]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# The 1.25 GHz grade: the core clock closes at 800 ps, inside the
+# specification's 888.9 ps.
+[[goal]]
+figure = "period_ns"
+max = 0.800
