@@ -73,37 +73,42 @@ source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival clk]
 set ring_reference [at_mean_arrival ring_clk]
 
-# Every budget is derived in the plan (section Clocks and constraints) from
-# two routed tops: the top register's clock against the tile's mean, with 5%
-# of OCV on the latency that the two trees do not share, then the top's
-# logic, wire and repeaters, and the capture, plus 40 ps. Hold budgets take
-# the earliest top register at FF, less 10 ps. Outputs promise 40 ps of hold
-# outside, which the tile's output registers give without padding.
+# Every late budget is derived in the plan (section The 1.25 GHz grade) from
+# flat timing of release 1.4: the top's side of the worst of the four tiles
+# at SS, which holds the top register's clock against the tile's mean, OCV on
+# the latency that the trees do not share, the top's logic and wire and the
+# capture, plus 70 ps, rounded up to 10 ps. Hold budgets take the earliest
+# top register at FF, less 10 ps. Outputs promise 40 ps of hold outside,
+# which the tile's output registers give without padding.
 
 # Broadcast, drain and reset
-set_input_delay {*}$core_reference -max 410 [get_ports rst_n]
-set_input_delay {*}$core_reference -max 380 [get_ports drain_start]
-set_input_delay {*}$core_reference -max 470 [get_ports bcast_valid]
-set_input_delay {*}$core_reference -max 550 [get_ports {bcast_data[*]}]
+set_input_delay {*}$core_reference -max 280 [get_ports rst_n]
+set_input_delay {*}$core_reference -max 270 [get_ports drain_start]
+set_input_delay {*}$core_reference -max 340 [get_ports bcast_valid]
+set_input_delay {*}$core_reference -max 440 [get_ports {bcast_data[*]}]
 set_input_delay {*}$core_reference -min 15 [get_ports {rst_n bcast_valid drain_start}]
 set_input_delay {*}$core_reference -min 10 [get_ports {bcast_data[*]}]
-set_output_delay {*}$core_reference -max 360 [get_ports bcast_ready]
+set_output_delay {*}$core_reference -max 300 [get_ports bcast_ready]
 set_output_delay {*}$core_reference -max 230 [get_ports drain_valid]
-set_output_delay {*}$core_reference -max 370 [get_ports {drain_data[*]}]
+set_output_delay {*}$core_reference -max 310 [get_ports {drain_data[*]}]
 set_output_delay {*}$core_reference -min -40 $long_outputs
 
 # Contribution and bank spokes, status, identity
 # The crossbar decodes the owning bank of each contribution ahead of its
 # input registers, so the contribution's budget carries that logic.
-set_input_delay {*}$core_reference -max 360 [get_ports {contrib_credit[*]}]
-set_input_delay {*}$core_reference -max 340 [get_ports bank_valid]
-set_input_delay {*}$core_reference -max 390 [get_ports {bank_data[*]}]
-set_input_delay {*}$core_reference -max 160 [get_ports {tile_id[*]}]
+set_input_delay {*}$core_reference -max 300 [get_ports {contrib_credit[*]}]
+set_input_delay {*}$core_reference -max 270 [get_ports bank_valid]
+set_input_delay {*}$core_reference -max 310 [get_ports {bank_data[*]}]
+# The top ties each tile's number to tie cells beside its pins, so no edge
+# starts a path there, and the budget is a nominal 40 ps. The number reaches
+# the ring's address match, which at 800 ps kept 13 ps under its one-period
+# bound with 160 ps.
+set_input_delay {*}$core_reference -max 40 [get_ports {tile_id[*]}]
 set_input_delay {*}$core_reference -min 5 [get_ports {tile_id[*] contrib_credit[*] bank_valid}]
 set_input_delay {*}$core_reference -min -5 [get_ports {bank_data[*]}]
-set_output_delay {*}$core_reference -max 440 [get_ports {contrib_data[*]}]
-set_output_delay {*}$core_reference -max 260 [get_ports contrib_valid]
-set_output_delay {*}$core_reference -max 180 [get_ports tile_done]
+set_output_delay {*}$core_reference -max 430 [get_ports {contrib_data[*]}]
+set_output_delay {*}$core_reference -max 240 [get_ports contrib_valid]
+set_output_delay {*}$core_reference -max 160 [get_ports tile_done]
 set_output_delay {*}$core_reference -min -40 $spoke_outputs
 
 # Scan ports are quiet in this mode, and timed from the top's scan pins,

@@ -85,8 +85,8 @@ scheme = "static"
 from = ["tile_id"]
 reason = "the tile number is tied to a constant in the top"
 
-# Port budgets of the tile, as the plan derives them from the routed top
-# (section Clocks and constraints). Where a group's ports differ, the entry
+# Port budgets of the tile, as the plan derives them from flat timing of
+# release 1.4 (section The 1.25 GHz grade). Where a group's ports differ, the entry
 # holds the least of them.
 [[timing.port]]
 name = "clk"
@@ -98,52 +98,52 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.015, 0.41]
+input_ns = [0.015, 0.28]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "bcast_valid"
-input_ns = [0.015, 0.47]
+input_ns = [0.015, 0.34]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "bcast_data"
-input_ns = [0.010, 0.47]
+input_ns = [0.010, 0.44]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "bcast_ready"
-output_ns = [-0.04, 0.36]
+output_ns = [-0.04, 0.30]
 load_ff = 10
 
 [[timing.port]]
 name = "drain_*"
-input_ns = [0.015, 0.38]
+input_ns = [0.015, 0.27]
 output_ns = [-0.04, 0.23]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "contrib_*"
-input_ns = [0.005, 0.36]
-output_ns = [-0.04, 0.26]
+input_ns = [0.005, 0.30]
+output_ns = [-0.04, 0.24]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "bank_valid"
-input_ns = [0.005, 0.34]
+input_ns = [0.005, 0.27]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "bank_data"
-input_ns = [-0.005, 0.34]
+input_ns = [-0.005, 0.31]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "tile_*"
-input_ns = [0.005, 0.16]
-output_ns = [-0.04, 0.18]
+input_ns = [0.005, 0.04]
+output_ns = [-0.04, 0.16]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
