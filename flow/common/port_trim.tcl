@@ -6,7 +6,9 @@
 # threshold voltage that bring them nearest to it, without moving any of
 # its registers outside the spread the tree has and without a slower edge
 # at its registers than SLEW_LIMIT ps. Arrivals are the late ones at SS, on
-# the placement estimate.
+# the placement estimate. With BOTH_CORNERS, the early arrivals at FF count
+# as well, each against its own mean: at 800 ps a tile leaf that stood
+# within 4 ps at SS and TT clocked a port register 6.5 ps late at FF.
 
 proc tree_registers {clock} {
     set block [ord::get_db_block]
@@ -65,8 +67,12 @@ proc pin_slew {pin} {
     get_property $pin slew_max
 }
 
-proc trim_port_leaves {clock threshold slew_limit} {
-    trim_leaves $clock $threshold $slew_limit port
+proc early_arrival {pin} {
+    get_property $pin arrival_min_rise
+}
+
+proc trim_port_leaves {clock threshold slew_limit {both_corners 0}} {
+    trim_leaves $clock $threshold $slew_limit port $both_corners
 }
 
 # The same for every leaf of the tree, and for clock gates that drive their
@@ -75,7 +81,7 @@ proc trim_tree_leaves {clock threshold slew_limit} {
     trim_leaves $clock $threshold $slew_limit all
 }
 
-proc trim_leaves {clock threshold slew_limit kind} {
+proc trim_leaves {clock threshold slew_limit kind {both_corners 0}} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     trim_estimate
@@ -86,6 +92,14 @@ proc trim_leaves {clock threshold slew_limit kind} {
         lappend arrivals [late_arrival $pin]
     }
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set early_mean ""
+    if {$both_corners} {
+        set early_arrivals {}
+        foreach pin $all {
+            lappend early_arrivals [early_arrival $pin]
+        }
+        set early_mean [expr {[tcl::mathop::+ {*}$early_arrivals] / [llength $early_arrivals]}]
+    }
     set low [tcl::mathfunc::min {*}$arrivals]
     set high [tcl::mathfunc::max {*}$arrivals]
     puts [format "Leaf trim (%s): %d registers on %s, %d of them trimmed for, mean %.1f ps, spread %.1f ps" \
@@ -103,7 +117,15 @@ proc trim_leaves {clock threshold slew_limit kind} {
             lappend offsets [expr {[late_arrival $pin] - $mean}]
         }
         set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
-        if {abs($offset) <= $threshold} continue
+        set early_offset 0.0
+        if {$early_mean ne ""} {
+            set early_offsets {}
+            foreach pin $port_pins {
+                lappend early_offsets [expr {[early_arrival $pin] - $early_mean}]
+            }
+            set early_offset [expr {[tcl::mathop::+ {*}$early_offsets] / [llength $early_offsets]}]
+        }
+        if {abs($offset) <= $threshold && abs($early_offset) <= $threshold} continue
 
         set net [$block findNet $leaf]
         set driver ""
@@ -134,10 +156,13 @@ proc trim_leaves {clock threshold slew_limit kind} {
         set sinks [get_pins -of_objects [get_nets $leaf] -filter "direction == input"]
         set original [[$driver getMaster] getName]
 
-        proc leaf_score {port_pins sinks mean low high slew_limit} {
+        proc leaf_score {port_pins sinks mean early_mean low high slew_limit} {
             set worst 0.0
             foreach pin $port_pins {
                 set worst [expr {max($worst, abs([late_arrival $pin] - $mean))}]
+                if {$early_mean ne ""} {
+                    set worst [expr {max($worst, abs([early_arrival $pin] - $early_mean))}]
+                }
             }
             foreach pin $sinks {
                 set arrival [late_arrival $pin]
@@ -148,14 +173,14 @@ proc trim_leaves {clock threshold slew_limit kind} {
             return $worst
         }
         set best $original
-        set best_score [leaf_score $port_pins $sinks $mean $low $high $slew_limit]
+        set best_score [leaf_score $port_pins $sinks $mean $early_mean $low $high $slew_limit]
         set start_score $best_score
         foreach name $candidates {
             set master [$db findMaster $name]
             if {$master eq "NULL"} continue
             $driver swapMaster $master
             trim_estimate
-            set score [leaf_score $port_pins $sinks $mean $low $high $slew_limit]
+            set score [leaf_score $port_pins $sinks $mean $early_mean $low $high $slew_limit]
             if {$score < $best_score - 0.2} {
                 set best $name
                 set best_score $score

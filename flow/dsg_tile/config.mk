@@ -89,16 +89,15 @@ export HOLD_SLACK_MARGIN = -5
 export ROUTE_HOLD_MARGIN = 11
 
 # Setup is repaired to 20 ps beyond the 27 ps uncertainty after the tree
-# and at global routing, and to 57 ps on extracted wires after detailed
-# routing, where hold repair takes some of it. Once the functional mode cut
-# the scan inputs' paths, the tile's worst setup path is its own, and inside
-# the block flat timing reads it 2 ps worse than the tile alone; release 1.1
-# set 48.2 ps as the flat floor. The routed margin is release 1.2's signed-off
-# 56.6 ps, which stays the floor: the last hold round, on sign-off's
-# extraction, may spend setup slack down to it, and with 50 ps it left
-# 55.3 ps at sign-off.
+# and at global routing, and to 20 ps on extracted wires after detailed
+# routing, where hold repair takes some of it. The last hold round, on
+# sign-off's extraction, may spend setup slack down to the same 20 ps. At
+# 800 ps the first routed tile kept 19 ps, and a margin of 57 ps (release
+# 1.4's, at 888.9 ps) stopped the hold round at 9.2 ps on input paths whose
+# setup slack was 31 ps. Flat timing reads the tile's paths about 2 ps worse
+# than the tile alone.
 export SETUP_SLACK_MARGIN = 20
-export ROUTE_SETUP_MARGIN = 57
+export ROUTE_SETUP_MARGIN = 20
 
 # route
 # Global routing repairs timing again, in both modes, and so does the

@@ -107,10 +107,10 @@ scan_reorder 4
 # Constraints again, now that the tree stands
 source [file join [file dirname [info script]] modes.tcl]
 
-# Port registers' leaves toward the mean, within 3 ps, and edges of 60 ps
-# at most at SS, which sign-off allows at TT
+# Port registers' leaves toward the mean at SS and at FF, within 2 ps, and
+# edges of 60 ps at most at SS, which sign-off allows at TT
 source [file join [file dirname [info script]] .. common port_trim.tcl]
-trim_port_leaves clk 3.0 60
+trim_port_leaves clk 2.0 60 1
 
 estimate_parasitics -placement
 report_clock_skew -digits 1

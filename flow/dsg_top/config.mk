@@ -81,11 +81,15 @@ export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/global_place_post.tcl
 # names of their own.
 # The tiles' clock pins are balanced on the placement estimate of the top's
 # wires, and extraction makes the top's registers later against the tiles'
-# pins than that estimate does, by 12 to 21 ps. The balance asks for 20 ps
-# more, and after routing the trim sets each tile's delay buffers again on
-# extracted wires (tile_trim.tcl), which moves a tile by up to 10 ps either
-# way.
-export TILE_CLOCK_EXTRACTION_SHIFT = 20
+# pins than that estimate does. After routing the trim sets each tile's
+# delay buffers again on extracted wires (tile_trim.tcl), which moves a tile
+# by up to 10 ps either way. Release 1.1 measured the shift at 12 to 21 ps
+# and the balance asked for 20 ps more, but in release 1.4 the tiles then
+# stood 13.5 to 14.0 ps after the top's mean before the trim, and the trim,
+# with every delay buffer at its fastest threshold, left them 6 ps late. The
+# balance now asks for 6 ps, which puts the tiles near the middle of the
+# trim's reach.
+export TILE_CLOCK_EXTRACTION_SHIFT = 6
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -110,15 +114,14 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -apply
 # the margin is the floor and that difference, rounded up.
 export HOLD_SLACK_MARGIN = -5
 
-# Setup is repaired to 55 ps beyond the 27 ps uncertainty after the tree and
-# at global routing, and to 80 ps on extracted wires after detailed
-# routing. Release 1.0 signed off with 70.3 ps of setup slack, and that
-# slack stays the floor. The repair on extracted wires reads about 3 ps
-# under sign-off (63.0 against 59.9 ps), and with margins of 30 and 55 ps
-# it left the port paths of the descriptor and map links at 56 to 63 ps in
-# cells of the slowest threshold voltage. Hold repair may spend setup slack
-# only down to these margins.
-export SETUP_SLACK_MARGIN = 55
+# Setup is repaired to 20 ps beyond the 27 ps uncertainty after the tree and
+# at global routing, and to 20 ps on extracted wires after detailed routing.
+# At 888.9 ps the margins were 55 and 80 ps, above release 1.0's 70.3 ps of
+# signed-off slack. At 800 ps release 1.4's top kept 8 to 16 ps on its worst
+# paths (map_ready to the read row, the crossbar queues to their output,
+# the scan inputs), and hold repair may spend setup slack only down to these
+# margins, so margins above what the top can reach would stop it.
+export SETUP_SLACK_MARGIN = 20
 
 # global route
 # Global routing repairs timing again, in both modes.
@@ -133,9 +136,11 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_post.tcl
 # sign-off's figure. The flow clears HOLD_SLACK_MARGIN at this stage, so
 # the repairs get the margin under a name of its own.
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
-export ROUTE_HOLD_MARGIN     = 10
+# At 800 ps the hold target is 10 ps at sign-off, and release 1.4 signed
+# off 0.2 ps over its 10 ps margin, so the margin is 11 ps.
+export ROUTE_HOLD_MARGIN     = 11
 
-export ROUTE_SETUP_MARGIN    = 80
+export ROUTE_SETUP_MARGIN    = 20
 
 # finishing
 # The GDS takes in the routed tile. The SRAMs, the tile's ones included, have

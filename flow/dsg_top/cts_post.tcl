@@ -144,6 +144,15 @@ foreach size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx12f} {
     lappend ::delay_masters ${size}_ASAP7_75t_L
 }
 
+# A tile's clk pin takes only the strong kinds. The tile's view gives its
+# insertion delay for a sharp edge, and in release 1.4 the two tiles whose
+# chains ended in a BUFx2 had 55 ps of slew at the pin against 22 ps at the
+# others, and stood 9.5 ps later in flat timing than the balance had them.
+set ::tile_clk_masters {}
+foreach size {BUFx6f BUFx12f} {
+    lappend ::tile_clk_masters ${size}_ASAP7_75t_L
+}
+
 proc set_masters {buffers master} {
     set db_master [[ord::get_db] findMaster $master]
     foreach buffer $buffers {
@@ -168,7 +177,10 @@ proc remove_last {buffer} {
     estimate_parasitics -placement
 }
 
-proc delay_clock {loads watched delay name} {
+proc delay_clock {loads watched delay name {masters {}}} {
+    if {![llength $masters]} {
+        set masters $::delay_masters
+    }
     set start [pin_arrival $watched max]
     set best [list $delay 0 ""]
     set buffers {}
@@ -178,7 +190,7 @@ proc delay_clock {loads watched delay name} {
         lappend buffers [get_full_name $buffer]
         [sta::sta_to_db_net [get_nets -of_objects [get_pins $loads]]] setSigType CLOCK
         set shortest 1e9
-        foreach master $::delay_masters {
+        foreach master $masters {
             set_masters $buffers $master
             set added [expr {[pin_arrival $watched max] - $start}]
             set shortest [expr {min($shortest, $added)}]
@@ -222,7 +234,7 @@ foreach pass {1 2} {
         puts [format "%s at SS, pass %d: registers %.1f ps before the top's on clk with the extraction shift, %.1f ps on ring_clk" \
             $tile $pass $offset $ring_offset]
         if {$offset > 0} {
-            delay_clock [list $tile/clk] $tile/clk $offset ${tile}_clk
+            delay_clock [list $tile/clk] $tile/clk $offset ${tile}_clk $::tile_clk_masters
         }
         if {$ring_offset > 0} {
             delay_clock [list $tile/ring_clk] $tile/ring_clk $ring_offset ${tile}_ring_clk
