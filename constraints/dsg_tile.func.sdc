@@ -87,7 +87,9 @@ set_input_delay {*}$core_reference -max 270 [get_ports drain_start]
 set_input_delay {*}$core_reference -max 340 [get_ports bcast_valid]
 set_input_delay {*}$core_reference -max 440 [get_ports {bcast_data[*]}]
 set_input_delay {*}$core_reference -min 15 [get_ports {rst_n bcast_valid drain_start}]
-set_input_delay {*}$core_reference -min 10 [get_ports {bcast_data[*]}]
+# The broadcast data reached a tile 9.6 ps after its mean at FF in run G6,
+# so its hold budget is that, less 10 ps, rounded down to 5 ps.
+set_input_delay {*}$core_reference -min -5 [get_ports {bcast_data[*]}]
 set_output_delay {*}$core_reference -max 300 [get_ports bcast_ready]
 set_output_delay {*}$core_reference -max 230 [get_ports drain_valid]
 set_output_delay {*}$core_reference -max 310 [get_ports {drain_data[*]}]
