@@ -1396,6 +1396,82 @@ def build_saturated():
     return program
 
 
+def build_samebin():
+    """Both facets of a 2 x 1 grid into one bin of macro row 0, one descriptor a period.
+
+    The row-0 bins are the first that every drain reads. A tile_done that
+    rises before the second facet's add has landed lets the drain read the
+    bin short, and the missing power then shows in the next map. Each period
+    follows as soon as the map before it has left: a drain that still waits
+    for the map link would cover any tile_done that came early.
+    """
+    rng = random.Random(1212)
+    program = Program("samebin", watchdog=300000)
+    program.configure(standard_config(cols=2, rows=1, floor=1, weights=[255] * 64))
+    program.load_slopes(sea_slopes(rng))
+
+    def period(descriptor, bin_index, power):
+        result = program.descriptor(descriptor)
+        program.map_sync()
+        assert result.map[bin_index] == power and sum(result.map) == power, (bin_index, power)
+
+    # Columns 0 and 1 go to pipelines 0 and 1 of tile 0 in one cycle, with
+    # different gains, so a lost add of either shows as its own value.
+    program.note("both facets survive, every bin of macro row 0")
+    for step in range(4):
+        for bank in range(4):
+            bin_index = model.drain_bin(bank, step)
+            gain = rng.randint(2000, 30000)
+            slope = rng.randint(-1500, 1500)
+            period(Descriptor(dl0=128, dp0=bin_index * 256 + 128, g0=gain, gx=16 * slope, period_end=True),
+                   bin_index, 255 * (2 * gain + slope))
+
+    # A gain that clamps to zero is below FLOOR = 1, so column 0 is dropped
+    # at the floor test and its reservation is given back at stage 6.
+    program.note("column 0 dropped at the floor")
+    for bank in range(4):
+        bin_index = model.drain_bin(bank, 0)
+        slope = rng.randint(500, 2000)
+        period(Descriptor(dl0=128, dp0=bin_index * 256 + 128, g0=-100, gx=16 * slope, period_end=True),
+               bin_index, 255 * (slope - 100))
+
+    # Column 1 lands one delay bin below the map and is dropped at stage 2.
+    program.note("column 1 dropped off the map")
+    for bank in range(4):
+        bin_index = model.drain_bin(bank, 0)
+        gain = rng.randint(2000, 30000)
+        period(Descriptor(dl0=128, dlx=-1024, dp0=bin_index * 256 + 128, g0=gain, period_end=True),
+               bin_index, 255 * gain)
+
+    # Maps of zeros. Each facet holds a place in its bank's queue until
+    # stage 6 drops it, so only the assertions can see a tile_done that
+    # rises while one is still in the pipeline.
+    program.note("both facets dropped at the floor")
+    for bank in range(4):
+        bin_index = model.drain_bin(bank, 0)
+        period(Descriptor(dl0=128, dp0=bin_index * 256 + 128, g0=-100, period_end=True), bin_index, 0)
+
+    # Four rows give every tile one row, and the Doppler bin steps by one
+    # per row. Over the four steps of macro row 0, tile t sends to bank
+    # (t + g(k)) mod 4, so every tile meets every bank once.
+    assert {(tile, model.owning_bank(4 * step + tile)) for tile in range(4) for step in range(4)} == \
+        {(tile, bank) for tile in range(4) for bank in range(4)}
+    program.note("every tile, two facets of its row into one bin")
+    program.configure({model.GRID: grid(2, 4)})
+    for step in range(4):
+        gain = rng.randint(2000, 30000)
+        slope = rng.randint(-1500, 1500)
+        result = program.descriptor(Descriptor(dl0=128, dp0=4 * step * 256 + 128, dpy=1024, g0=gain,
+                                               gy=16 * slope, period_end=True))
+        program.map_sync()
+        assert result.map[4 * step:4 * step + 4] == [2 * 255 * (gain + slope * row) for row in range(4)]
+        assert sum(result.map[4 * step:4 * step + 4]) == sum(result.map)
+    program.read(model.NODE_TOP, model.TOP_MAPS)
+    program.ring_sync()
+    program.end()
+    return program
+
+
 BUILDERS = {
     "smoke": build_smoke,
     "random": build_random,
@@ -1408,6 +1484,7 @@ BUILDERS = {
     "workload": build_workload,
     "direction": build_direction,
     "saturated": build_saturated,
+    "samebin": build_samebin,
 }
 
 

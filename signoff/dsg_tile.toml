@@ -187,3 +187,12 @@ load_ff = 10
 [[goal]]
 figure = "period_ns"
 max = 0.800
+
+# Two facets into one bin of macro row 0 in every period, each period sent
+# once the map before it has left, so that a drain started on a tile_done
+# that rose early reads the bin short.
+[[extra_bench]]
+top = "dsg_tb"
+files = ["rtl/dsg_sram_64x256.v", "rtl/dsg_sram_256x128.v", "rtl/dsg_desc_in.v", "rtl/dsg_desc_queue.v", "rtl/dsg_bcast.v", "rtl/dsg_xbar_queue.v", "rtl/dsg_xbar_arbiter.v", "rtl/dsg_xbar.v", "rtl/dsg_period_ctrl.v", "rtl/dsg_map_out.v", "rtl/dsg_top_regs.v", "rtl/dsg_top.v", "tb/dsg_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=samebin"]

@@ -163,3 +163,12 @@ load_ff = 10
 [[goal]]
 figure = "period_ns"
 max = 0.800
+
+# Two facets into one bin of macro row 0 in every period, each period sent
+# once the map before it has left, so that a drain started on a tile_done
+# that rose early reads the bin short.
+[[extra_bench]]
+top = "dsg_tb"
+files = ["tb/dsg_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=samebin"]
