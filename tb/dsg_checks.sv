@@ -136,6 +136,37 @@ module dsg_merge_checks (
 
 endmodule
 
+// Facet pipelines of a tile against its tile_done. Stage 0 is the
+// sequencer's issue register, stages 1 to 6 the pipeline's own valid regs.
+// A stage that is full at the edge where tile_done rises, or in the cycle
+// after it, holds a facet whose add the drain can miss.
+module dsg_done_checks (
+  input        clk,
+  input        rst_n,
+  input        tile_done,
+  input [6:0]  stages0,
+  input [6:0]  stages1
+);
+
+  logic armed = 1'b0;
+  logic done_before;
+  logic [6:0] stages0_before;
+  logic [6:0] stages1_before;
+
+  always @(posedge clk) begin
+    if (armed && rst_n && tile_done && !done_before
+        && (stages0 | stages0_before | stages1 | stages1_before) != 7'd0)
+      $error("tile_done rose with facets in the pipelines: %b %b at the edge, %b %b after it (pipeline 1, then 0, stage 6 first)",
+             stages1_before, stages0_before, stages1, stages0);
+    if (!rst_n)
+      armed <= 1'b1;
+    done_before <= tile_done;
+    stages0_before <= stages0;
+    stages1_before <= stages1;
+  end
+
+endmodule
+
 // Memory clock gates: with scan_en low, the gated clock pulses once in each
 // cycle whose rising edge finds the memory's enable high, and never in any
 // other. Its rising edges are counted from one falling edge of clk to the
@@ -217,6 +248,16 @@ bind dsg_merge dsg_merge_checks u_merge_checks (
   .waiting   (reserved[0] != 5'd0 || reserved[1] != 5'd0 || reserved[2] != 5'd0 || reserved[3] != 5'd0),
   .candidate (candidate),
   .grant     (grant)
+);
+
+bind dsg_tile dsg_done_checks u_done_checks (
+  .clk       (clk),
+  .rst_n     (core_rst_n),
+  .tile_done (tile_done),
+  .stages0   ({u_pipe0.s6_valid, u_pipe0.s5_valid, u_pipe0.s4_valid, u_pipe0.s3_valid,
+               u_pipe0.s2_valid, u_pipe0.s1_valid, u_pipe0.facet_valid}),
+  .stages1   ({u_pipe1.s6_valid, u_pipe1.s5_valid, u_pipe1.s4_valid, u_pipe1.s3_valid,
+               u_pipe1.s2_valid, u_pipe1.s1_valid, u_pipe1.facet_valid})
 );
 
 bind dsg_regfile_128x64 dsg_memory_gate_checks u_read_gate_checks (

@@ -1,7 +1,8 @@
 #!/bin/sh
 # Builds the top-level bench with the assertions of tb/dsg_checks.sv bound
-# into the RTL, and runs the smoke, ring, reset and workload programs. The
-# sign-off bench may not bind into the design, so these assertions run here.
+# into the RTL, and runs the smoke, ring, reset, workload, period and samebin
+# programs. The sign-off bench may not bind into the design, so these
+# assertions run here.
 # Usage: tb/run_assertions.sh [build folder, default build/assertions]
 set -e
 cd "$(dirname "$0")/.."
@@ -12,7 +13,7 @@ files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["
 bench_build dsg_tb "$out/obj" 2 \
     $files sim/macros/*.v sim/cells/*.v tb/dsg_checks.sv tb/dsg_tb.sv > "$out/build.log" 2>&1 \
     || { tail -20 "$out/build.log"; exit 1; }
-for test in smoke ring reset workload; do
+for test in smoke ring reset workload period samebin; do
     "$out/obj/dsg_tb" +test=$test > "$out/$test.log" 2>&1 || true
     if grep -qx "BENCH PASS" "$out/$test.log" && ! grep -q "BENCH FAIL\|%Error" "$out/$test.log"; then
         echo "$test: BENCH PASS"
