@@ -172,3 +172,26 @@ top = "dsg_tb"
 files = ["tb/dsg_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=samebin"]
+
+# The locked runs again with clk at 799 ps. At 800 ps the 4 ns ring period
+# is exactly five core periods, so every run meets the ring clock at one
+# phase. At 799 ps the phase moves by 5 ps a ring cycle and passes through
+# the whole core period in 160 ring cycles. The bench takes the first
+# +period_ns on its command line, so the value here wins over the one that
+# sign-off adds at the end.
+[[extra_bench]]
+top = "dsg_tb"
+files = ["tb/dsg_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=smoke +period_ns=0.799",
+            "+test=random +period_ns=0.799",
+            "+test=random +seed=2 +period_ns=0.799",
+            "+test=bank +period_ns=0.799",
+            "+test=period +period_ns=0.799",
+            "+test=ring +period_ns=0.799",
+            "+test=reset +period_ns=0.799",
+            "+test=reset +seed=3 +period_ns=0.799",
+            "+test=crossing +period_ns=0.799",
+            "+test=backpressure +period_ns=0.799",
+            "+test=workload +period_ns=0.799",
+            "+test=direction +period_ns=0.799"]
