@@ -220,6 +220,7 @@ own-checks:
 	bash tb/run_latency.sh
 	bash tb/run_assertions.sh
 	$(MAKE) --no-print-directory saturated-tests
+	$(MAKE) --no-print-directory phase-runs
 	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_tile/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final CHECK_STAGE=6_final
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_top/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final CHECK_STAGE=6_final
 	$(MAKE) --no-print-directory check-damage

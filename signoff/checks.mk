@@ -133,6 +133,16 @@ $(SCAN_LOGS): $(SCAN_DIR)/%.log: $(SCAN_DIR)/%.hex $(CELL_MODELS) $(MACRO_MODELS
 	@mv $@.run $@
 	@grep "^chain\|^SCAN SHIFT" $@
 
+# The locked runs with clk at 799 ps, where the 4 ns ring clock meets the
+# core clock at every phase, on the routed tile inside the RTL top and on the
+# routed block. Sign-off runs them on the RTL as an extra bench.
+.PHONY: phase-runs
+PHASE_DIR := $(CHECK_DIR)/phase
+
+phase-runs:
+	bash tests/phase/run.sh $(PHASE_DIR)/tile $(SIGNOFF_TILE)/layout/final.v
+	bash tests/phase/run.sh $(PHASE_DIR)/top $(SIGNOFF_TILE)/layout/final.v $(SIGNOFF_TOP)/layout/final.v
+
 # Four-state run of the RTL top
 FOUR_STATE_LOG := $(CHECK_DIR)/four_state/four_state.log
 
