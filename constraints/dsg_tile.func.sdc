@@ -86,7 +86,11 @@ set_input_delay {*}$core_reference -max 280 [get_ports rst_n]
 set_input_delay {*}$core_reference -max 270 [get_ports drain_start]
 set_input_delay {*}$core_reference -max 340 [get_ports bcast_valid]
 set_input_delay {*}$core_reference -max 440 [get_ports {bcast_data[*]}]
-set_input_delay {*}$core_reference -min 15 [get_ports {rst_n bcast_valid drain_start}]
+# Hold budgets of drain_start and bank_valid follow the earliest arrival at
+# FF of the tops routed at 800 ps (runs G6 and G7), less 10 ps, rounded down
+# to 5 ps: 13.0 and 11.9 ps in run G7.
+set_input_delay {*}$core_reference -min 15 [get_ports {rst_n bcast_valid}]
+set_input_delay {*}$core_reference -min 0 [get_ports drain_start]
 # The broadcast data reached a tile 9.6 ps after its mean at FF in run G6,
 # so its hold budget is that, less 10 ps, rounded down to 5 ps.
 set_input_delay {*}$core_reference -min -5 [get_ports {bcast_data[*]}]
@@ -106,7 +110,8 @@ set_input_delay {*}$core_reference -max 310 [get_ports {bank_data[*]}]
 # the ring's address match, which at 800 ps kept 13 ps under its one-period
 # bound with 160 ps.
 set_input_delay {*}$core_reference -max 40 [get_ports {tile_id[*]}]
-set_input_delay {*}$core_reference -min 5 [get_ports {tile_id[*] contrib_credit[*] bank_valid}]
+set_input_delay {*}$core_reference -min 5 [get_ports {tile_id[*] contrib_credit[*]}]
+set_input_delay {*}$core_reference -min 0 [get_ports bank_valid]
 set_input_delay {*}$core_reference -min -5 [get_ports {bank_data[*]}]
 set_output_delay {*}$core_reference -max 430 [get_ports {contrib_data[*]}]
 set_output_delay {*}$core_reference -max 240 [get_ports contrib_valid]
