@@ -136,9 +136,10 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_post.tcl
 # sign-off's figure. The flow clears HOLD_SLACK_MARGIN at this stage, so
 # the repairs get the margin under a name of its own.
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
-# At 800 ps the hold target is 10 ps at sign-off, and release 1.4 signed
-# off 0.2 ps over its 10 ps margin, so the margin is 11 ps.
-export ROUTE_HOLD_MARGIN     = 11
+# At 800 ps the hold target is 10 ps at sign-off. With a margin of 11 ps
+# the round ended at 10.4 ps on the descriptor SRAM's inputs and sign-off
+# read 9.6 ps there (run G7), so the margin is 12 ps.
+export ROUTE_HOLD_MARGIN     = 12
 
 export ROUTE_SETUP_MARGIN    = 20
 

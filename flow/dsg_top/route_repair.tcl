@@ -1,13 +1,23 @@
 # after detailed routing: tile clock trim, repair on extracted wires in both
 # modes, then hold on an extraction made as sign-off's
 
-# Tile clock trim
+# Tile clock trim, on an extraction made as sign-off's. On the layout
+# tool's own extraction the trim put every tile within 1 ps of the top's
+# mean, and flat timing then read them 4.1 to 5.9 ps before it (run G7).
+source [file join [file dirname [info script]] .. common signoff_extraction.tcl]
+set trim_spef $::env(RESULTS_DIR)/5_2_route_trim.spef
+extract_as_signoff $trim_spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $trim_spef
+}
+source [file join [file dirname [info script]] tile_trim.tcl]
+
+# The repair reads the layout tool's extraction
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_2_route_extracted.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_extracted.spef
 }
-source [file join [file dirname [info script]] tile_trim.tcl]
 
 # Repair
 # The constraints are read after extraction, so that the port budgets count
