@@ -100,7 +100,7 @@ route-tile: $(TILE_RESULTS)/5_route.def $(TILE_REPORTS)/5_route_timing.txt
 
 $(TILE_DIR)/route.inputs: $(TILE_RESULTS)/4_cts.odb FORCE
 	@$(call content_stamp,$@,$(TILE_RESULTS)/4_cts.odb $(TILE_SDC) $(TILE_SHIFT_SDC) flow/dsg_tile/config.mk flow/dsg_tile/modes.tcl \
-		flow/dsg_tile/route_check.tcl flow/dsg_tile/route_repair.tcl flow/common/route_hold.tcl \
+		flow/dsg_tile/route_check.tcl flow/dsg_tile/route_repair.tcl flow/dsg_tile/grt_post.tcl flow/common/route_hold.tcl flow/common/port_trim.tcl \
 		flow/common/signoff_extraction.tcl flow/common/extract_openroad.tcl $(LAYOUT_ROUTE_REPAIR_TCL) $(LAYOUT_REPAIR_TCL))
 
 $(TILE_RESULTS)/5_route.odb: $(TILE_DIR)/route.inputs

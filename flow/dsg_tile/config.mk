@@ -100,10 +100,12 @@ export SETUP_SLACK_MARGIN = 20
 export ROUTE_SETUP_MARGIN = 20
 
 # route
-# Global routing repairs timing again, in both modes, and so does the
-# router's own repair on extracted wires after detailed routing, which the
+# Global routing repairs timing again, in both modes, and the port
+# registers' leaves are trimmed again on the global routes. The router's own
+# repair on extracted wires after detailed routing, which the
 # tool layer passes in as ROUTE_REPAIR_TCL.
 export PRE_GLOBAL_ROUTE_TCL  = $(TILE_FLOW_DIR)/modes.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/grt_post.tcl
 export POST_DETAIL_ROUTE_TCL = $(TILE_FLOW_DIR)/route_repair.tcl
 
 # views
