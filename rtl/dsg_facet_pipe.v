@@ -8,7 +8,9 @@
 // enters that stage.
 module dsg_facet_pipe #(
     parameter [31:0] RESET_SEED = 32'h00000001,
-    parameter        PRESENT = 1
+    parameter        PRESENT = 1,
+    parameter        STAGES = 6,
+    parameter        UNRESOLVED_STAGES = 1
 ) (
     input              clk,
     input              rst_n,
@@ -43,8 +45,8 @@ module dsg_facet_pipe #(
     output     [5:0]   weight_index,
     input      [7:0]   weight,
 
-    // bank known at stage 2
-    output             s1_valid_out,
+    // bank known at stage 2, and the stages ahead of it from stage 1 up
+    output     [UNRESOLVED_STAGES - 1:0] unresolved_valid,
     output             resolve_valid,
     output             resolve_keep,
     output     [1:0]   resolve_bank,
@@ -471,8 +473,15 @@ module dsg_facet_pipe #(
         s6_power <= power;
     end
 
+    // Stage valid bits, stage 1 in bit 0
+    // A stage added to the pipeline must go into stage_valid, and also into
+    // unresolved_valid if it comes before the bank is known. The tile sets
+    // both widths and sizes the merge queues from them.
+    wire [STAGES - 1:0] stage_valid = {s6_valid, s5_valid, s4_valid, s3_valid, s2_valid, s1_valid};
+
+    assign unresolved_valid = s1_valid;
+
     // Outputs
-    assign s1_valid_out = s1_valid;
     assign resolve_valid = s2_valid;
     assign resolve_keep = s2_keep;
     assign resolve_bank = s2_bank;
@@ -481,6 +490,6 @@ module dsg_facet_pipe #(
     assign result_bank = s6_bank;
     assign result_bin = s6_bin;
     assign result_power = s6_power;
-    assign active = s1_valid | s2_valid | s3_valid | s4_valid | s5_valid | s6_valid;
+    assign active = |stage_valid;
 
 endmodule

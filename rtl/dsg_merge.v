@@ -2,11 +2,13 @@
 // destination bank and sends one contribution per cycle on the spoke, in
 // round-robin order over the banks whose queue holds work and whose credit
 // counter is above zero. A facet reserves a place in every queue from its issue
-// until stage 2 names its bank, and in that bank's queue from then on, so no
-// queue can overflow and the pipelines never wait. The merge also raises
+// until its pipeline names its bank, and in that bank's queue from then on, so
+// no queue can overflow and the pipelines never wait. The merge also raises
 // tile_done once the period-end descriptor has left the tile.
 module dsg_merge #(
-    parameter PIPES = 2
+    parameter PIPES = 2,
+    parameter STAGES = 7,
+    parameter UNRESOLVED_STAGES = 1
 ) (
     input             clk,
     input             rst_n,
@@ -15,7 +17,7 @@ module dsg_merge #(
     // reservation
     input      [1:0]  issue,
     input      [1:0]  facet_valid,
-    input      [1:0]  s1_valid,
+    input      [2 * UNRESOLVED_STAGES - 1:0] unresolved_valid,
     input      [1:0]  resolve_valid,
     input      [1:0]  resolve_keep,
     input      [3:0]  resolve_bank,
@@ -41,15 +43,30 @@ module dsg_merge #(
     output            work_pending
 );
 
-    localparam [4:0] DEPTH = 5'd16;
+    // Queue depth
+    // STAGES counts the stages from the issue register to the merge. Each of
+    // them can hold a facet of each pipeline, and the pair being issued comes
+    // on top. Pipeline 1 keeps its lane with PIPES = 1, so the depth does not
+    // change with PIPES.
+    localparam LANES = 2;
+    localparam DEPTH = (STAGES + 1) * LANES;
+    localparam POINTER_BITS = $clog2(DEPTH);
+    localparam COUNT_BITS = $clog2(DEPTH + 1);
+    localparam SUM_BITS = COUNT_BITS + 1;
+    localparam UNKNOWN_BITS = LANES * (UNRESOLVED_STAGES + 2);
+
+    localparam [POINTER_BITS:0] WRAP = DEPTH;
+    localparam [SUM_BITS - 1:0] LIMIT = DEPTH;
+    localparam [SUM_BITS - 1:0] PIPE_SLOTS = PIPES;
     localparam [2:0] CREDITS = 3'd4;
-    localparam [5:0] PIPE_SLOTS = PIPES;
 
     // Pipeline 1 inputs count only when it exists
     wire [1:0] pipe_mask = (PIPES == 2) ? 2'b11 : 2'b01;
+    wire [2 * UNRESOLVED_STAGES - 1:0] unresolved_mask = {{UNRESOLVED_STAGES{pipe_mask[1]}},
+                                                          {UNRESOLVED_STAGES{1'b1}}};
     wire [1:0] issued = issue & pipe_mask;
     wire [1:0] stage0 = facet_valid & pipe_mask;
-    wire [1:0] stage1 = s1_valid & pipe_mask;
+    wire [2 * UNRESOLVED_STAGES - 1:0] unresolved = unresolved_valid & unresolved_mask;
     wire [1:0] resolved = resolve_valid & pipe_mask;
     wire [1:0] kept = resolved & resolve_keep;
     wire [1:0] finished = result_valid & pipe_mask;
@@ -73,22 +90,35 @@ module dsg_merge #(
             credit_return <= contrib_credit;
     end
 
-    // Queue state
-    reg  [3:0] write_pointer [0:3];
-    reg  [3:0] read_pointer [0:3];
-    reg  [4:0] count [0:3];
-    reg  [4:0] reserved [0:3];
-    reg  [2:0] credit [0:3];
-    reg  [1:0] round_robin;
+    // Pointer step, wrapping at DEPTH, which need not be a power of two
+    function [POINTER_BITS - 1:0] advance;
+        input [POINTER_BITS - 1:0] pointer;
+        input [1:0]                step;
+        reg   [POINTER_BITS:0]     sum;
+        begin
+            sum = {1'b0, pointer} + {{(POINTER_BITS - 1){1'b0}}, step};
+            if (sum >= WRAP)
+                sum = sum - WRAP;
+            advance = sum[POINTER_BITS - 1:0];
+        end
+    endfunction
 
-    wire [32:0] entries [0:63];
-    wire [32:0] heads [0:3];
-    wire [1:0]  head_bin_lows [0:3];
-    wire [4:0]  reserved_next [0:3];
-    wire [3:0]  candidate;
-    wire [3:0]  grant;
-    wire [1:0]  grant_bank;
-    wire        send = candidate != 4'd0;
+    // Queue state
+    reg  [POINTER_BITS - 1:0] write_pointer [0:3];
+    reg  [POINTER_BITS - 1:0] read_pointer [0:3];
+    reg  [COUNT_BITS - 1:0]   count [0:3];
+    reg  [COUNT_BITS - 1:0]   reserved [0:3];
+    reg  [2:0]                credit [0:3];
+    reg  [1:0]                round_robin;
+
+    wire [32:0]             entries [0:4 * DEPTH - 1];
+    wire [32:0]             heads [0:3];
+    wire [1:0]              head_bin_lows [0:3];
+    wire [COUNT_BITS - 1:0] reserved_next [0:3];
+    wire [3:0]              candidate;
+    wire [3:0]              grant;
+    wire [1:0]              grant_bank;
+    wire                    send = candidate != 4'd0;
 
     // Round-robin pick
     wire [7:0] doubled = {candidate, candidate} >> round_robin;
@@ -103,17 +133,21 @@ module dsg_merge #(
         for (bank = 0; bank < 4; bank = bank + 1) begin : g_bank
             wire       write0 = queued[0] && survivor_bank0 == bank;
             wire       write1 = queued[1] && survivor_bank1 == bank;
-            wire [3:0] second_pointer = write_pointer[bank] + {3'd0, write0};
             wire [1:0] writes = {1'b0, write0} + {1'b0, write1};
+            wire [POINTER_BITS - 1:0] second_pointer = advance(write_pointer[bank], {1'b0, write0});
+            wire [POINTER_BITS - 1:0] write_pointer_next = advance(write_pointer[bank], writes);
+            wire [POINTER_BITS - 1:0] read_pointer_next = advance(read_pointer[bank], {1'b0, grant[bank]});
             wire [1:0] increments = {1'b0, kept[0] && resolve_bank[1:0] == bank}
                                   + {1'b0, kept[1] && resolve_bank[3:2] == bank};
             wire [1:0] decrements = {1'b0, dropped[0] && survivor_bank0 == bank}
                                   + {1'b0, dropped[1] && survivor_bank1 == bank};
 
-            assign candidate[bank] = count[bank] != 5'd0 && (credit[bank] != 3'd0 || credit_return[bank]);
-            assign reserved_next[bank] = reserved[bank] + {3'd0, increments} - {3'd0, decrements}
-                                         - {4'd0, grant[bank]};
-            assign heads[bank] = entries[16 * bank + read_pointer[bank]];
+            assign candidate[bank] = count[bank] != {COUNT_BITS{1'b0}}
+                                     && (credit[bank] != 3'd0 || credit_return[bank]);
+            assign reserved_next[bank] = reserved[bank] + {{(COUNT_BITS - 2){1'b0}}, increments}
+                                         - {{(COUNT_BITS - 2){1'b0}}, decrements}
+                                         - {{(COUNT_BITS - 1){1'b0}}, grant[bank]};
+            assign heads[bank] = entries[DEPTH * bank + read_pointer[bank]];
 
             // bin[1:0] of the head, found ahead of the grant mux
             localparam [1:0] BANK = bank;
@@ -123,22 +157,23 @@ module dsg_merge #(
 
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    write_pointer[bank] <= 4'd0;
-                    read_pointer[bank] <= 4'd0;
-                    count[bank] <= 5'd0;
-                    reserved[bank] <= 5'd0;
+                    write_pointer[bank] <= {POINTER_BITS{1'b0}};
+                    read_pointer[bank] <= {POINTER_BITS{1'b0}};
+                    count[bank] <= {COUNT_BITS{1'b0}};
+                    reserved[bank] <= {COUNT_BITS{1'b0}};
                     credit[bank] <= CREDITS;
                 end else begin
-                    write_pointer[bank] <= write_pointer[bank] + {2'd0, writes};
-                    read_pointer[bank] <= read_pointer[bank] + {3'd0, grant[bank]};
-                    count[bank] <= count[bank] + {3'd0, writes} - {4'd0, grant[bank]};
+                    write_pointer[bank] <= write_pointer_next;
+                    read_pointer[bank] <= read_pointer_next;
+                    count[bank] <= count[bank] + {{(COUNT_BITS - 2){1'b0}}, writes}
+                                   - {{(COUNT_BITS - 1){1'b0}}, grant[bank]};
                     reserved[bank] <= reserved_next[bank];
                     credit[bank] <= credit[bank] + {2'd0, credit_return[bank]} - {2'd0, grant[bank]};
                 end
             end
 
             // Queue entries, one clock gate each
-            for (slot = 0; slot < 16; slot = slot + 1) begin : g_slot
+            for (slot = 0; slot < DEPTH; slot = slot + 1) begin : g_slot
                 wire        take0 = write0 && write_pointer[bank] == slot;
                 wire        take1 = write1 && second_pointer == slot;
                 wire        slot_clk;
@@ -155,24 +190,30 @@ module dsg_merge #(
                     value <= take0 ? survivor0 : survivor1;
                 end
 
-                assign entries[16 * bank + slot] = value;
+                assign entries[DEPTH * bank + slot] = value;
             end
         end
     endgenerate
 
     // Room for a further issue: every bank must hold its reservations plus
     // every facet whose bank is still unknown, counted after this edge.
-    wire [2:0] unknown_next = {2'd0, issued[0]} + {2'd0, issued[1]}
-                            + {2'd0, stage0[0]} + {2'd0, stage0[1]}
-                            + {2'd0, stage1[0]} + {2'd0, stage1[1]};
-    wire [5:0] demand = {3'd0, unknown_next} + PIPE_SLOTS;
-    reg        room_next;
-    integer    index;
+    wire [UNKNOWN_BITS - 1:0] unknown = {unresolved, stage0, issued};
+    reg  [SUM_BITS - 1:0]     unknown_next;
+    wire [SUM_BITS - 1:0]     demand = unknown_next + PIPE_SLOTS;
+    reg                       room_next;
+    integer                   position;
+    integer                   index;
+
+    always @(*) begin
+        unknown_next = {SUM_BITS{1'b0}};
+        for (position = 0; position < UNKNOWN_BITS; position = position + 1)
+            unknown_next = unknown_next + {{(SUM_BITS - 1){1'b0}}, unknown[position]};
+    end
 
     always @(*) begin
         room_next = 1'b1;
         for (index = 0; index < 4; index = index + 1) begin
-            if ({1'b0, reserved_next[index]} + demand > {1'b0, DEPTH})
+            if ({1'b0, reserved_next[index]} + demand > LIMIT)
                 room_next = 1'b0;
         end
     end
@@ -215,9 +256,10 @@ module dsg_merge #(
     end
 
     // Period end
-    wire in_flight = stage0 != 2'd0 || stage1 != 2'd0 || resolved != 2'd0;
-    wire holding = reserved[0] != 5'd0 || reserved[1] != 5'd0
-                   || reserved[2] != 5'd0 || reserved[3] != 5'd0;
+    wire in_flight = stage0 != 2'd0 || unresolved != {(2 * UNRESOLVED_STAGES){1'b0}}
+                     || resolved != 2'd0;
+    wire holding = reserved[0] != {COUNT_BITS{1'b0}} || reserved[1] != {COUNT_BITS{1'b0}}
+                   || reserved[2] != {COUNT_BITS{1'b0}} || reserved[3] != {COUNT_BITS{1'b0}};
     reg  period_pending;
 
     always @(posedge clk) begin

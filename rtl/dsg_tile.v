@@ -42,6 +42,13 @@ module dsg_tile #(
 
     assign scan_out = 4'b0000;
 
+    // Facet pipeline depth
+    // Stages 1 to 6, of which stage 1 comes before the bank is known. The
+    // merge sizes its queues from these and the issue register (stage 0), so
+    // a stage added to the pipelines must be counted here.
+    localparam PIPE_STAGES = 6;
+    localparam UNRESOLVED_STAGES = 1;
+
     // Core reset and tile number, registered at the boundary
     reg       core_rst_n;
     reg [1:0] tile_number;
@@ -102,7 +109,7 @@ module dsg_tile #(
     wire         work_pending;
     wire         period_end;
     wire [1:0]   pipe_active;
-    wire [1:0]   s1_valid;
+    wire [2 * UNRESOLVED_STAGES - 1:0] unresolved_valid;
     wire [1:0]   resolve_valid;
     wire [1:0]   resolve_keep;
     wire [3:0]   resolve_bank;
@@ -228,110 +235,116 @@ module dsg_tile #(
     // instantiated, so that its name is fixed; with PIPES = 1 it gets no facet
     // and no register access, and its logic is removed in synthesis.
     dsg_facet_pipe #(
-        .RESET_SEED (32'h00000001),
-        .PRESENT    (1)
+        .RESET_SEED        (32'h00000001),
+        .PRESENT           (1),
+        .STAGES            (PIPE_STAGES),
+        .UNRESOLVED_STAGES (UNRESOLVED_STAGES)
     ) u_pipe0 (
-        .clk            (clk),
-        .rst_n          (core_rst_n),
-        .scan_en        (scan_en),
-        .facet_valid    (facet_valid[0]),
-        .facet_column   (facet_column0),
-        .facet_row      (facet_row),
-        .facet_q        (facet_q0),
-        .coefficients   (coefficients),
-        .delay_offset   (delay_offset),
-        .doppler_offset (doppler_offset),
-        .delay_shift    (delay_shift),
-        .doppler_shift  (doppler_shift),
-        .slope_select   (slope_select),
-        .slope_clamp    (slope_clamp),
-        .power_floor    (power_floor),
-        .seed_load      (seed_load[0]),
-        .seed           (seed_value),
-        .slope_access   (slope_access[0]),
-        .slope_write    (slope_write),
-        .slope_address  (slope_address),
-        .slope_wdata    (slope_wdata),
-        .slope_rdata    (slope_rdata0),
-        .weight_index   (weight_index0),
-        .weight         (weight0),
-        .s1_valid_out   (s1_valid[0]),
-        .resolve_valid  (resolve_valid[0]),
-        .resolve_keep   (resolve_keep[0]),
-        .resolve_bank   (resolve_bank[1:0]),
-        .result_valid   (result_valid[0]),
-        .result_survive (result_survive[0]),
-        .result_bank    (result_bank[1:0]),
-        .result_bin     (result_bin[10:0]),
-        .result_power   (result_power[23:0]),
-        .active         (pipe_active[0])
+        .clk              (clk),
+        .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
+        .facet_valid      (facet_valid[0]),
+        .facet_column     (facet_column0),
+        .facet_row        (facet_row),
+        .facet_q          (facet_q0),
+        .coefficients     (coefficients),
+        .delay_offset     (delay_offset),
+        .doppler_offset   (doppler_offset),
+        .delay_shift      (delay_shift),
+        .doppler_shift    (doppler_shift),
+        .slope_select     (slope_select),
+        .slope_clamp      (slope_clamp),
+        .power_floor      (power_floor),
+        .seed_load        (seed_load[0]),
+        .seed             (seed_value),
+        .slope_access     (slope_access[0]),
+        .slope_write      (slope_write),
+        .slope_address    (slope_address),
+        .slope_wdata      (slope_wdata),
+        .slope_rdata      (slope_rdata0),
+        .weight_index     (weight_index0),
+        .weight           (weight0),
+        .unresolved_valid (unresolved_valid[UNRESOLVED_STAGES - 1:0]),
+        .resolve_valid    (resolve_valid[0]),
+        .resolve_keep     (resolve_keep[0]),
+        .resolve_bank     (resolve_bank[1:0]),
+        .result_valid     (result_valid[0]),
+        .result_survive   (result_survive[0]),
+        .result_bank      (result_bank[1:0]),
+        .result_bin       (result_bin[10:0]),
+        .result_power     (result_power[23:0]),
+        .active           (pipe_active[0])
     );
 
     dsg_facet_pipe #(
-        .RESET_SEED (32'h00000002),
-        .PRESENT    (PIPES == 2)
+        .RESET_SEED        (32'h00000002),
+        .PRESENT           (PIPES == 2),
+        .STAGES            (PIPE_STAGES),
+        .UNRESOLVED_STAGES (UNRESOLVED_STAGES)
     ) u_pipe1 (
-        .clk            (clk),
-        .rst_n          (core_rst_n),
-        .scan_en        (scan_en),
-        .facet_valid    (facet_valid[1]),
-        .facet_column   (facet_column1),
-        .facet_row      (facet_row),
-        .facet_q        (facet_q1),
-        .coefficients   (coefficients),
-        .delay_offset   (delay_offset),
-        .doppler_offset (doppler_offset),
-        .delay_shift    (delay_shift),
-        .doppler_shift  (doppler_shift),
-        .slope_select   (slope_select),
-        .slope_clamp    (slope_clamp),
-        .power_floor    (power_floor),
-        .seed_load      (seed_load[1]),
-        .seed           (seed_value),
-        .slope_access   (slope_access[1]),
-        .slope_write    (slope_write),
-        .slope_address  (slope_address),
-        .slope_wdata    (slope_wdata),
-        .slope_rdata    (slope_rdata1),
-        .weight_index   (weight_index1),
-        .weight         (weight1),
-        .s1_valid_out   (s1_valid[1]),
-        .resolve_valid  (resolve_valid[1]),
-        .resolve_keep   (resolve_keep[1]),
-        .resolve_bank   (resolve_bank[3:2]),
-        .result_valid   (result_valid[1]),
-        .result_survive (result_survive[1]),
-        .result_bank    (result_bank[3:2]),
-        .result_bin     (result_bin[21:11]),
-        .result_power   (result_power[47:24]),
-        .active         (pipe_active[1])
+        .clk              (clk),
+        .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
+        .facet_valid      (facet_valid[1]),
+        .facet_column     (facet_column1),
+        .facet_row        (facet_row),
+        .facet_q          (facet_q1),
+        .coefficients     (coefficients),
+        .delay_offset     (delay_offset),
+        .doppler_offset   (doppler_offset),
+        .delay_shift      (delay_shift),
+        .doppler_shift    (doppler_shift),
+        .slope_select     (slope_select),
+        .slope_clamp      (slope_clamp),
+        .power_floor      (power_floor),
+        .seed_load        (seed_load[1]),
+        .seed             (seed_value),
+        .slope_access     (slope_access[1]),
+        .slope_write      (slope_write),
+        .slope_address    (slope_address),
+        .slope_wdata      (slope_wdata),
+        .slope_rdata      (slope_rdata1),
+        .weight_index     (weight_index1),
+        .weight           (weight1),
+        .unresolved_valid (unresolved_valid[2 * UNRESOLVED_STAGES - 1:UNRESOLVED_STAGES]),
+        .resolve_valid    (resolve_valid[1]),
+        .resolve_keep     (resolve_keep[1]),
+        .resolve_bank     (resolve_bank[3:2]),
+        .result_valid     (result_valid[1]),
+        .result_survive   (result_survive[1]),
+        .result_bank      (result_bank[3:2]),
+        .result_bin       (result_bin[21:11]),
+        .result_power     (result_power[47:24]),
+        .active           (pipe_active[1])
     );
 
     dsg_merge #(
-        .PIPES (PIPES)
+        .PIPES             (PIPES),
+        .STAGES            (PIPE_STAGES + 1),
+        .UNRESOLVED_STAGES (UNRESOLVED_STAGES)
     ) u_merge (
-        .clk            (clk),
-        .rst_n          (core_rst_n),
-        .scan_en        (scan_en),
-        .issue          (issue),
-        .facet_valid    (facet_valid),
-        .s1_valid       (s1_valid),
-        .resolve_valid  (resolve_valid),
-        .resolve_keep   (resolve_keep),
-        .resolve_bank   (resolve_bank),
-        .room           (room),
-        .result_valid   (result_valid),
-        .result_survive (result_survive),
-        .result_bank    (result_bank),
-        .result_bin     (result_bin),
-        .result_power   (result_power),
-        .contrib_valid  (contrib_valid),
-        .contrib_data   (contrib_data),
-        .contrib_credit (contrib_credit),
-        .period_end     (period_end),
-        .drain_start    (drain_start),
-        .tile_done      (tile_done),
-        .work_pending   (work_pending)
+        .clk              (clk),
+        .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
+        .issue            (issue),
+        .facet_valid      (facet_valid),
+        .unresolved_valid (unresolved_valid),
+        .resolve_valid    (resolve_valid),
+        .resolve_keep     (resolve_keep),
+        .resolve_bank     (resolve_bank),
+        .room             (room),
+        .result_valid     (result_valid),
+        .result_survive   (result_survive),
+        .result_bank      (result_bank),
+        .result_bin       (result_bin),
+        .result_power     (result_power),
+        .contrib_valid    (contrib_valid),
+        .contrib_data     (contrib_data),
+        .contrib_credit   (contrib_credit),
+        .period_end       (period_end),
+        .drain_start      (drain_start),
+        .tile_done        (tile_done),
+        .work_pending     (work_pending)
     );
 
     dsg_bank u_bank (
