@@ -86,9 +86,9 @@ set_input_delay {*}$core_reference -max 280 [get_ports rst_n]
 set_input_delay {*}$core_reference -max 270 [get_ports drain_start]
 set_input_delay {*}$core_reference -max 340 [get_ports bcast_valid]
 set_input_delay {*}$core_reference -max 440 [get_ports {bcast_data[*]}]
-# Hold budgets of drain_start and bank_valid follow the earliest arrival at
-# FF of the tops routed at 800 ps (runs G6 and G7), less 10 ps, rounded down
-# to 5 ps: 13.0 and 11.9 ps in run G7.
+# Hold budgets of drain_start, bank_valid and contrib_credit follow the
+# earliest arrival at FF of the tops routed at 800 ps (runs G6 to G9), less
+# 10 ps, rounded down to 5 ps: 13.0 and 11.9 ps in run G7, 8.7 ps in G9.
 set_input_delay {*}$core_reference -min 15 [get_ports {rst_n bcast_valid}]
 set_input_delay {*}$core_reference -min 0 [get_ports drain_start]
 # The broadcast data reached a tile 9.6 ps after its mean at FF in run G6,
@@ -110,7 +110,8 @@ set_input_delay {*}$core_reference -max 310 [get_ports {bank_data[*]}]
 # the ring's address match, which at 800 ps kept 13 ps under its one-period
 # bound with 160 ps.
 set_input_delay {*}$core_reference -max 40 [get_ports {tile_id[*]}]
-set_input_delay {*}$core_reference -min 5 [get_ports {tile_id[*] contrib_credit[*]}]
+set_input_delay {*}$core_reference -min 5 [get_ports {tile_id[*]}]
+set_input_delay {*}$core_reference -min -5 [get_ports {contrib_credit[*]}]
 set_input_delay {*}$core_reference -min 0 [get_ports bank_valid]
 set_input_delay {*}$core_reference -min -5 [get_ports {bank_data[*]}]
 set_output_delay {*}$core_reference -max 430 [get_ports {contrib_data[*]}]
