@@ -9,7 +9,9 @@ per-node accept bits and the start hold as they stood after the second pass
 (rows C1 to C3 and M1 to M2). A fourth pass took the change of release 1.3,
 the tile's saturation flag made in metal alone, against the requirements,
 the plan, the interface specification, the integration notes, the tile's
-RTL, the ECO stage and the locked bench (rows E1 to E5 and M3). Each row
+RTL, the ECO stage and the locked bench (rows E1 to E5 and M3). A fifth
+pass took the 1.25 GHz grade of release 2.0 against the same documents and
+the plan's section on the grade (rows F1 to F3). Each row
 gives a failing case that the review showed, the fix now in the design, and
 the test or run that covers it. A row whose cover is
 marked "open" has no passing test yet.
@@ -276,6 +278,49 @@ marked "open" has no passing test yet.
        and after the change.
      - ``make eco-tap-trials`` and ``make eco-timing``, run M1 (the loop at
        124.6 ps before and after on the flow's extraction)
+   * - F1
+     - The merge counted the facets whose bank is still unknown stage by
+       stage by name (issue, stage 0 and stage 1 for the room test, stages
+       0 to 2 for ``tile_done``), and the pipeline's ``active`` listed its
+       stages by name. A register added ahead of stage 2 and left out of
+       those lists lets ``tile_done`` rise while a facet is in the new
+       stage. In the one-facet period of the period program it rises at
+       t+4 instead of t+10, the drain starts before the contribution is
+       written, the bin reads 0 and its power lands in the next map, and
+       the room test can overflow a merge queue. A stage ahead of the merge
+       also needs two more queue entries per bank (16 is seven stages of
+       two pipelines plus two) or costs rate.
+     - serious
+     - The pipeline gives its stage valid bits as vectors, ``active`` is
+       their OR, the merge's counts are sums over those vectors, and the
+       queue depth follows the stage count. The grade adds no stage.
+     - the period program; the program ``samebin`` (two facets of a 2 x 1
+       grid into one bin of macro row 0, one descriptor a period), an extra
+       bench at both levels; the assertion runs' check that ``tile_done``
+       rises only with both pipelines of its tile empty
+       (``tb/run_assertions.sh``). Both fail on an RTL whose ``in_flight`` leaves out
+       stage 1.
+   * - F2
+     - The tile's starting utilization was 54.8% against the floorplan's
+       54 +/- 3% window in a fixed outline, about 200 um2 (550 scan flops)
+       of room for every added register and for the upsizing of an 800 ps
+       synthesis. Copying the issue registers and adding stage-1 and
+       stage-5 stages would take 240 to 350 um2.
+     - serious
+     - An area budget in the plan (section The 1.25 GHz grade), fanout cut
+       by repair buffers and not by copied registers, and no stage added.
+     - the floorplan check in CI on the first synthesis of any changed RTL
+       (56.6% at 800 ps), and cell area beside release 1.4's
+   * - F3
+     - At exactly 800 ps the 4 ns ring period is five core periods, so a
+       bench run meets the ring clock at one phase only.
+     - moderate
+     - The locked runs run a second time with the bench's period argument
+       at 0.799 ns, where the phase steps 5 ps per ring cycle, with the
+       period in each run's first line.
+     - an extra bench of both levels' sign-off configurations on the RTL,
+       and ``make phase-runs`` on the routed tile inside the RTL top and
+       on the routed block
 
 The fourth pass also checked these points and found them sound:
 

@@ -17,8 +17,9 @@ folder is emptied first, and any view that fails to build fails the target.
 ``MANIFEST`` lists each file with its size, the commit it was built from and
 its source. A commit marked ``-modified`` had local changes.
 
-Release 1.4 is a new full set of masks, and both levels are built from
-``rtl/``, the saturation flag included. ``MANIFEST`` names the release of
+Release 2.0, the 1.25 GHz grade, is a new full set of masks, and both
+levels are built from ``rtl/``, the saturation flag included, as in
+release 1.4. ``MANIFEST`` names the release of
 the base layers. The routed databases ``dsg_tile.odb`` and ``dsg_top.odb``
 are the start of any later change in metal alone, and all their spare cells
 are free. Release 1.3 had made the flag in metal alone on release 1.2's
@@ -167,7 +168,7 @@ Clocks
      - Period
      - Mode
    * - ``clk``
-     - 888.9 ps (1.125 GHz)
+     - 800 ps (1.25 GHz); the block also meets 888.9 ps (1.125 GHz)
      - functional
    * - ``ring_clk``
      - 4.0 ns (250 MHz), asynchronous to ``clk``
@@ -264,12 +265,12 @@ outputs load 10 fF.
      - func
      - ``clk``
      - 400 / 0
-     - 488.9
+     - 400
    * - ``map_valid``, ``map_data``, ``map_last``, ``map_ready``
      - func
      - ``clk``
      - 355 / 0
-     - 533.9
+     - 445
    * - ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
      - func
      - ``ring_clk``
@@ -279,7 +280,7 @@ outputs load 10 fF.
      - func
      - ``clk``, and ``ring_clk`` for chains 3, 7, 11, 15 and 19
      - 400 / 0, not timed inside the block
-     - 488.9
+     - 400
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - shift
      - tester clock
@@ -292,7 +293,7 @@ outputs load 10 fF.
      - 8,000
 
 ``rst_n`` has no budget. Its wire inside the block is bounded to one period
-of the mode (888.9 ps, or 10 ns in shift), and it has no hold check.
+of the mode (800 ps, or 10 ns in shift), and it has no hold check.
 ``scan_en`` is held low in the functional mode.
 
 Port budgets of the tile
@@ -300,16 +301,15 @@ Port budgets of the tile
 
 The tile budgets are needed only to reuse the tile or to time it alone.
 Each counts from the mean clock arrival at the tile's registers, which the
-top balances against its own registers. They are derived from flat timing of
-two routed tops, as the worse figure plus 40 ps, with the top register's
-clock term (OCV on the unshared latency and skew), the top's logic, wire and
-repeaters and the capture written out per bus (plan, section Clocks and
-constraints). The top's repair holds the top's part of every tile input to
+top balances against its own registers. For the 1.25 GHz grade they are
+derived from flat timing of release 1.4's routed block, as the worst of the
+four tiles plus 70 ps, rounded up to 10 ps, which leaves the tile more of
+the 800 ps period (plan, section The 1.25 GHz grade). The top's repair holds the top's part of every tile input to
 its budget less 60 ps, and ``make flat-timing`` checks all four tiles on both
 sides. Hold budgets take the earliest arrival at FF less 10 ps, and outputs
 promise 40 ps of hold outside. Release 1.2 derived the hold budgets again
 with the tiles balanced, which lowered those of ``bcast_data``, ``bank_data``
-and ``scan_in``. In the functional mode the scan flops' ``SI`` pins and the
+and ``scan_in``, and release 2.0 lowered that of ``bcast_data`` again. In the functional mode the scan flops' ``SI`` pins and the
 scan outputs are not timed, since ``SI`` does not sample while ``scan_en``
 is low and the tester strobes ``scan_out`` only in shift, so a tile's scan
 ports have no timed path there; the tile's timing views keep those paths
@@ -323,23 +323,23 @@ figures are in ps.
      - Input max / min
      - Output max / min
    * - ``rst_n``
-     - 410 / 15
+     - 280 / 15
      -
    * - ``drain_start``; ``drain_valid``; ``drain_data``
-     - 380 / 15
-     - 230 / -40; 370 / -40
+     - 270 / 15
+     - 230 / -40; 310 / -40
    * - ``bcast_valid``; ``bcast_data``; ``bcast_ready``
-     - 470 / 15; 550 / 10
-     - 360 / -40
+     - 340 / 15; 440 / -5
+     - 300 / -40
    * - ``contrib_credit``; ``contrib_valid``; ``contrib_data``
-     - 360 / 5
-     - 260 / -40; 440 / -40
+     - 300 / 5
+     - 240 / -40; 430 / -40
    * - ``bank_valid``; ``bank_data``
-     - 340 / 5; 390 / -5
+     - 270 / 5; 310 / -5
      -
    * - ``tile_id``; ``tile_done``
-     - 160 / 5 (tied, no path)
-     - 180 / -40
+     - 40 / 5 (tied, no path)
+     - 160 / -40
    * - ``ring_in_*``, ``ring_out_*``
      - 1,000 / 30
      - 1,000 / -20
@@ -429,8 +429,8 @@ change. A change that uses spares in the tile changes all four placements
 of it, since they share one layout.
 
 Release 1.3 had used 11 of the tile's spares for the saturation flag. The
-flag is now part of the RTL, and release 1.4 places the spares again on its
-new base layers with the same mix and placement rules.
+flag is now part of the RTL, and releases 1.4 and 2.0 place the spares
+again on their new base layers with the same mix and placement rules.
 
 Ring master
 -----------

@@ -20,7 +20,8 @@ Clocks and resets
    * - Port
      - Use
    * - ``clk``
-     - core clock, 1.125 GHz (888.9 ps)
+     - core clock, 1.25 GHz (800 ps) in the grade of release 2.0, which
+       also meets the specification's 1.125 GHz (888.9 ps)
    * - ``ring_clk``
      - ring clock, 250 MHz (4.0 ns), asynchronous to ``clk``
    * - ``rst_n``

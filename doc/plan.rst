@@ -12,12 +12,15 @@ of 2,048 map bins. A 4 x 4 crossbar in the top steers each contribution to the
 tile whose bank owns the bin, where it is added by read-modify-write. At the
 end of a period the banks drain into a map buffer, which streams the map out.
 
-The block is built in ASAP7 at 1.125 GHz in two levels: the tile
+The block is built in ASAP7 in two levels: the tile
 (``dsg_tile``), hardened once and placed four times, and the top
 (``dsg_top``). Ports, registers, the arithmetic and every outcome that
 verification needs are in the interface specification; this document gives
 the structure, the pipeline, the budgets and the floorplan, and derives the
-main sizes.
+main sizes. The specification's core clock is 1.125 GHz (888.9 ps). From
+release 2.0 the block is built and signed off as a 1.25 GHz grade, with
+``clk`` closed at 800 ps at both levels (section The 1.25 GHz grade), so it
+meets 888.9 ps with 88.9 ps to spare.
 
 Units
 -----
@@ -321,7 +324,7 @@ from idle to busy holds its first facet for 24 cycles:
        write itself and the decoded slope shift
      - 4 ``clk`` edges
    * - total
-     - 12 ns + 7 x 0.889 ns = 18.2 ns, 21 cycles; 24 are used
+     - 12 ns + 7 x 0.8 ns = 17.6 ns, 22 cycles; 24 are used
 
 Resets
 ------
@@ -353,7 +356,7 @@ Clocks and constraints
      - Period
      - Modes
    * - ``clk``
-     - 888.9 ps
+     - 800 ps (the 1.25 GHz grade; the specification gives 888.9 ps)
      - func
    * - ``ring_clk``
      - 4.0 ns, asynchronous to ``clk``
@@ -393,14 +396,14 @@ this makes real, and where each is held:
 - Inside one tree, a path is launched by the last shift edge or a capture
   pulse and captured by the next pulse of that tree, 10 ns or more later.
   With ``scan_en`` low every clock gate and scan flop is as in functional
-  mode, so the functional constraints hold these paths: setup at 888.9 ps
+  mode, so the functional constraints hold these paths: setup at 800 ps
   (``clk``) and 4 ns (``ring_clk``), both under 10 ns, and hold, which does
   not depend on the period.
 - Between the trees, a path is launched by one pulse and captured by a
   later pulse of the other tree, at least 10 ns apart. The other tree does
   not pulse within 10 ns of the launch, so no capture edge can take the new
   data early, and hold does not apply. Setup is held by the functional
-  constraints, which bound every crossing to 888.9 ps of data delay, and
+  constraints, which bound every crossing to 800 ps of data delay, and
   the trees' insertion delays differ by under 0.5 ns.
 - The last shift edge reaches both trees at once, but while ``scan_en`` is
   1 no ``D`` pin samples (the proof under Hold repair), so a path from
@@ -1092,3 +1095,193 @@ were: the program ``tests/cases/saturated.hex`` on the locked bench, which
 the sign-off configurations of both levels run as an extra bench, a unit
 bench of the register block for a clamp in the cycle of the clear, and the
 mutants of the flag's logic (``make saturated-tests``).
+
+The 1.25 GHz grade
+------------------
+
+From release 2.0 the block is one design, closed with ``clk`` at 800 ps at
+both levels and in flat timing, in release 1.4's outline, macros, layers and
+pin sides. A part that meets 800 ps meets the specification's 888.9 ps with
+88.9 ps to spare, so release 2.0 replaces release 1.4, which stays buildable
+from its commit. Everything else stands as the specification gives it: the
+ring clock at 4 ns, asynchronous, scan shift at 10 ns, uncertainty of 27 ps
+for setup and 8 ps for hold, 5% OCV, the I/O delays in picoseconds, the
+9-cycle tile-to-bank bound and the rate. Each level's sign-off configuration
+holds a goal of at most 0.800 ns on the period, so sign-off fails a build
+whose constraints slip back to the specification's clock.
+
+Release 1.4 read against 800 ps, before any repair aimed at it, had 147 of
+the tile's 6,033 core setup endpoints under 88.9 ps of slack, worst
+-25.6 ps, all in the facet pipelines and in the sequencer and merge
+registers beside them. They formed a wall near +64 ps where the repair had
+stopped at its margin. The top's worst paths kept 8 to 16 ps (``map_ready``
+to the read row, the crossbar queues to their output register, the scan
+inputs). The grade is reached by the flow alone. Synthesis and every repair
+run at the new period, and no RTL stage is added. The changes are these:
+
+- Repair margins. The setup margin of the routed repair, and the floor down
+  to which the last hold round may spend setup slack, was 57 ps in the tile
+  and 80 ps at the top at 888.9 ps. At 800 ps neither level reaches it, and
+  the hold round then stopped at 9.2 ps on the tile's broadcast inputs
+  (run G1). Both levels now use 20 ps before and after routing, and the
+  top's hold margin is 11 ps.
+- Tile port budgets, derived below.
+- The tiles' clock balance (below).
+- The tile's port registers are trimmed toward the mean at SS and at FF
+  after the tree, within 2 ps, and again on the global routes. Trimmed at
+  SS alone, one leaf stood within 4 ps at SS and TT and 6.5 ps late at FF
+  (run G3), and routing moved another by 16 ps against the trim on the
+  placement estimate (run G5).
+- The top trims the tiles' clock buffers on an extraction made as
+  sign-off's. On the layout tool's own extraction the trim put every tile
+  within 1 ps of the top's mean, and flat timing read them 4.1 to 5.9 ps
+  early (run G7).
+
+Period split at the tile boundary. A path between a top register and a tile
+register has three parts: the top's side, which the tile's port budget
+holds, the tile's own side, which its constraints hold in the rest of the
+period, and the uncertainty. The top's side is the top register's clock
+against the tile's mean (5% of OCV on the latency that the two trees do not
+share, the register's own skew and what remains of the balance), the top's
+clock-to-output, logic, wire and repeaters, and for an output the capturing
+register's setup. None of it depends on the period, so the 88.9 ps that the
+grade takes all come off the tile's side if the budgets stay. Release 1.4's
+budgets were derived from two early tops (runs B1 and R1) and lay 65 to
+209 ps above the top's side in release 1.4's own flat timing (run REL7).
+Each late budget is now that flat figure, worst of the four tiles at SS,
+plus 70 ps, rounded up to 10 ps and never above release 1.4's budget. The
+70 ps cover the top's change at 800 ps and keep the 30 ps of least margin
+that flat timing is held to. Hold budgets take the earliest arrival at FF
+less 10 ps, rounded down to 5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Top's side in REL7 (ps)
+     - Release 1.4 budget
+     - Release 2.0 budget
+   * - ``rst_n``
+     - 209.4
+     - 410
+     - 280
+   * - ``drain_start``
+     - 196.1
+     - 380
+     - 270
+   * - ``bcast_valid``
+     - 261.1
+     - 470
+     - 340
+   * - ``bcast_data``
+     - 365.1
+     - 550
+     - 440
+   * - ``contrib_credit``
+     - 227.5
+     - 360
+     - 300
+   * - ``bank_valid``
+     - 190.8
+     - 340
+     - 270
+   * - ``bank_data``
+     - 232.1
+     - 390
+     - 310
+   * - ``bcast_ready``
+     - 229.5
+     - 360
+     - 300
+   * - ``drain_valid``
+     - 165.4
+     - 230
+     - 230
+   * - ``drain_data``
+     - 233.5
+     - 370
+     - 310
+   * - ``contrib_valid``
+     - 165.4
+     - 260
+     - 240
+   * - ``contrib_data``
+     - 350.8
+     - 440
+     - 430
+   * - ``tile_done``
+     - 85.2
+     - 180
+     - 160
+
+``tile_id`` is tied to tie cells beside the tile's pins, so no edge starts a
+path there and its budget is a nominal 40 ps. With 160 ps it kept 13 ps
+under the one-period bound of the ring's address match at 800 ps (run G2).
+The top's repair holds the late side of every tile input, but nothing at
+the top holds the early side, which moved by up to 10 ps from one routed
+top to the next. Four hold budgets were therefore lowered to the earliest
+arrival at FF in the tops routed at 800 ps (runs G6 to G9), less 10 ps,
+rounded down to 5 ps: ``bcast_data`` from 10 to -5 ps (9.6 ps in G6),
+``drain_start`` from 15 to 0 ps (13.0 ps in G7), ``bank_valid`` from 5 to
+0 ps (11.9 ps in G7) and ``contrib_credit`` from 5 to -5 ps (8.7 ps in
+G9). The tile pads those inputs a little more, and has the setup slack for
+it.
+The ring and scan budgets stay, since they count against the 4 ns ring
+period or against a scan input that is quiet in the functional mode.
+
+Top port budgets. The specification's I/O delays stay in picoseconds
+(descriptor 400 ps, map 355 ps, ring 2.0 ns), so the top's side of the
+descriptor and map links keeps 400 and 445 ps of the 800 ps period, and
+the ring keeps 2.0 ns of its 4 ns.
+
+Clock balance of the tiles. Every spoke and ring path loses slack one for
+one with the tiles' mean clock arrival against the top's. In release 1.4
+flat timing put the tiles 5.6 to 15.7 ps after the top's mean at SS. Two
+causes were found. The balance asked 20 ps more than the placement estimate
+for the extraction shift, but the tiles came out 13.5 to 14.0 ps late before
+the trim, which with every delay buffer at its fastest threshold left them
+6 ps late. The balance now asks 6 ps. The other cause was the edge at the
+tile's ``clk`` pin. The tile's view gives its insertion delay for a sharp
+edge, and the two tiles whose chains ended in a ``BUFx2`` had 55 ps of slew
+at the pin against 22 ps at the others (a probe of REL7's top), and stood
+9.5 ps later in flat timing than the balance had them. A tile's ``clk`` pin
+is now driven only by a ``BUFx6f`` or a ``BUFx12f``.
+
+Ring and core crossings. Every crossing keeps a bound of one core period,
+now 800 ps, with its hold check removed. The bound is for the skew between
+the held data and the request, which the two-flop synchronizers then give
+a whole cycle to settle.
+
+Start hold. A tile that goes from idle to busy holds its first facet for 24
+cycles. The busy flag reaches the ring domain after 3 ring edges (12 ns),
+and a write taken at the last edge before that reaches the slope shift
+after 7 core edges, 12 ns + 7 x 0.8 ns = 17.6 ns, which is 22 cycles at
+800 ps. The 24 cycles stay.
+
+Ring phase in the benches. At exactly 800 ps the 4 ns ring period is five
+core periods, so a bench run meets the ring clock at one phase only. The
+sign-off configurations of both levels therefore run the twelve locked
+runs a second time as an extra bench with the bench's period argument at
+0.799 ns, where the phase steps 5 ps per ring cycle. Each run prints its
+period in its first line.
+
+Area. The tile's outline is fixed, and its starting utilization (the
+synthesized cells with the scan swap and the macros, over the core) must
+stay inside the floorplan's 54 +/- 3% window. Release 1.4 started at 54.8%,
+which left about 200 um2, some 550 scan flops, for added registers and for
+the upsizing of a synthesis at 800 ps. Copying the issue registers and adding
+registers in stages 1 and 5 would have taken 240 to 350 um2, so the grade
+adds no register, and fanout is cut by the repair's buffers. Synthesis at
+800 ps gives 4,674 um2 against 4,596 um2 at 888.9 ps (macros included), and
+the tile starts at 56.8%, 0.2 points inside the window. A later register
+must therefore come with an area saving of its own, and the floorplan check
+in CI fails the first synthesis that leaves the window.
+
+Merge counts. The merge counts the facets whose bank is still unknown over
+the pipeline's vector of stage valid bits, ``tile_done`` waits for the OR of
+all stage valid bits, and the queue depth is (stages from the issue
+register to the merge + 1) x 2, 16 today. A stage added ahead of the merge
+then joins the pipeline's stage lists and the tile's two stage counts, and
+the counts and the depth follow. The program ``samebin`` and an assertion
+in the assertion runs fail on a merge whose count leaves a stage out
+(design review, row F1).

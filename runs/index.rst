@@ -620,6 +620,136 @@ is the standard-cell area in um2. Each run has a record below the table.
      - not read
      - 0
      - 2,369
+   * - G1
+     - dsg_tile
+     - a366e58
+     - sign-off timing and clocks at 800 ps
+     - +19.3
+     - 0.0
+     - +9.0 (FF)
+     - not read
+     - not read
+     - 4,056
+   * - G2
+     - dsg_tile
+     - e9c09e9 (budgets) with c0e2bfc's margin
+     - sign-off timing and clocks
+     - +12.9
+     - 0.0
+     - +11.1 (FF)
+     - not read
+     - not read
+     - 4,096
+   * - G3
+     - dsg_tile
+     - e9c09e9 with tile_id at 40 ps
+     - sign-off timing and clocks
+     - +42.2
+     - 0.0
+     - +10.6 (FF)
+     - not read
+     - not read
+     - not read
+   * - G4
+     - dsg_tile
+     - c0e2bfc
+     - sign-off timing and clocks
+     - +41.9
+     - 0.0
+     - +11.1 (FF)
+     - not read
+     - not read
+     - 4,076
+   * - G6
+     - dsg_top
+     - c0e2bfc
+     - sign-off timing and clocks, flat timing
+     - +28.1
+     - 0.0
+     - +11.0 (FF)
+     - not read
+     - not read
+     - not read
+   * - G7
+     - dsg_tile
+     - ffa6f13
+     - sign-off timing and clocks
+     - +41.7
+     - 0.0
+     - +10.4 (FF)
+     - not read
+     - not read
+     - 4,077
+   * - G7
+     - dsg_top
+     - ffa6f13
+     - sign-off timing and clocks, flat timing
+     - +25.3
+     - 0.0
+     - +9.6 (FF)
+     - not read
+     - not read
+     - not read
+   * - G8
+     - dsg_tile
+     - 3d83a2f
+     - sign-off timing and clocks
+     - +42.0
+     - 0.0
+     - +10.5 (FF)
+     - not read
+     - not read
+     - 4,076
+   * - G8
+     - dsg_top
+     - 3d83a2f
+     - sign-off timing and clocks, flat timing
+     - +28.1
+     - 0.0
+     - +11.6 (FF)
+     - not read
+     - not read
+     - not read
+   * - G9
+     - dsg_tile
+     - ce0c8cf
+     - sign-off timing and clocks
+     - +42.3
+     - 0.0
+     - +11.1 (FF)
+     - not read
+     - not read
+     - not read
+   * - G9
+     - dsg_top
+     - ce0c8cf
+     - sign-off timing and clocks, flat timing
+     - +26.1
+     - 0.0
+     - +12.1 (FF)
+     - not read
+     - not read
+     - not read
+   * - G10
+     - dsg_tile
+     - 91f4582
+     - sign-off timing and clocks
+     - +39.8
+     - 0.0
+     - +10.3 (FF)
+     - not read
+     - not read
+     - 4,126
+   * - G10
+     - dsg_top
+     - 91f4582
+     - sign-off timing and clocks, flat timing
+     - +24.9
+     - 0.0
+     - +10.8 (FF)
+     - not read
+     - not read
+     - 2,406
 
 Records
 -------
@@ -647,3 +777,4 @@ Records
    release_1_3
    n1_release_1_4_layout
    release_1_4
+   g1_speed_grade
