@@ -180,15 +180,29 @@ $(TILE_DIR)/equiv_netlist.v: $(TILE_RESULTS)/3_3_place_gp.odb flow/dsg_tile/equi
 # model's own tests, the tile flow through global placement with its checks,
 # equivalence and early sign-off, and the top placed on the tile's views with
 # its checks and early sign-off
-.PHONY: ci-model ci-function ci-latency ci-top
-ci: ci-model ci-function ci-latency ci-tile ci-top
+.PHONY: ci-model ci-function ci-function-top ci-function-tile ci-latency ci-top ci-layout
+ci: ci-model ci-latency
+	$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-function-top ci-function-tile ci-layout
 
 ci-model:
 	python3 model/test_model.py
 
-ci-function:
+# The function checks of both levels run beside each other and beside the
+# layout part: with the runs at 799 ps they took 13.5 minutes one after the
+# other, and CI 21 minutes or more in all.
+ci-function: ci-function-top ci-function-tile
+
+ci-function-top:
 	signoff run signoff/dsg_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/dsg_top
+
+ci-function-tile:
 	signoff run signoff/dsg_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/dsg_tile
+
+# The tile's checks after global placement, then the top on the routed
+# tile's views, one after the other in one build folder
+ci-layout:
+	$(MAKE) --no-print-directory ci-tile
+	$(MAKE) --no-print-directory ci-top
 
 ci-latency:
 	bash tb/run_latency.sh
