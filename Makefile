@@ -199,10 +199,12 @@ ci-function-tile:
 	signoff run signoff/dsg_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/dsg_tile
 
 # The tile's checks after global placement, then the top on the routed
-# tile's views, one after the other in one build folder
+# tile's views, one after the other in one build folder. The flow's own
+# make stops at the floorplan when it shares the parallel jobs, so this
+# part runs with one job.
 ci-layout:
-	$(MAKE) --no-print-directory ci-tile
-	$(MAKE) --no-print-directory ci-top
+	$(MAKE) --no-print-directory -j 1 ci-tile
+	$(MAKE) --no-print-directory -j 1 ci-top
 
 ci-latency:
 	bash tb/run_latency.sh
