@@ -385,9 +385,9 @@ are these:
 Each tile's four chains hold its 5,417 scan flops, so the block has 25,731.
 In each tile, chains 4t+4 to 4t+6 have 1,355 flops and invert, and chain
 4t+7 has 1,352 flops behind its lockup latch and does not invert (``make
-scan-shift`` on release 1.4's routed netlists).
+scan-shift`` on the routed netlists of releases 1.4 and 2.0).
 The saturation flag's register (``u_regs.saturated``) is one of them and is
-scanned like every other register. In release 1.4 the order of the flops
+scanned like every other register. From release 1.4 the order of the flops
 along each chain is set after the clock tree, clock gate by clock gate and
 then leaf by leaf below each gate, so it differs from every earlier
 release's. A pattern set must map its bits from the released netlist's

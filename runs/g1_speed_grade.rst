@@ -187,3 +187,19 @@ Not checked in these runs
 The G runs read timing and clocks alone. Power, drop, DRC, LVS, the
 function checks and the own checks other than flat timing ran first in the
 record run REC8 below.
+
+Record run REC8
+---------------
+
+REC8 ran ``make signoff SIGNOFF_FLAGS=--record`` at commit 2b3ddab on G10's
+layouts, which the stamps kept, after ``make base-digest-record`` had
+written ``eco/release_2_0.digest`` from them. Both levels gave SIGNOFF PASS
+(tile 28 passed, top 29 passed, the record check not applicable while it
+writes ``runs/signoff.csv``), and every check of our own passed, the base
+digest and the phase runs included, in 49 min 50 s beside a CI run. ``make
+hold-report`` on its build traced all 270 of the tile's and 359 of the
+top's hold buffers to a check that demands them. The release run REL8
+repeated every figure (record "Release 2.0").
+CI at the same commit (run CI9, ``.ci/run`` in a fresh clone with an empty
+build folder and home) passed in 36 min 4 s beside REC8; the top's
+mutants alone took 857 s there.

@@ -750,6 +750,46 @@ is the standard-cell area in um2. Each run has a record below the table.
      - not read
      - not read
      - 2,406
+   * - REC8
+     - dsg_tile
+     - 2b3ddab
+     - record run: SIGNOFF PASS (record written)
+     - +39.8
+     - 0.0
+     - +10.3 (FF)
+     - not read
+     - 0
+     - 4,126
+   * - REC8
+     - dsg_top
+     - 2b3ddab
+     - record run: SIGNOFF PASS, own checks pass, flat hold +11.1
+     - +24.9
+     - 0.0
+     - +10.8 (FF)
+     - not read
+     - 0
+     - 2,406
+   * - REL8
+     - dsg_tile
+     - 8d6a577
+     - release 2.0: SIGNOFF PASS with --release
+     - +39.8
+     - 0.0
+     - +10.3 (FF)
+     - not read
+     - 0
+     - 4,126
+   * - REL8
+     - dsg_top
+     - 8d6a577
+     - release 2.0: SIGNOFF PASS with --release, own checks pass, hand-off built
+     - +24.9
+     - 0.0
+     - +10.8 (FF)
+     - not read
+     - 0
+     - 2,406
 
 Records
 -------
@@ -778,3 +818,4 @@ Records
    n1_release_1_4_layout
    release_1_4
    g1_speed_grade
+   release_2_0
