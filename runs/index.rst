@@ -790,6 +790,26 @@ is the standard-cell area in um2. Each run has a record below the table.
      - not read
      - 0
      - 2,406
+   * - REL9
+     - dsg_tile
+     - 4475a86
+     - release 2.0 repeated on a new machine: SIGNOFF PASS with --release, digest equal to the record
+     - +39.8
+     - 0.0
+     - +10.3 (FF)
+     - not read
+     - 0
+     - 4,126
+   * - REL9
+     - dsg_top
+     - 4475a86
+     - release 2.0 repeated on a new machine: SIGNOFF PASS with --release, own checks pass, hand-off built
+     - +24.9
+     - 0.0
+     - +10.8 (FF)
+     - not read
+     - 0
+     - 2,406
 
 Records
 -------

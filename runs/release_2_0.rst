@@ -52,6 +52,26 @@ The layout digest ``eco/release_2_0.digest`` was recorded from the build of
 run G10, whose layouts REC8 signed off. REL8's clean build equalled it in
 all six sections at both levels.
 
+Repeat on a new machine (run REL9)
+----------------------------------
+
+The build machine was replaced after REL8. REL9 ran the same two commands,
+``make signoff SIGNOFF_FLAGS=--release`` and then ``make handoff``, in a
+clean clone of commit 4475a86 (what the release builds is unchanged from
+8d6a577; the commits between change CI's job layout and documents) with an
+empty build folder and the lock beside it, in 42 min 16 s. Both levels gave
+the verdicts above, every own check passed, and the base digest found both
+levels equal to ``eco/release_2_0.digest`` in all six sections, so the new
+machine rebuilt the same layouts. Sign-off's figures (setup, hold, clock
+and port skew, power, drop, cells, cell area, coverage, mutants, rate), the
+bank loop (61.3 / 65.4 ps), flat timing's slacks (setup 23.0 ps, hold
+11.2 ps func and 11.1 ps shift), the latency (6 cycles) and the spares'
+reach (22.1 / 24.6 um) came out as in REL8. The hold buffer trace, the
+power by group, the SLVT share and flat timing's budget margins and clock
+arrivals were not read again. The hand-off has 36 files and the manifest. CI on the same machine (run CI13, ``.ci/run`` in a fresh clone
+of 4475a86 with an empty build folder, an empty home and no environment
+but ``PATH``) passed in 11 min 54 s alone.
+
 Changes
 -------
 
