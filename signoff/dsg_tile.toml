@@ -219,3 +219,13 @@ plusargs = ["+test=smoke +period_ns=0.799",
             "+test=backpressure +period_ns=0.799",
             "+test=workload +period_ns=0.799",
             "+test=direction +period_ns=0.799"]
+
+# Round-robin order of the merge, at the tile's own ports. The bench holds
+# the credit returns until every bank's queue holds eight survivors, then
+# returns them and fails when a bank with a survivor and a credit is passed
+# over by more than three sends. The top's benches cannot see this order,
+# because any order of the sends gives the same map.
+[[extra_bench]]
+top = "dsg_merge_order_tb"
+files = ["tb/dsg_merge_order_tb.sv"]
+timescale = "1ns/1ps"
