@@ -172,6 +172,19 @@ behind. No register may be added to the contribution spoke or the credit
 return: each would lengthen the loop by a cycle and cut one pair's rate to
 4/5.
 
+Merge order. The merge picks among the banks that hold a survivor and a
+credit, searching from the bank after the one it sent last, so a waiting bank
+is passed over by at most three sends, one to each other bank. The order
+changes no map, because the adds commute, so the top's benches cannot see it.
+The tile's sign-off configuration therefore runs a bench at the tile's own
+ports (``tb/dsg_merge_order_tb.sv``) as an extra bench. It holds the credit
+returns until every bank's queue holds eight survivors, then returns them one
+per cycle and fails when the spoke idles while a bank holds a survivor and a
+credit, sends without a credit, or passes a waiting bank over more than three
+times. A merge whose pointer never moves sends bank 0's eight in a row and
+fails there. The assertion runs check the same bound inside every tile's
+merge.
+
 Throughput
 ----------
 
