@@ -1472,6 +1472,50 @@ def build_samebin():
     return program
 
 
+def build_seedstart(offsets=range(-40, -10)):
+    """SEED0 writes to tile 0 against a descriptor that starts the engine.
+
+    A write that tile 0 takes on its first attempt was taken idle, so it is
+    performed once, within the start hold, and the descriptor draws its
+    slopes from the new seed. One that was refused is taken from a resend
+    after the descriptor, which then draws from the old seed. A SEED0 write
+    performed again later in the handshake would restart the PRNG after the
+    first facets and fit neither map.
+    """
+    rng = random.Random(1313)
+    program = Program("seedstart", watchdog=400000)
+    program.configure(standard_config(floor=1000, slope_shift=8))
+    program.load_slopes(sea_slopes(rng))
+    old_seed = program.engine.read(1, model.SEED0)
+    for trial, offset in enumerate(offsets):
+        program.note(f"SEED0 write, descriptor {offset} cycles after it")
+        new_seed = rng.getrandbits(32) | 1
+        descriptor = Descriptor(dl0=(4 + 2 * (trial % 60)) * 256 + 128, dp0=128, dpx=600, dpy=300, g0=1500)
+        slot = program.new_slot()
+        program.write(1, model.SEED0, old_seed)
+        program.ring_sync()
+        before = copy.deepcopy(program.engine)
+        if offset < 0:
+            program.write(1, model.SEED0, new_seed, slot=slot, apply=False)
+            program.wait_clk(-offset)
+            old_result = program.descriptor(descriptor, timed=True, apart=(0,))
+        else:
+            old_result = program.descriptor(descriptor, timed=True, apart=(0,))
+            program.wait_clk(offset)
+            program.write(1, model.SEED0, new_seed, slot=slot, apply=False, while_busy=True)
+        before.write(1, model.SEED0, new_seed)
+        new_result = before.descriptor(descriptor, apart=(0,))
+        assert sorted(old_result.apart) != sorted(new_result.apart), offset
+        program.add_part((slot, 0), old_result.apart)
+        program.add_part((slot, 1), new_result.apart)
+        program.engine.write(1, model.SEED0, new_seed)
+        program.ring_sync()
+    program.descriptor(Descriptor(dl0=127 * 256, g0=100, period_end=True))
+    program.map_sync()
+    program.end()
+    return program
+
+
 BUILDERS = {
     "smoke": build_smoke,
     "random": build_random,
@@ -1485,6 +1529,7 @@ BUILDERS = {
     "direction": build_direction,
     "saturated": build_saturated,
     "samebin": build_samebin,
+    "seedstart": build_seedstart,
 }
 
 

@@ -229,3 +229,13 @@ plusargs = ["+test=smoke +period_ns=0.799",
 top = "dsg_merge_order_tb"
 files = ["tb/dsg_merge_order_tb.sv"]
 timescale = "1ns/1ps"
+
+# SEED0 writes to tile 0 against a descriptor that starts the engine. A write
+# taken on its first attempt lands once, within the start hold, so the
+# descriptor draws from the new seed. A core port that served the request
+# again while it stayed high would reload the PRNG after the first facets.
+[[extra_bench]]
+top = "dsg_tb"
+files = ["rtl/dsg_sram_64x256.v", "rtl/dsg_sram_256x128.v", "rtl/dsg_desc_in.v", "rtl/dsg_desc_queue.v", "rtl/dsg_bcast.v", "rtl/dsg_xbar_queue.v", "rtl/dsg_xbar_arbiter.v", "rtl/dsg_xbar.v", "rtl/dsg_period_ctrl.v", "rtl/dsg_map_out.v", "rtl/dsg_top_regs.v", "rtl/dsg_top.v", "tb/dsg_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=seedstart"]

@@ -195,3 +195,13 @@ plusargs = ["+test=smoke +period_ns=0.799",
             "+test=backpressure +period_ns=0.799",
             "+test=workload +period_ns=0.799",
             "+test=direction +period_ns=0.799"]
+
+# SEED0 writes to tile 0 against a descriptor that starts the engine. A write
+# taken on its first attempt lands once, within the start hold, so the
+# descriptor draws from the new seed. A core port that served the request
+# again while it stayed high would reload the PRNG after the first facets.
+[[extra_bench]]
+top = "dsg_tb"
+files = ["tb/dsg_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=seedstart"]
