@@ -237,12 +237,18 @@ own-checks:
 	bash tb/run_assertions.sh
 	$(MAKE) --no-print-directory saturated-tests
 	$(MAKE) --no-print-directory phase-runs
+	$(MAKE) --no-print-directory mutant-proofs
 	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_tile/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final CHECK_STAGE=6_final
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dsg_top/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final CHECK_STAGE=6_final
 	$(MAKE) --no-print-directory check-damage
 	$(MAKE) --no-print-directory eco-trial
 	$(MAKE) --no-print-directory bank-loop
 	$(MAKE) --no-print-directory base-digest base-digest-damage
+
+# Proofs of the top's mutant survivors that change no output
+.PHONY: mutant-proofs
+mutant-proofs:
+	bash tests/mutants/prove.sh
 
 # Pictures of the placed and the routed tile
 picture-tile: $(TILE_DIR)/dsg_tile_placed.png $(TILE_DIR)/dsg_tile_routed.png
