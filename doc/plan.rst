@@ -339,6 +339,39 @@ from idle to busy holds its first facet for 24 cycles:
    * - total
      - 12 ns + 7 x 0.8 ns = 17.6 ns, 22 cycles; 24 are used
 
+The program ``seedstart`` tests the crossing against a starting tile. It
+sends SEED0 writes to tile 0 from 40 to 11 core cycles ahead of a descriptor
+that starts the engine, so that some are taken in the last ring cycles
+before tile 0 becomes busy. A write taken on its first attempt must be
+performed once, within the start hold, and the descriptor then draws its
+slopes from the new seed. A refused one is taken from a resend after the
+descriptor, which draws from the old seed. If the core port started the
+access again while the request stays high, the PRNG would be loaded again
+after the first facets and the map would fit neither seed. Both levels'
+sign-off configurations run the program as an extra bench.
+
+Four more mutants of the ring and the tile survive the top's mutant check,
+and we keep them as survivors with these reasons. Two change no output, and
+``tests/mutants/prove.sh`` proves both (``make mutant-proofs``). Bit 0 of
+tile 3's number register stuck at 1 is proved on tile 3's sequencer, since
+the tied number has that bit at 1 from the first edge. The proof shows that
+every power-up of the mutant acts as a power-up of the RTL. The converse,
+which only matters for a power-up with the bit at 0, ended without an
+answer. A slot of the merge's queue whose clock gate no longer opens during
+reset is proved by induction over two copies of the merge from registers at
+zero, because no slot is read before its first write after a reset. The
+other two change the ring output, but in nothing that the interface
+specification defines, so no test can fail on them. A slope table write
+acknowledged one core cycle late by the register block still meets the same
+ring edge at the specified clocks. With the core clock at 9.7 ns, tile 2
+then refuses more of a run of slope table writes at line rate, which the
+master sends again. A core port that loads its read data register in every
+cycle after a read, not only when the read is acknowledged, takes the zero
+of the register block's reset when a core reset cuts the handshake at the
+right moment. The ring then carries that zero in the data bytes of a read
+frame whose accept bit is clear. We found both differences by comparing the
+ring output of the RTL and of each mutant in simulation.
+
 Resets
 ------
 
