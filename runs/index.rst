@@ -839,3 +839,4 @@ Records
    release_1_4
    g1_speed_grade
    release_2_0
+   f4_mutant_survivors
