@@ -102,8 +102,9 @@ module dsg_ring_node #(
     wire to_tiles = TILE != 0 && frame_node == ALL_TILES && !frame_read;
     wire core_register = frame_addr <= 12'h006;
     wire table_register = frame_addr >= 12'h100 && frame_addr <= 12'h3FF;
-    wire slope_register = frame_addr >= 12'h200 && frame_addr <= 12'h3FF;
-    wire guarded = frame_read ? slope_register : (core_register || table_register);
+    // Table reads share the pipelines' lookup ports, so a busy tile refuses
+    // them as it refuses every guarded write.
+    wire guarded = table_register || (core_register && !frame_read);
     wire blocked = TILE != 0 && guarded && busy_ring;
 
     // Crossing state

@@ -2,8 +2,8 @@
 // domain. It latches each request, performs it in the next cycle and answers
 // with a registered acknowledge one cycle later, or two for a slope table read,
 // which goes through the pipeline's SRAM. Weight reads borrow the weight
-// table's port 0, which is free because such reads come only while the tile is
-// idle.
+// table's port 0, which is free because the ring node takes table reads only
+// while the tile is idle.
 module dsg_tile_regs #(
     parameter PIPES = 2
 ) (

@@ -17,8 +17,9 @@ module dsg_weight_table (
 
     wire [7:0] entries [0:63];
 
-    // Register reads borrow port 0. They come only while the tile is idle,
-    // when pipeline 0 has nothing to look up.
+    // Register reads borrow port 0. The ring node refuses them while the
+    // tile is busy, and one taken just before lands within the start hold,
+    // so pipeline 0 has nothing to look up then.
     wire [5:0] port0_index = register_read ? register_index : read_index0;
 
     assign read_data0 = entries[port0_index];
