@@ -53,12 +53,21 @@ module dsg_top (
     wire [6:0]   queued;
     wire         queue_occupied;
 
+    // The port registers clear one edge after core_rst_n falls, so the
+    // handshake outputs are also gated by it. No beat is then taken in the
+    // first cycle of the internal reset.
+    wire desc_in_ready;
+    wire map_out_valid;
+
+    assign desc_ready = desc_in_ready && core_rst_n;
+    assign map_valid = map_out_valid && core_rst_n;
+
     dsg_desc_in u_desc_in (
         .clk           (clk),
         .rst_n         (core_rst_n),
         .desc_valid    (desc_valid),
         .desc_data     (desc_data),
-        .desc_ready    (desc_ready),
+        .desc_ready    (desc_in_ready),
         .queue_release (queue_read_grant),
         .write_valid   (queue_write),
         .write_data    (queue_write_data)
@@ -144,7 +153,7 @@ module dsg_top (
         .map_start   (map_start),
         .map_free    (map_free),
         .map_busy    (map_busy),
-        .map_valid   (map_valid),
+        .map_valid   (map_out_valid),
         .map_data    (map_data),
         .map_last    (map_last),
         .map_ready   (map_ready)
