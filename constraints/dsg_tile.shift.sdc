@@ -67,27 +67,30 @@ set_input_delay {*}$ring_reference -min -10 [get_ports {scan_in[3]}]
 set_output_delay {*}$core_reference -max 2500 $scan_outputs
 set_output_delay {*}$core_reference -min -40 $scan_outputs
 
-# Functional ports keep their functional budgets, which are far inside the
-# shift period.
-set_input_delay {*}$core_reference -max 410 [get_ports rst_n]
-set_input_delay {*}$core_reference -max 380 [get_ports drain_start]
-set_input_delay {*}$core_reference -max 470 [get_ports bcast_valid]
-set_input_delay {*}$core_reference -max 550 [get_ports {bcast_data[*]}]
-set_input_delay {*}$core_reference -min 15 [get_ports {rst_n bcast_valid drain_start}]
-set_input_delay {*}$core_reference -min 10 [get_ports {bcast_data[*]}]
-set_output_delay {*}$core_reference -max 360 [get_ports bcast_ready]
+# Functional ports keep the budgets of the functional constraints, which are
+# far inside the shift period.
+set_input_delay {*}$core_reference -max 280 [get_ports rst_n]
+set_input_delay {*}$core_reference -max 270 [get_ports drain_start]
+set_input_delay {*}$core_reference -max 340 [get_ports bcast_valid]
+set_input_delay {*}$core_reference -max 440 [get_ports {bcast_data[*]}]
+set_input_delay {*}$core_reference -min 15 [get_ports {rst_n bcast_valid}]
+set_input_delay {*}$core_reference -min 0 [get_ports drain_start]
+set_input_delay {*}$core_reference -min -5 [get_ports {bcast_data[*]}]
+set_output_delay {*}$core_reference -max 300 [get_ports bcast_ready]
 set_output_delay {*}$core_reference -max 230 [get_ports drain_valid]
-set_output_delay {*}$core_reference -max 370 [get_ports {drain_data[*]}]
+set_output_delay {*}$core_reference -max 310 [get_ports {drain_data[*]}]
 set_output_delay {*}$core_reference -min -40 $long_outputs
-set_input_delay {*}$core_reference -max 360 [get_ports {contrib_credit[*]}]
-set_input_delay {*}$core_reference -max 340 [get_ports bank_valid]
-set_input_delay {*}$core_reference -max 390 [get_ports {bank_data[*]}]
-set_input_delay {*}$core_reference -max 160 [get_ports {tile_id[*]}]
-set_input_delay {*}$core_reference -min 5 [get_ports {tile_id[*] contrib_credit[*] bank_valid}]
+set_input_delay {*}$core_reference -max 300 [get_ports {contrib_credit[*]}]
+set_input_delay {*}$core_reference -max 270 [get_ports bank_valid]
+set_input_delay {*}$core_reference -max 310 [get_ports {bank_data[*]}]
+set_input_delay {*}$core_reference -max 40 [get_ports {tile_id[*]}]
+set_input_delay {*}$core_reference -min 5 [get_ports {tile_id[*]}]
+set_input_delay {*}$core_reference -min -5 [get_ports {contrib_credit[*]}]
+set_input_delay {*}$core_reference -min 0 [get_ports bank_valid]
 set_input_delay {*}$core_reference -min -5 [get_ports {bank_data[*]}]
-set_output_delay {*}$core_reference -max 440 [get_ports {contrib_data[*]}]
-set_output_delay {*}$core_reference -max 260 [get_ports contrib_valid]
-set_output_delay {*}$core_reference -max 180 [get_ports tile_done]
+set_output_delay {*}$core_reference -max 430 [get_ports {contrib_data[*]}]
+set_output_delay {*}$core_reference -max 240 [get_ports contrib_valid]
+set_output_delay {*}$core_reference -max 160 [get_ports tile_done]
 set_output_delay {*}$core_reference -min -40 $spoke_outputs
 set_input_delay {*}$ring_reference -max 1000 $ring_inputs
 set_input_delay {*}$ring_reference -min 30 $ring_inputs
