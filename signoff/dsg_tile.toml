@@ -108,7 +108,7 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "bcast_data"
-input_ns = [0.010, 0.44]
+input_ns = [-0.005, 0.44]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
@@ -118,21 +118,21 @@ load_ff = 10
 
 [[timing.port]]
 name = "drain_*"
-input_ns = [0.015, 0.27]
+input_ns = [0.0, 0.27]
 output_ns = [-0.04, 0.23]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "contrib_*"
-input_ns = [0.005, 0.30]
+input_ns = [-0.005, 0.30]
 output_ns = [-0.04, 0.24]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "bank_valid"
-input_ns = [0.005, 0.27]
+input_ns = [0.0, 0.27]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
