@@ -209,6 +209,7 @@ ci-layout:
 ci-latency:
 	bash tb/run_latency.sh
 	bash tb/run_assertions.sh
+	$(MAKE) --no-print-directory port-tests
 	bash tests/saturated/run.sh $(BUILD)/saturated
 	python3 tests/saturated/mutants.py $(BUILD)/saturated-mutants
 
@@ -235,6 +236,7 @@ own-checks:
 	$(MAKE) --no-print-directory flat-timing scan-shift four-state
 	bash tb/run_latency.sh
 	bash tb/run_assertions.sh
+	$(MAKE) --no-print-directory port-tests
 	$(MAKE) --no-print-directory saturated-tests
 	$(MAKE) --no-print-directory phase-runs
 	$(MAKE) --no-print-directory mutant-proofs

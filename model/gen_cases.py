@@ -1516,6 +1516,52 @@ def build_seedstart(offsets=range(-40, -10)):
     return program
 
 
+def build_weightread(trials=4, reads=6):
+    """Weight table reads against the facets of pipeline 0.
+
+    A weight read goes through the weight table's port 0, which pipeline 0
+    uses for its lookups, so a busy tile must refuse it. Every facet of the
+    64 x 64 grid lands on the map and above FLOOR, and the weight tables are
+    random, so a facet that took the entry at a read's address shows as a
+    wrong bin. The same reads are then sent again with the engine idle.
+    """
+    rng = random.Random(1414)
+    program = Program("weightread", watchdog=200000)
+    program.configure(standard_config(cols=64, rows=64, floor=0, slope_shift=12))
+    program.load_slopes(sea_slopes(rng))
+    program.ring_gap(1)
+    for trial in range(trials):
+        program.note(f"weight reads against a busy engine, trial {trial}")
+        for node in range(1, 5):
+            for index in range(64):
+                program.write(node, model.WEIGHT_BASE + index, rng.randint(0, 255))
+        program.configure({model.SEED0: rng.getrandbits(32) | 1, model.SEED1: rng.getrandbits(32) | 1})
+        # Required slopes near zero spread the lookups over the whole table.
+        descriptor = Descriptor(dlx=1024, dly=1024, dpx=205, rx0=rng.randint(-300, 300),
+                                ry0=rng.randint(-300, 300), g0=rng.randint(1000, 30000), period_end=True)
+        survivors = program.engine.survivors
+        program.descriptor(descriptor)
+        assert program.engine.survivors - survivors == 64 * 64
+
+        # With every facet a survivor the four banks add one contribution a
+        # cycle each, so the tiles stay busy for about 1,050 cycles. The
+        # sixth read is taken about 500 cycles after they turn busy.
+        program.desc_sync()
+        program.wait_clk(100)
+        targets = [(rng.randint(1, 4), model.WEIGHT_BASE + rng.randint(0, 63)) for _ in range(reads)]
+        for node, address in targets:
+            program.once(node, address, read=True, data=0, accept=0)
+            program.ring_sync()
+        program.map_sync()
+
+        # with the engine idle
+        for node, address in targets:
+            program.read(node, address)
+        program.ring_sync()
+    program.end()
+    return program
+
+
 BUILDERS = {
     "smoke": build_smoke,
     "random": build_random,
@@ -1530,6 +1576,7 @@ BUILDERS = {
     "saturated": build_saturated,
     "samebin": build_samebin,
     "seedstart": build_seedstart,
+    "weightread": build_weightread,
 }
 
 

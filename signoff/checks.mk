@@ -157,6 +157,21 @@ $(FOUR_STATE_LOG): $(TILE_RTL) $(MACRO_MODELS) $(wildcard sim/cells/*.v) tests/f
 	@mv $@.run $@
 	@tail -3 $@
 
+# Port rules that sign-off runs only as extra benches, on the RTL: the
+# handshakes across a core reset, and weight reads against a busy tile with
+# one facet pipeline, a parameter that no sign-off bench may set
+.PHONY: port-tests
+PORT_TESTS_DIR := $(CHECK_DIR)/port_tests
+
+port-tests: $(TILE_RTL) $(MACRO_MODELS) $(wildcard sim/cells/*.v) tb/dsg_reset_ports_tb.sv
+	rm -rf $(PORT_TESTS_DIR) && mkdir -p $(PORT_TESTS_DIR)
+	$(call check_simulate,dsg_reset_ports_tb,$^,+period_ns=0.8,$(PORT_TESTS_DIR)/reset_ports.log) || true
+	@if grep -qx "BENCH PASS" $(PORT_TESTS_DIR)/reset_ports.log && ! grep -q "BENCH FAIL\|ERROR" $(PORT_TESTS_DIR)/reset_ports.log; then \
+		tail -3 $(PORT_TESTS_DIR)/reset_ports.log; echo "reset ports bench: BENCH PASS"; \
+	else grep -m 10 "ERROR\|BENCH FAIL" $(PORT_TESTS_DIR)/reset_ports.log || tail -5 $(PORT_TESTS_DIR)/reset_ports.log; \
+		echo "reset ports bench: failed"; exit 1; fi
+	bash tests/weight_read/run.sh $(PORT_TESTS_DIR)/weight_read
+
 # The floorplan checks' own test: each check is run on a routed level damaged
 # in memory by a script in flow/damage/, and must fail there with the named
 # check. A damaged run that passes, or fails elsewhere, fails this target.

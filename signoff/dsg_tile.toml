@@ -239,3 +239,13 @@ top = "dsg_tb"
 files = ["rtl/dsg_sram_64x256.v", "rtl/dsg_sram_256x128.v", "rtl/dsg_desc_in.v", "rtl/dsg_desc_queue.v", "rtl/dsg_bcast.v", "rtl/dsg_xbar_queue.v", "rtl/dsg_xbar_arbiter.v", "rtl/dsg_xbar.v", "rtl/dsg_period_ctrl.v", "rtl/dsg_map_out.v", "rtl/dsg_top_regs.v", "rtl/dsg_top.v", "tb/dsg_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=seedstart"]
+
+# Weight table reads sent to busy tiles while every facet of a 64 x 64 grid
+# survives. Each must come back refused, since a weight read borrows
+# pipeline 0's lookup port. The same reads, sent again with the engine idle,
+# must be taken and return the entries.
+[[extra_bench]]
+top = "dsg_tb"
+files = ["rtl/dsg_sram_64x256.v", "rtl/dsg_sram_256x128.v", "rtl/dsg_desc_in.v", "rtl/dsg_desc_queue.v", "rtl/dsg_bcast.v", "rtl/dsg_xbar_queue.v", "rtl/dsg_xbar_arbiter.v", "rtl/dsg_xbar.v", "rtl/dsg_period_ctrl.v", "rtl/dsg_map_out.v", "rtl/dsg_top_regs.v", "rtl/dsg_top.v", "tb/dsg_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=weightread"]

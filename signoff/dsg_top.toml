@@ -205,3 +205,21 @@ top = "dsg_tb"
 files = ["tb/dsg_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=seedstart"]
+
+# A core reset in mid-traffic at several rst_n and ring_clk phases, with
+# descriptor beats offered and a map held, so that desc_ready and map_valid
+# must fall in the cycle after the internal reset asserts.
+[[extra_bench]]
+top = "dsg_reset_ports_tb"
+files = ["tb/dsg_reset_ports_tb.sv"]
+timescale = "1ns/1ps"
+
+# Weight table reads sent to busy tiles while every facet of a 64 x 64 grid
+# survives. Each must come back refused, since a weight read borrows
+# pipeline 0's lookup port. The same reads, sent again with the engine idle,
+# must be taken and return the entries.
+[[extra_bench]]
+top = "dsg_tb"
+files = ["tb/dsg_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=weightread"]
