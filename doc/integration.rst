@@ -449,7 +449,8 @@ master. The master must keep these rules:
   back to back, eight cycles apart, always find a node's holding register
   free.
 * A tile refuses writes of its configuration, weight table and slope tables
-  while it is busy, and reads of its slope tables. These are written with
+  while it is busy, and reads of its weight table and slope tables. These are
+  written and read with
   the engine idle: the descriptor link is held, the top's STATUS bit 0 and
   then every tile's read as zero, and the link is released only once every
   addressed accept bit is set. A write that meets descriptors anyway lands in

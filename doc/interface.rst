@@ -351,7 +351,9 @@ Outcomes where requests meet
    * - drain against a map still streaming out
      - the drain waits for the last beat of the previous map
    * - ring write against a busy engine
-     - refused (accept bit clear) for core registers and slope tables of a tile that is busy; see below
+     - refused (accept bit clear) for core registers, the weight table and slope tables of a tile that is busy; see below
+   * - ring read against a busy engine
+     - refused for the weight table and slope tables of a tile that is busy; other registers are read
    * - ring write against a busy holding register
      - refused; the master sends it again
    * - ring write and a facet evaluation
@@ -466,8 +468,10 @@ to its address, then any read to the same node. Data in a frame whose accept
 bit is clear means nothing. A read sent right after a write to the same node
 is taken at line rate, but a second read to the same node at line rate
 usually finds the first still crossing and is refused. An all-tiles read is
-taken by no node. A read of a slope table is refused, like a write, while the
-tile is busy. After either reset the read result is zero.
+taken by no node. A read of the weight table or a slope table (addresses
+0x100 to 0x3FF) is refused, like a write, while the tile is busy, because the
+pipelines' lookups use the same ports. After either reset the read result is
+zero.
 
 Busy. A tile is busy from the cycle in which the first beat of a descriptor
 reaches it until it has evaluated every facet of its descriptors and sent
@@ -478,7 +482,9 @@ write that was taken just before, which is at most 7 ``clk`` edges (6.2 ns):
 three into the core domain, then one each for the node's access register, the
 register block's request latch, the write itself and the decoded slope shift.
 The sum is 18.2 ns, so every write that a node takes as idle lands before the
-tile evaluates a facet.
+tile evaluates a facet. A table read taken just before holds its lookup port
+only in the cycle that ends at the sixth edge, so it too is done before the
+first facet's lookup.
 
 Tile registers (nodes 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

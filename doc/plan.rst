@@ -321,7 +321,8 @@ handshake is used, not a toggle, because a reset of one side then can never
 look like a new request to the other side.
 
 A tile refuses writes of its configuration, weight table and slope tables
-while it is busy, and refuses reads of its slope tables. A tile that goes
+while it is busy, and refuses reads of its weight table and slope tables,
+whose lookup ports the pipelines share. A tile that goes
 from idle to busy holds its first facet for 24 cycles:
 
 .. list-table::
