@@ -71,8 +71,8 @@ proc early_arrival {pin} {
     get_property $pin arrival_min_rise
 }
 
-proc trim_port_leaves {clock threshold slew_limit {both_corners 0}} {
-    trim_leaves $clock $threshold $slew_limit port $both_corners
+proc trim_port_leaves {clock threshold slew_limit {both_corners 0} {delay_cells 0}} {
+    trim_leaves $clock $threshold $slew_limit port $both_corners $delay_cells
 }
 
 # The same for every leaf of the tree, and for clock gates that drive their
@@ -81,7 +81,7 @@ proc trim_tree_leaves {clock threshold slew_limit} {
     trim_leaves $clock $threshold $slew_limit all
 }
 
-proc trim_leaves {clock threshold slew_limit kind {both_corners 0}} {
+proc trim_leaves {clock threshold slew_limit kind {both_corners 0} {delay_cells 0}} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     trim_estimate
@@ -193,9 +193,76 @@ proc trim_leaves {clock threshold slew_limit kind {both_corners 0}} {
         if {$best ne $original} {
             incr trimmed
         }
+
+        # A leaf that its parent makes early cannot be slowed by its own
+        # size, since the slowest buffer is near the one in place. With
+        # DELAY_CELLS, a buffer of the size and threshold that brings its
+        # registers nearest the mean goes in front of its driver.
+        if {$delay_cells && $offset < 0 && $best_score > $threshold} {
+            if {[insert_leaf_delay $driver $leaf $port_pins $sinks $mean $early_mean $low $high $slew_limit $candidates $best_score]} {
+                incr trimmed
+            }
+        }
     }
     puts "Leaf trim ($kind): $trimmed leaf drivers changed"
     report_port_skew $clock
+}
+
+# A buffer between a leaf driver and its parent net, kept only where it
+# brings the leaf's port registers nearer the mean by more than 0.2 ps. A
+# leaf that an earlier trim gave such a buffer has that buffer sized again.
+proc insert_leaf_delay {driver leaf port_pins sinks mean early_mean low high slew_limit candidates start_score} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set name "clkdelay_[$driver getName]"
+    set delay [$block findInst $name]
+    set original ""
+    if {$delay eq "NULL"} {
+        set input [$driver findITerm A]
+        set parent [$input getNet]
+        set net [odb::dbNet_create $block "${name}_net"]
+        $net setSigType CLOCK
+        set delay [odb::dbInst_create $block [$db findMaster [lindex $candidates 0]] $name]
+        lassign [$driver getLocation] x y
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        $input disconnect
+        $input connect $net
+        [$delay findITerm A] connect $parent
+        [$delay findITerm Y] connect $net
+    } else {
+        set original [[$delay getMaster] getName]
+    }
+
+    set best $original
+    set best_score $start_score
+    foreach candidate $candidates {
+        set master [$db findMaster $candidate]
+        if {$master eq "NULL"} continue
+        $delay swapMaster $master
+        trim_estimate
+        set score [leaf_score $port_pins $sinks $mean $early_mean $low $high $slew_limit]
+        if {$score < $best_score - 0.2} {
+            set best $candidate
+            set best_score $score
+        }
+    }
+    if {$best eq ""} {
+        set input [$driver findITerm A]
+        set net [$input getNet]
+        set parent [[$delay findITerm A] getNet]
+        $input disconnect
+        $input connect $parent
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $net
+        trim_estimate
+        puts [format "Leaf delay: %s, no buffer brings it nearer than %.1f ps" $leaf $start_score]
+        return 0
+    }
+    $delay swapMaster [$db findMaster $best]
+    trim_estimate
+    puts [format "Leaf delay: %s behind %s, worst register %.1f -> %.1f ps" $leaf $best $start_score $best_score]
+    return [expr {$best ne $original}]
 }
 
 # Spread of the registers and the largest offset of a port register from

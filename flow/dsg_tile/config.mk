@@ -66,12 +66,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(TILE_FLOW_DIR)/global_place_post.tcl
 
 # cts
-# The tree's skew is held to 30 ps, the spread that sign-off allows the
-# registers on port paths about their mean arrival. The flow drops SDC_FILE
+# The tree builder spends the skew limit on timing, and routing adds about
+# 5 ps, so the limit is 15 ps for the 19 ps that the tile's tree may have.
+# Clusters of at most 12 sinks left the routed tree 16.3 ps wide, where the
+# builder's own clusters of up to 57 left 20.5 ps. The flow drops SDC_FILE
 # before this stage, so the hooks get both modes' constraints under names of
 # their own.
 export PRE_CTS_TCL            = $(TILE_FLOW_DIR)/cts.tcl
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 30
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 15 -sink_clustering_size 12
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TILE_FLOW_DIR)/cts_repair.tcl
 export TILE_SDC_FILE          = $(SDC_FILE)

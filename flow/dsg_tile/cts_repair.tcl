@@ -110,7 +110,7 @@ source [file join [file dirname [info script]] modes.tcl]
 # Port registers' leaves toward the mean at SS and at FF, within 2 ps, and
 # edges of 60 ps at most at SS, which sign-off allows at TT
 source [file join [file dirname [info script]] .. common port_trim.tcl]
-trim_port_leaves clk 2.0 60 1
+trim_port_leaves clk 2.0 60 1 1
 
 estimate_parasitics -placement
 report_clock_skew -digits 1

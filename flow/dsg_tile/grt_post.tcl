@@ -7,7 +7,7 @@
 source [file join [file dirname [info script]] .. common port_trim.tcl]
 set ::trim_estimate -global_routing
 global_route -start_incremental
-trim_port_leaves clk 2.0 60 1
+trim_port_leaves clk 2.0 60 1 1
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
