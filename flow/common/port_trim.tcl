@@ -77,8 +77,8 @@ proc trim_port_leaves {clock threshold slew_limit {both_corners 0} {delay_cells 
 
 # The same for every leaf of the tree, and for clock gates that drive their
 # registers directly, against the spread of the whole tree
-proc trim_tree_leaves {clock threshold slew_limit} {
-    trim_leaves $clock $threshold $slew_limit all
+proc trim_tree_leaves {clock threshold slew_limit {delay_cells 0}} {
+    trim_leaves $clock $threshold $slew_limit all 0 $delay_cells
 }
 
 proc trim_leaves {clock threshold slew_limit kind {both_corners 0} {delay_cells 0}} {
@@ -198,7 +198,7 @@ proc trim_leaves {clock threshold slew_limit kind {both_corners 0} {delay_cells 
         # size, since the slowest buffer is near the one in place. With
         # DELAY_CELLS, a buffer of the size and threshold that brings its
         # registers nearest the mean goes in front of its driver.
-        if {$delay_cells && $offset < 0 && $best_score > $threshold} {
+        if {$delay_cells && $offset < 0 && $best_score > $threshold && [regexp {^BUF} $best]} {
             if {[insert_leaf_delay $driver $leaf $port_pins $sinks $mean $early_mean $low $high $slew_limit $candidates $best_score]} {
                 incr trimmed
             }

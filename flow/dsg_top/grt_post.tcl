@@ -15,11 +15,13 @@ report_crossing_congestion $newest $report
 # the placement estimate after the tree had them (+5 ps), and they set the
 # top's clock skew. The global routes already show most of it (+16 ps), so
 # leaf drivers and slot gates more than 6 ps from the mean are trimmed on
-# that estimate and their nets routed again.
+# that estimate and their nets routed again. Leaves that their parents make
+# early, which no size of their own driver slows (up to 16 ps early on
+# release 2.1's RTL), get a sized buffer in front of the driver.
 source [file join [file dirname [info script]] .. common port_trim.tcl]
 set ::trim_estimate -global_routing
 global_route -start_incremental
-trim_tree_leaves clk 6.0 60
+trim_tree_leaves clk 6.0 60 1
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

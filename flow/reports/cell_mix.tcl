@@ -15,7 +15,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         set group spares
     } elseif {[string match hold* $name]} {
         set group hold
-    } elseif {[string match clkbuf* $name] || [string match *_feed $name] || [string match *clk_delay* $name]} {
+    } elseif {[string match clkbuf* $name] || [string match clkdelay_* $name] || [string match *_feed $name] || [string match *clk_delay* $name]} {
         set group clock
     } elseif {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $cell]} {
         set group sequential
