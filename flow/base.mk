@@ -2,7 +2,7 @@
 
 .PHONY: base-digest base-digest-record base-digest-damage
 
-BASE_RELEASE := 2.0
+BASE_RELEASE := 2.1
 BASE_DIGEST_RECORD := eco/release_$(subst .,_,$(BASE_RELEASE)).digest
 BASE_DIGEST_DIR ?= $(BUILD)/base-digest
 BASE_DIGEST_SCRIPT := flow/common/layout_digest.tcl

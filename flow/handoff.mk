@@ -5,7 +5,7 @@ HANDOFF_WORK ?= $(HANDOFF)-work
 
 HANDOFF_TILE_RESULTS := $(TILE_RESULTS)
 HANDOFF_TILE_FLOW = $(TILE_FLOW)
-HANDOFF_RELEASE := release 2.0
+HANDOFF_RELEASE := release 2.1
 
 # The parasitics are the sign-off runs' own extraction, so make signoff must
 # have run on these layouts first. They are never taken from the flow.
