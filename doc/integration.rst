@@ -309,7 +309,8 @@ its budget less 60 ps, and ``make flat-timing`` checks all four tiles on both
 sides. Hold budgets take the earliest arrival at FF less 10 ps, and outputs
 promise 40 ps of hold outside. Release 1.2 derived the hold budgets again
 with the tiles balanced, which lowered those of ``bcast_data``, ``bank_data``
-and ``scan_in``, and release 2.0 lowered that of ``bcast_data`` again. In the functional mode the scan flops' ``SI`` pins and the
+and ``scan_in``, and release 2.0 lowered those of ``bcast_data``,
+``drain_start``, ``contrib_credit`` and ``bank_valid``. In the functional mode the scan flops' ``SI`` pins and the
 scan outputs are not timed, since ``SI`` does not sample while ``scan_en``
 is low and the tester strobes ``scan_out`` only in shift, so a tile's scan
 ports have no timed path there; the tile's timing views keep those paths
@@ -326,16 +327,16 @@ figures are in ps.
      - 280 / 15
      -
    * - ``drain_start``; ``drain_valid``; ``drain_data``
-     - 270 / 15
+     - 270 / 0
      - 230 / -40; 310 / -40
    * - ``bcast_valid``; ``bcast_data``; ``bcast_ready``
      - 340 / 15; 440 / -5
      - 300 / -40
    * - ``contrib_credit``; ``contrib_valid``; ``contrib_data``
-     - 300 / 5
+     - 300 / -5
      - 240 / -40; 430 / -40
    * - ``bank_valid``; ``bank_data``
-     - 270 / 5; 310 / -5
+     - 270 / 0; 310 / -5
      -
    * - ``tile_id``; ``tile_done``
      - 40 / 5 (tied, no path)
@@ -350,8 +351,8 @@ figures are in ps.
      - 2,500 / -10
      - 2,500 / -40
    * - the other ports in shift
-     - as in func
-     - as in func
+     - the figures of func above, which the shift constraints set again
+     - the figures of func above
 
 Scan
 ----

@@ -123,7 +123,9 @@ separated by idle cycles. The internal core reset follows ``rst_n`` by four
 while the internal core reset is asserted, for two cycles after it ends, and
 when the descriptor queue (64 descriptors) has no room for a new descriptor;
 room is reserved when beat 0 is taken, so a full queue stops the link only
-between descriptors. ``desc_ready`` never depends on ``desc_valid`` in the same
+between descriptors. The broadcast holds one further descriptor, so while it
+is blocked the link takes 65, and the top's STATUS counts the 64 in the
+queue. ``desc_ready`` never depends on ``desc_valid`` in the same
 cycle.
 
 Map link
@@ -486,6 +488,9 @@ tile evaluates a facet. A table read taken just before holds its lookup port
 only in the cycle that ends at the sixth edge, so it too is done before the
 first facet's lookup.
 
+Register space. In every node, bits that a register does not define read 0.
+Other addresses read as 0 and ignore writes.
+
 Tile registers (nodes 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -535,7 +540,7 @@ Tile registers (nodes 1 to 4)
    * - 0x007
      - STATUS
      - [0] busy, [1] ``tile_done``, [2] bank clear or drain running,
-       [3] ``saturated``, [31:4] read 0
+       [3] ``saturated``
      - bit 3: 0
      - bits 2:0 read only, bit 3 set by a clamp in the tile's bank and
        cleared by a write with data bit 3 at 1 (write one to clear), the
@@ -556,8 +561,7 @@ Tile registers (nodes 1 to 4)
      - none
      - slope table of pipeline 1
 
-Other addresses read as 0 and ignore writes. With ``PIPES = 1``, SEED1 and
-SLOPE1 read as 0 and ignore writes. The slope tables are not cleared by any
+With ``PIPES = 1``, SEED1 and SLOPE1 read as 0 and ignore writes. The slope tables are not cleared by any
 reset.
 
 Saturation flag. STATUS bit 3 (``saturated``) is set at the edge at which
@@ -616,7 +620,7 @@ Top registers (node 0)
      - read only
    * - 0x001
      - STATUS
-     - [0] engine busy, [1] clear after reset running, [2] map waiting or streaming, [14:8] descriptors queued
+     - [0] engine busy, [1] clear after reset running, [2] a drained map waiting or streaming (from the end of its drain to its last beat), [14:8] descriptors queued
      - read only; engine busy covers the queue, the broadcast, the crossbar, a period end waiting for its drain, and the drain or clear, but not a tile still evaluating an earlier descriptor, which shows in that tile's STATUS
    * - 0x002
      - MAPS
@@ -624,7 +628,7 @@ Top registers (node 0)
      - maps drained since core reset, read only
    * - 0x003
      - SCRATCH
-     - [31:0], reset 0
+     - [31:0], reset 0 (core reset)
      - read and write, for ring tests; no other effect
 
 Resets
@@ -758,3 +762,5 @@ Drain. ``drain_start`` is a one-cycle pulse. The tile's ``drain_valid`` is high
 for 512 consecutive cycles starting a fixed number of cycles after it, carrying
 the bank's local index k = 0 to 511 in order. Each bin reads zero afterwards.
 A clear after reset is the same sequence; the top does not store it.
+``drain_start`` comes at least three cycles after the period's last
+``bank_valid``, so that the drain holds the last add. The top leaves more.
