@@ -810,6 +810,106 @@ is the standard-cell area in um2. Each run has a record below the table.
      - not read
      - 0
      - 2,406
+   * - K1
+     - dsg_tile
+     - 164fa62
+     - sign-off timing and clocks: skew 23.5, port skew 11.2 ps
+     - +39.7
+     - 0.0
+     - +10.4 (FF)
+     - not read
+     - not read
+     - 4,104
+   * - K1
+     - dsg_top
+     - 164fa62
+     - sign-off timing and clocks on K1's tile
+     - +25.8
+     - 0.0
+     - +12.1 (FF)
+     - not read
+     - not read
+     - 2,413
+   * - K2
+     - dsg_tile
+     - 164fa62 with tree skew limit 15 ps
+     - sign-off timing and clocks: skew 20.5, port skew 9.5 ps
+     - +30.9
+     - 0.0
+     - +11.3 (FF)
+     - not read
+     - not read
+     - 4,119
+   * - K3
+     - dsg_tile
+     - 6334a50 with tree skew limit 10 ps
+     - sign-off timing and clocks: K2's tree
+     - +30.9
+     - 0.0
+     - +11.3 (FF)
+     - not read
+     - not read
+     - 4,119
+   * - K4
+     - dsg_tile
+     - 6334a50 with limit 15 ps, clusters of 12
+     - sign-off timing and clocks: skew 16.3, port skew 6.1 ps
+     - +52.1
+     - 0.0
+     - +11.1 (FF)
+     - not read
+     - not read
+     - 4,149
+   * - K5
+     - dsg_tile
+     - 6334a50 with limit 15 ps, clusters of 16 within 20 um
+     - sign-off timing and clocks: skew 18.2, port skew 11.0 ps
+     - +38.3
+     - 0.0
+     - +11.2 (FF)
+     - not read
+     - not read
+     - 4,124
+   * - K6
+     - dsg_tile
+     - e565552 with limit 15 ps, clusters of 8
+     - sign-off timing and clocks: skew 21.6, port skew 9.6 ps
+     - +55.8
+     - 0.0
+     - +11.1 (FF)
+     - not read
+     - not read
+     - 4,149
+   * - K7
+     - dsg_tile
+     - 5e80135
+     - sign-off timing and clocks: skew 15.9, port skew 4.7 ps
+     - +37.0
+     - 0.0
+     - +11.1 (FF)
+     - not read
+     - not read
+     - 4,142
+   * - K8
+     - dsg_top
+     - 5e80135
+     - sign-off timing and clocks on K7's tile: skew 33.4 ps
+     - +22.3
+     - 0.0
+     - +11.8 (FF)
+     - not read
+     - not read
+     - 2,404
+   * - K9
+     - dsg_top
+     - 4cf6e13
+     - sign-off timing and clocks, flat timing: skew 28.0, port skew 11.3 ps
+     - +20.5
+     - 0.0
+     - +12.2 (FF)
+     - not read
+     - not read
+     - 2,406
 
 Records
 -------
@@ -840,3 +940,4 @@ Records
    g1_speed_grade
    release_2_0
    f4_mutant_survivors
+   k1_release_2_1_layout
