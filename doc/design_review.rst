@@ -37,7 +37,7 @@ marked "open" has no passing test yet.
        S4 for the final mapping and order).
      - bench run ``test=workload`` (rows, columns, diagonals)
    * - R2
-     - Bins 0x050 and 0x058 share macro 0, row 5. A contribution to the
+     - Bins 0x050 and 0x05A share macro 0, row 5. A contribution to the
        second, two cycles behind one to the first, reads row 5 at the edge at
        which it is written, and reads undefined data.
      - serious

@@ -158,7 +158,7 @@ the same row: the one captured at the same edge (the contribution two ahead)
 and the one captured at the next edge (the contribution just ahead). The bank
 compares macro and row of the read with both, takes the whole 64-bit row from
 the younger match, and writes the row unmasked at E6. For example bins 0x050
-and 0x058 share macro 0, row 5, halves 0 and 1; two contributions to them two
+and 0x05A share macro 0, row 5, halves 0 and 1; two contributions to them two
 cycles apart read row 5 at the edge at which the first writes it, and the
 second takes the row from the forwarding register instead of the macro.
 
@@ -208,6 +208,70 @@ workload, in which about 40% of facets survive.
   peak between drains.
 * Start hold. A tile that goes from idle to busy waits 24 cycles before its
   first facet, once per period in the workload (0.3%).
+
+The sustained workload is the testbench's workload program, on which the
+rate in the README is measured. Every tile has a 32 x 32 grid and FLOOR
+20,000, and each of twelve periods sends 60 descriptors, the last with
+``period_end``. The gain of each period is chosen on its first three
+descriptors so that about 40% of facets survive (40.5% over the measured
+window). Six periods are glistening patterns, whose delay and Doppler vary
+along rows, along columns or along the diagonal, three of them with their
+survivors clustered. The other six step the delay and the Doppler by half and
+a quarter bin per facet, along rows or columns, two of them curved and two
+clustered. The rate counts the facets of periods 1 to 11, from the end of the
+first map to the end of the last, against eight facets per cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Period
+     - Shape
+     - Rate
+   * - 1
+     - glistening along columns, clustered
+     - 75.3%
+   * - 2
+     - glistening along the diagonal
+     - 92.3%
+   * - 3
+     - glistening along rows, clustered
+     - 83.1%
+   * - 4
+     - glistening along columns
+     - 80.4%
+   * - 5
+     - glistening along the diagonal, clustered
+     - 89.5%
+   * - 6
+     - delay -1/2, Doppler +1/4 bin per facet along rows
+     - 86.3%
+   * - 7
+     - delay +1/2, Doppler +1/4 bin per facet along columns, clustered
+     - 70.4%
+   * - 8
+     - delay +1/4, Doppler -1/2 bin per facet along rows
+     - 84.0%
+   * - 9
+     - delay -1/4, Doppler +1/2 bin per facet along columns
+     - 73.6%
+   * - 10
+     - as period 6, curved, clustered
+     - 83.3%
+   * - 11
+     - delay +1/2, Doppler -1/4 bin per facet along columns, curved
+     - 81.4%
+   * - 1 to 11
+     - the sustained rate
+     - 81.3%
+
+The rates are those that the workload run printed at 800 ps in the release
+run REL10 (its assertion runs). Periods 1, 7 and 9 run below 80%. A tile
+sends one contribution a cycle while its two pipelines offer two facets a
+cycle, so where the survivors of a row come together, the merge's queues
+fill during the run of survivors and the pipelines wait. Any shape whose
+survivors are contiguous within each row runs below 80% for that reason, for
+example a 40% half-plane cut by a steep gain gradient. The testbench has no
+program of that shape, so its rate is not measured here.
 
 A single hot bin is a limit case that no mapping can spread: its bank adds one
 contribution per cycle, so a descriptor whose survivors all fall into one bin
