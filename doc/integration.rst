@@ -17,9 +17,9 @@ folder is emptied first, and any view that fails to build fails the target.
 ``MANIFEST`` lists each file with its size, the commit it was built from and
 its source. A commit marked ``-modified`` had local changes.
 
-Release 2.0, the 1.25 GHz grade, is a new full set of masks, and both
-levels are built from ``rtl/``, the saturation flag included, as in
-release 1.4. ``MANIFEST`` names the release of
+Release 2.1, the 1.25 GHz grade with the mended descriptor, map and ring
+rules, is a new full set of masks, and both levels are built from
+``rtl/``, the saturation flag included. ``MANIFEST`` names the release of
 the base layers. The routed databases ``dsg_tile.odb`` and ``dsg_top.odb``
 are the start of any later change in metal alone, and all their spare cells
 are free. Release 1.3 had made the flag in metal alone on release 1.2's
@@ -69,9 +69,9 @@ carries a change list or a list of used spares.
      - the routed database
 
 The timing models carry the block's 5% derates and the 10% SRAM derate, so a
-chip that derates the block again counts them twice. Power (114.9 mW at TT on
-the sustained workload, run REL2; 166.2 mW in release 1.0) and the IR-drop
-figures also rest on the SRAMs' typical views and are estimates.
+chip that derates the block again counts them twice. Power (122.7 mW at TT on
+the sustained workload at 1.25 GHz, run REL10) and the IR-drop figures also
+rest on the SRAMs' typical views and are estimates.
 
 Floorplan and pins
 ------------------
@@ -143,15 +143,15 @@ their drops add:
 
    * - Level
      - Share
-     - Measured
+     - Measured (run REL10)
      - Fed at
    * - ``dsg_top``
      - 2.0%
-     - 1.51% (``VDD``), 1.35% (``VSS``)
+     - 0.79% (``VDD``), 0.77% (``VSS``)
      - its M9 straps
    * - ``dsg_tile``
      - 1.0%
-     - 0.88%
+     - 0.41% (``VDD``), 0.36% (``VSS``)
      - its M6 straps, which the top's M7 straps meet
 
 Both figures take the M9 straps as ideal sources, so the drop in the chip's
@@ -188,10 +188,10 @@ the root of the top's ``ring_clk`` tree brings each tile's ``ring_clk`` pin
 level with its ``clk`` pin, which is how the tile's own shift constraints
 see its two clocks. After routing, each tile's delay buffers get the
 thresholds that bring its registers nearest the top's mean on extracted
-wires, and the tiles' registers stand -2.6 to +0.2 ps from the top's mean
-at SS and -0.4 to +2.5 ps at FF. The insertion delays of release 1.2 (run
-REL3, the middle between early and late arrival, in ps; release 1.1's in
-brackets):
+wires, and in flat timing the tiles' registers stand -2.3 to -2.0 ps from
+the top's mean at SS and +8.0 to +8.2 ps at FF. The insertion delays of
+release 2.1 (run REL10, the middle between early and late arrival, in ps, as
+the hand-off's ``.latency`` files give them):
 
 .. list-table::
    :header-rows: 1
@@ -201,21 +201,21 @@ brackets):
      - TT
      - FF
    * - ``dsg_top``, ``clk`` (the chip's port to the top's registers)
-     - 410.4 (437.0)
-     - 300.7 (311.7)
-     - 236.9 (240.2)
+     - 474.4
+     - 338.9
+     - 260.5
    * - ``dsg_top``, ``ring_clk``
-     - 344.4 (361.8)
-     - 247.6 (256.4)
-     - 191.8 (195.8)
+     - 320.1
+     - 232.4
+     - 181.5
    * - ``dsg_tile``, ``clk`` (tile pin to the tile's registers)
-     - 255.1 (263.7)
-     - 184.7 (190.7)
-     - 144.4 (149.2)
+     - 302.9
+     - 216.8
+     - 167.4
    * - ``dsg_tile``, ``ring_clk``
-     - 153.8 (167.3)
-     - 110.6 (120.0)
-     - 85.9 (92.8)
+     - 145.2
+     - 106.7
+     - 84.6
 
 The tile budgets were derived again with the tiles balanced so.
 

@@ -885,12 +885,17 @@ the figures after the change are from runs H7 and H11):
   enables hold the top's worst setup path and stay level. From release 1.4
   each of the top's SRAM gates is fed by a buffer of its own, as in the
   tile (section Base layers of release 1.4).
-- Clock trees. The tile's tree has 267 ps of insertion delay at SS, with
-  19.7 ps of skew and 9.7 ps at the port registers (release 1.1: 276 ps,
-  34 ps and 27 ps; release 1.0: 275 ps, 19 ps and 6 ps); the top's own tree
-  has 450 ps (release 1.1: 477 ps), the tiles' balancing buffers included
-  (run REC4). The tiles' balance is set from extraction as Tile port
-  budgets above says.
+- Clock trees. The tree builder spends its skew limit on timing, and
+  routing adds about 5 ps, so the tile's tree is built with a limit of
+  15 ps and sink clusters of at most 12 sinks. The port trim then brings
+  the leaves of port registers toward the mean, and where the parent makes
+  a leaf early, so that no size of its own driver slows it, a sized buffer
+  goes in front of the driver. The top's trim of every leaf on the global
+  routes does the same. The tile's tree has 312 ps of insertion delay at
+  SS, with 15.9 ps of skew and 4.7 ps at the port registers, and the top's
+  own tree 488 ps, with 28.0 ps and 11.3 ps, the tiles' balancing buffers
+  included (run REL10; record "Runs K1 to K9: release 2.1's layouts"). The
+  tiles' balance is set from extraction as Tile port budgets above says.
 
 Floorplan
 ---------

@@ -910,6 +910,46 @@ is the standard-cell area in um2. Each run has a record below the table.
      - not read
      - not read
      - 2,406
+   * - REC9
+     - dsg_tile
+     - 6af9e0e
+     - record run: SIGNOFF PASS (record written)
+     - +37.0
+     - 0.0
+     - +11.1 (FF)
+     - not read
+     - 0
+     - 4,142
+   * - REC9
+     - dsg_top
+     - 6af9e0e
+     - record run: SIGNOFF PASS, own checks pass, flat hold +11.1
+     - +20.5
+     - 0.0
+     - +12.2 (FF)
+     - not read
+     - 0
+     - 2,406
+   * - REL10
+     - dsg_tile
+     - 4adc549
+     - release 2.1: SIGNOFF PASS with --release
+     - +37.0
+     - 0.0
+     - +11.1 (FF)
+     - not read
+     - 0
+     - 4,142
+   * - REL10
+     - dsg_top
+     - 4adc549
+     - release 2.1: SIGNOFF PASS with --release, own checks pass, hand-off built
+     - +20.5
+     - 0.0
+     - +12.2 (FF)
+     - not read
+     - 0
+     - 2,406
 
 Records
 -------
@@ -941,3 +981,4 @@ Records
    release_2_0
    f4_mutant_survivors
    k1_release_2_1_layout
+   release_2_1
